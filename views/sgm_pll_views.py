@@ -49,10 +49,13 @@ POWER_MW = 3.0
 INPUT_CAP_FF = {"ref_clk": 1.2}
 DEFAULT_INPUT_CAP_FF = 0.6
 MAX_CAP_FF = {"clk_out": 60.0, "lock": 20.0}
+# The lock detector runs on the reference clock, so lock is launched by ref_clk (ps); it is
+# asynchronous to core_clk and hclk. The setup pins have no check, since they change only while
+# the PLL is powered down.
 CORNERS = [
-    ("slow", "SS", 0.63, 100),
-    ("typical", "TT", 0.70, 25),
-    ("fast", "FF", 0.77, 0),
+    ("slow", "SS", 0.63, 100, 120, 30),
+    ("typical", "TT", 0.70, 25, 90, 22),
+    ("fast", "FF", 0.77, 0, 70, 16),
 ]
 
 
@@ -136,7 +139,7 @@ def lef():
     return "\n".join(lines)
 
 
-def liberty(tag, volts, celsius):
+def liberty(tag, volts, celsius, lock_ps, lock_slew_ps):
     condition = f"PVT_{volts:g}V_{celsius}C".replace(".", "P")
     leakage_pw = round(POWER_MW * 1e9)
     out = [
@@ -214,6 +217,16 @@ def liberty(tag, volts, celsius):
             body.append(f"{pad}max_capacitance : {MAX_CAP_FF[name]:.3f} ;")
             if name == "clk_out":
                 body.append(f"{pad}clock : true ;")
+            else:
+                body += [
+                    f"{pad}timing () {{",
+                    f"{pad}  related_pin : ref_clk ;",
+                    f"{pad}  timing_type : rising_edge ;",
+                ]
+                for table, value in (("cell_rise", lock_ps), ("cell_fall", lock_ps),
+                                     ("rise_transition", lock_slew_ps), ("fall_transition", lock_slew_ps)):
+                    body += [f"{pad}  {table} (scalar) {{", f'{pad}    values ("{value}") ;', f"{pad}  }}"]
+                body.append(f"{pad}}}")
         return body
 
     for name, direction in SIGNALS:
@@ -230,8 +243,8 @@ def liberty(tag, volts, celsius):
 def main():
     folder = pathlib.Path(sys.argv[1]) if len(sys.argv) > 1 else pathlib.Path(__file__).parent
     (folder / "sgm_pll.lef").write_text(lef())
-    for role, tag, volts, celsius in CORNERS:
-        (folder / f"sgm_pll_{role}.lib").write_text(liberty(tag, volts, celsius))
+    for role, tag, volts, celsius, lock_ps, lock_slew_ps in CORNERS:
+        (folder / f"sgm_pll_{role}.lib").write_text(liberty(tag, volts, celsius, lock_ps, lock_slew_ps))
 
 
 if __name__ == "__main__":
