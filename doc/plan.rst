@@ -1,6 +1,25 @@
 Seosan-SGM plan
 ===============
 
+Seosan-SGM is the depth engine of the structured-light camera. It takes a stereo pair in which every pixel is a
+stack of the last eight projector patterns, matches the left image's stacks against the right image's over 128
+disparities, and aggregates the matching costs along four paths by semi-global matching. The result is one
+disparity map of 2448 x 2048 pixels 50 times a second, which is 250.7 Mpx/s. The engine is built in ASAP7 and
+runs at 1.0 GHz.
+
+The block is one hardened top, ``sgm_engine``, which holds four placed copies of one hardened partition,
+``sgm_part``. The spine, between the two pairs of partitions, fetches both images through a 256-bit AXI4 read
+master, makes each stack zero-mean and scales it to eight 4-bit samples, and streams these vectors to the
+partitions. The partitions run the matching and return a 16-bit result per pixel, which the spine writes back
+through a 64-bit AXI4 write master. The registers sit on a 32-bit AHB-Lite slave, and the core clock comes from
+the analog team's PLL, which is placed in the spine. What is seen at the ports and registers is specified in
+:doc:`interface`, and that document wins where the two differ.
+
+The image is processed in vertical strips of 64 columns, and neighbouring strips overlap by 16 columns. A
+partition runs one strip at a time from its first row to its last, one pixel every ten cycles, and the four
+partitions take the strips in turn. Each strip owns its right 48 columns (strip 0 owns all 64), and the left 16
+columns only warm up the paths that enter from the left.
+
 .. The sections Arithmetic and Strip paths are the bit-exact definition that the reference model and the RTL
    both follow.
 
@@ -96,3 +115,795 @@ Tile columns beyond ``WIDTH - 1`` are computed from zero vectors, since their re
 results are dropped. The no-history flag on top-right at ``WIDTH - 1`` keeps them out of the owned columns, which
 they would otherwise reach one column a row through the top-right path. Candidates with ``x - d < 0`` cost 31 as
 above, and right-image columns beyond ``WIDTH - 1`` are zero vectors.
+
+Strip approximation
+-------------------
+
+Because paths start inside the strip, a strip's results differ from a run over the full image width wherever a
+path is cut short. The top path is never cut, since it runs down a column. At tile column t and image row y, the
+left path has ``t`` steps of history, the top-left path ``min(t, y)`` and the top-right path ``min(63 - t, y)``.
+In a full-width run the same paths have ``x``, ``min(x, y)`` and ``min(WIDTH - 1 - x, y)`` steps, so the two runs
+agree exactly in strip 0 for the left and top-left paths, and at the image's last column for the top-right path.
+
+We give all 16 overlap columns to the left side. Two of the four paths enter from the left, so every owned
+column gets at least 16 steps on both of them, while only the top-right path is short, with 0 to 15 steps in the
+last 16 owned columns of a strip. The split also keeps every owned range a multiple of 16 columns on a 16-column
+boundary, so the write master writes whole bursts and never needs partial strobes. An even split of 8 columns a
+side would give every path at least 8 steps but break that alignment.
+
+The reference model computes the strip-local paths exactly as the RTL does, and the difference is measured by
+comparing its maps with a full-width run. The model's comparison figures are pending.
+
+Throughput
+----------
+
+The lane count sets the size of the design, so we derive it first. A lane handles one disparity a cycle, and 16
+lanes handle one group of 16 disparities, so the 128 disparities of a pixel take eight cycles. Two more cycles
+close the left-path loop (section Left path), which makes ten cycles a pixel.
+
+.. list-table:: Throughput at 1.0 GHz for a 2448 x 2048 pair
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Figure
+     - Value
+     - Derivation
+   * - Required rate
+     - 250.7 Mpx/s
+     - 2448 x 2048 x 50
+   * - Disparity lanes
+     - 16
+     - one group of 16 disparities a cycle
+   * - Cycles per pixel
+     - 10
+     - 8 groups, then 2 cycles for the left-path minimum
+   * - Partition rate
+     - 100 Mpx/s
+     - 1 GHz / 10, over all 64 tile columns
+   * - Owned columns
+     - 48 of 64
+     - the left 16 columns warm up the left and top-left paths
+   * - Steady engine rate
+     - 300 Mpx/s
+     - 4 x 100 x 48 / 64
+   * - Strips per frame
+     - 51
+     - ceil((2448 - 64) / 48) + 1
+   * - Strips on the busiest partition
+     - 13
+     - strip s runs on partition s mod 4, which gives 13, 13, 13 and 12 strips
+   * - Frame time
+     - 17.04 ms
+     - 13 strips x 2048 rows x 640 cycles = 17,039,360 cycles
+   * - Map rate
+     - 58.7 per second
+     - 1 / 17.04 ms
+   * - Frame-average rate
+     - 294 Mpx/s
+     - 2448 x 2048 / 17.04 ms, since one partition idles in the last round
+   * - Margin
+     - 14.8%
+     - (20 - 17.04) / 20 ms
+   * - Row budget
+     - 751 cycles
+     - 20 ms / (13 x 2048), which leaves 111 cycles a row for gaps at row and strip changes
+
+The widths of the macros tie the lane count to 16. The row-buffer word holds three paths of 16 lanes at 6 bits,
+288 bits, which is exactly two 256x128 macros and one 256x32 macro side by side. The window word holds 16 vectors
+of 32 bits, 512 bits, which is exactly two 64x256 macros. Twenty lanes would need 360-bit and 640-bit words that
+these macros do not give.
+
+The ten cycles are also needed by the vector store, which is single-ported. Per row it serves 64 pixels of nine
+window reads, one left-word read every 16 pixels and 16 word writes, which is 576 + 4 + 16 = 596 accesses. Ten
+cycles a pixel give 640 slots a row, while nine would give only 576. A longer period is no way out either, since
+11 cycles is odd and breaks the row buffer's bank schedule (section Row buffer), and 12 cycles give 48.9 maps a
+second.
+
+Strips
+~~~~~~
+
+Strip s covers tile columns ``X0 = 48 s`` to ``X0 + 63`` and owns ``X0 + 16`` to ``X0 + 63``, and strip 0 owns
+columns 0 to 63. For a width of 2448, strip 49 covers 2352 to 2415, and strip 50 covers 2400 to 2463 and owns
+2416 to 2447, the last 32 columns. Its tile columns 48 to 63 lie beyond the image and are computed from zero
+vectors and dropped (section Strip paths). The general rule for any width is given in :doc:`interface`, section
+Image geometry.
+
+Memory traffic
+~~~~~~~~~~~~~~
+
+Every row of a strip reads 256 stacks of 8 bytes, the right image's columns ``X0 - 128`` to ``X0 + 63`` and the
+left image's columns ``X0`` to ``X0 + 63``. That is 2048 bytes, 16 bursts of four 32-byte beats, for 48 owned
+pixels. Every result is 2 bytes.
+
+.. list-table:: AXI traffic
+   :header-rows: 1
+
+   * - Port
+     - At 250.7 Mpx/s
+     - At the steady 300 Mpx/s
+     - Capacity
+   * - Read, 256 bits
+     - 10.7 GB/s
+     - 12.8 GB/s (0.4 beats a cycle)
+     - 32 GB/s
+   * - Write, 64 bits
+     - 0.50 GB/s
+     - 0.60 GB/s
+     - 8 GB/s
+
+The read latency is what needs care. At the steady rate each partition uses one row of 16 bursts every 640
+cycles, so the four partitions together need one burst every 10 cycles. A burst holds its place from the read
+address handshake until its last beat is taken, which is the 200-cycle read latency of the workload, four beats
+and a few cycles of registers at both ends, about 210 cycles in all. By Little's law the steady rate needs
+210 / 10 = 21 bursts in flight. We allow 32, which deliver a burst every 6.6 cycles, 1.5 times the steady need,
+and the surplus refills the prefetch after row and strip changes. The steady rate holds until the round trip
+reaches 320 cycles, and at the 256-cycle latency that :doc:`interface` allows for, 32 bursts still deliver one
+every 8.3 cycles. One burst in flight per partition would not do. At a round trip of 112 cycles a row would take
+16 x 112 = 1792 cycles, and the map rate would fall to 21 a second.
+
+The four row slots of a partition let the read master run up to three rows ahead of the row in use, 48 bursts
+and 1920 cycles, so the slots never limit the bursts in flight.
+
+The benches measure the rate over a steady window. The engine's limit is 251 Mpx/s of owned pixels
+(``FIGURE engine_mpx_per_s``). A partition must return 250.7 / 4 x 64 / 48 = 83.6 Mpx/s of tile pixels on
+average, and its limit is 84 Mpx/s (``FIGURE tile_mpx_per_s``). The busiest partition, with 13 of the 51 strips,
+needs 13 x 2048 x 64 pixels in 20 ms, which is 85.2 Mpx/s. The steady 100 Mpx/s clears both.
+
+Partition
+---------
+
+A partition runs one strip of 64 tile columns (``X0`` to ``X0 + 63``) from the strip's first row to its last.
+Pixels start in fixed slots ten cycles apart, and a pixel that cannot start leaves its slot empty, so every
+pixel starts a multiple of ten cycles after the one before. Within a pixel, group g of 16 disparities enters the
+lanes in cycle g.
+
+.. list-table:: Partition units
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Unit
+     - Module
+     - Job
+   * - Stream input
+     - ``sgm_part_input``
+     - takes ``vec_`` beats, assembles 16-vector words, returns row-slot credits
+   * - Vector store
+     - ``sgm_vector_store``
+     - two 64x256 macros used as 64 words of 512 bits
+   * - Cost
+     - ``sgm_cost``
+     - 16 dot products of eight 4-bit signed samples, each mapped to a 5-bit cost
+   * - Lanes
+     - ``sgm_lane`` (16 instances)
+     - four 6-bit path costs with P1 and P2, and their 8-bit sum
+   * - Left path
+     - ``sgm_left_path``
+     - the previous pixel's 128 left-path costs and their minimum
+   * - Row buffer
+     - ``sgm_row_buffer``
+     - banks A and B of 256 x 288 bits, skew registers, per-column minima
+   * - Winner
+     - ``sgm_winner``
+     - lowest sum with its disparity, second cost, uniqueness flag
+   * - Output
+     - ``sgm_part_output``
+     - result FIFO of 16-bit words on the ``disp_`` port
+   * - Control
+     - ``sgm_part_ctrl``
+     - strip descriptors, and row, pixel and group sequencing
+
+Vector store
+~~~~~~~~~~~~
+
+The two 64x256 macros sit side by side as one memory of 64 words of 512 bits, and a word holds 16 vectors. The
+memory has four row slots of 16 words, and row y of a strip uses slot ``y mod 4`` (word w of slot r is at address
+``16 r + w``). In a slot, words 0 to 11 hold the right image's columns ``X0 - 128`` to ``X0 + 63`` and words 12 to
+15 hold the left image's columns ``X0`` to ``X0 + 63``. ``X0`` is a multiple of 16, so image column c is always at
+vector position ``c mod 16``. The macros thus hold the right-image candidate window and the left vectors of the
+same rows, and the three slots beyond the row in use hold the prefetch.
+
+The 128 candidates of pixel x are the right image's columns ``x - 127`` to ``x``, which span nine aligned words
+(eight when ``x mod 16 = 15``). The store reads them once each, newest first, one word a cycle, and keeps the
+previous word in a register. Counting the reads from 0, group g needs reads g and g + 1, so the newer of its two
+words is in the register when the older one arrives. Lane j takes vector position j from the newer of the two words
+when ``j <= x mod 16`` and from the older one otherwise, so every lane has a fixed 2:1 select and no rotator is
+needed. The left word is read once every 16 pixels into a register, from which the pixel's own vector is selected.
+
+A pixel's ten slots hold its nine window reads and one spare slot. Per row, four spare slots read left words and
+the other 60 are free for writes, of which 16 are needed to fill the next slot. The stream input writes its
+staging register into the first free slot, so a partition can take up to 60 words a row while it runs, and a
+word every eight cycles (the rate of its port) while it waits for a row.
+
+Lanes
+~~~~~
+
+Lane j handles disparity ``16 g + ((x - j) mod 16)`` in group g of pixel x. With this assignment the candidate of
+lane j always sits at vector position j, and the assignment rotates by one lane from one pixel to the next. A
+cost that a path carries from pixel x to pixel x + 1 (left and top-left) therefore moves up one lane, and one that
+the top-right path carries from column x + 1 to pixel x moves down one lane. The top path stays in its lane. Lane
+j + 1 holds ``d - 1`` and lane j - 1 holds ``d + 1``, modulo 16, except at the ends of a group.
+
+Each lane takes its 5-bit cost from ``sgm_cost``, updates the four path costs by the rule of section Path costs,
+and adds them into the 8-bit sum for the winner. P2 is at most 32 so that ``31 + P2`` still fits in 6 bits.
+
+Row buffer
+~~~~~~~~~~
+
+The row buffer holds the three upper paths of the row above as 512 entries ``E(c, g)`` of 288 bits, one per tile
+column c and group g. Entry ``E(c, g)`` is in bank ``g mod 2`` at address ``4 c + g / 2`` (integer division), and
+column arithmetic is modulo 64. Bank A (even groups) and bank B (odd groups) are each two 256x128 macros and one
+256x32 macro side by side. At pixel x, group g reads ``E(x + 1, g)`` and writes back ``E(x, g)`` exactly five
+cycles later with the new row's three path costs. The entry read at ``x + 1`` serves the top-right path of pixel
+x at once, the top path of pixel ``x + 1`` and the top-left path of pixel ``x + 2``.
+
+.. list-table:: Schedule of group g of pixel x (cycle 0 is the pixel's slot)
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Step
+   * - g - 2
+     - row buffer reads ``E(x + 1, g)`` from bank ``g mod 2``
+   * - g
+     - left path stage A, and the three upper paths update from the read data (the next group's data has
+       arrived, which gives the top-right path its ``d + 1`` term)
+   * - g + 1
+     - left path stage B1, lane sums to the winner
+   * - g + 2
+     - left path stage B2
+   * - g + 3
+     - row buffer writes ``E(x, g)`` back to bank ``g mod 2``
+
+Only three things in this schedule are fixed: the five cycles from a read to its write-back, the even spacing of
+pixels and the left-path loop. Everything else can move by whole cycles where timing needs it.
+
+The banks are single-ported, and the schedule never gives a bank two accesses in one cycle. In every cycle the
+read is for one group and the write-back for the group five earlier, so the two are in different banks, because
+five is odd. The same holds across pixels when the next pixel starts ten cycles later, since ten is even. If it
+started 11 cycles later, group 0 of the next pixel would read bank A in the cycle in which group 6 of this pixel
+writes back to it. The pipeline therefore never waits by single cycles. It waits only in whole pixel slots, or it
+freezes as a whole, write-backs included. Each macro wrapper asserts that it never sees two accesses in one
+cycle.
+
+At pixel 63 the read is ``E(0, g)``, which already holds the current row's column 0. The top-right path ignores
+it (tile column 63 has no top-right history), and the skew registers carry it into the next row's pixels 0 and
+1, where the top and top-left paths need it.
+
+Skew registers and column minima
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top and top-left thirds of each entry wait in skew registers for one and two pixels. That is 768 + 2 x 768 =
+2,304 bits, and with the taps for the ``d - 1`` and ``d + 1`` terms and the boundary registers it comes to about
+2,900 flops.
+
+Each upper path also needs the minimum over 128 disparities of the row above at its own column. These minima are
+reduced from the new costs as each pixel completes, outside the left-path loop, and kept in flops, about 64 x 3 x
+6 = 1,152 bits, as shift registers that advance one column per pixel. A column's minimum is used 63, 64 and 65
+pixels after it is written, by the top-right, top and top-left paths of the next row, and each path's register
+has that length.
+
+Missing history and group boundaries
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Paths with no history are flagged rather than cleared, so no cycle is spent on clearing. The control raises a
+flag for each case of section Strip paths (the upper paths in the strip's first row, the left and top-left paths
+at tile column 0, and the top-right path at tile column 63 and at the image's last column). A flagged path takes
+``L = C``. A candidate with ``x - d < 0`` is flagged per lane and costs 31.
+
+At the ends of a group, ``d - 1`` belongs to the group before. Its value has already been replaced, by the
+in-place update in the left path and by the group-by-group advance of the read data and the skew registers in the
+upper paths, so one boundary
+register per path keeps the previous group's value at disparity ``16 g - 1``. ``d + 1`` at the other end belongs
+to the next group, which is still unchanged when group g runs. The terms for ``d = 0`` and ``d = 127`` are left
+out, as the arithmetic says.
+
+Left path
+~~~~~~~~~
+
+The left path closes the only loop that pipelining cannot remove. Group 0 of pixel x needs the minimum of all 128
+left-path costs of pixel ``x - 1``, and a single cycle is too short to update a group and reduce it. Five levels
+of compare-select on 6-bit costs alone take about 950 ps at the slow corner. The loop is therefore split into
+three stages:
+
+* Stage A adds P1 to the neighbours and P2 to the minimum, selects the lowest of the four terms, adds the cost
+  and subtracts the minimum, for 16 lanes.
+* Stage B1 reduces the 16 new costs to 4.
+* Stage B2 reduces 4 to 1 and folds the result into the pixel's running minimum.
+
+Group 7 is in stage A in cycle 7, in B1 in cycle 8 and in B2 in cycle 9, and group 0 of the next pixel enters
+stage A in cycle 10 with the finished minimum. The new costs replace the old ones in place, rotated by one lane
+for the next pixel.
+
+Winner and output
+~~~~~~~~~~~~~~~~~
+
+The winner reduces each group's 16 sums in the cycle after stage A and keeps the running lowest pair ``(S, d)``
+and the second cost by the rule of section Winner and uniqueness. Comparing on the pair sends ties to the lower
+disparity whatever the lane rotation, so a flat region gives a flat map and no 0 to 15 sawtooth. After group 7
+the result word ``{unique, s1[7:0], d1[6:0]}`` goes to the result FIFO. The partition returns all 64 columns of
+every row, and the write master keeps the owned ones.
+
+A pixel starts only when its row slot is full and the result FIFO has room for its result and every result
+still in the pipeline. This is how the partition stops between whole pixels when results back up.
+
+Stream input and control
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stream input takes ``vec_`` beats of two vectors, fills a 16-vector staging register in eight beats, and
+writes it to the vector store in a free slot. Its skid buffer holds the four beats that can still arrive after
+``vec_ready`` falls. Once the last window read of a row is done, the slot is free and the partition pulses
+``vec_credit``. The control queues one strip descriptor, counts rows, pixels and groups, and raises the
+no-history flags from the row, the tile column and ``cfg_last``. The port behaviour is specified in
+:doc:`interface`, section Ports of ``sgm_part``.
+
+Spine
+-----
+
+The spine fetches both images, normalizes the stacks and streams them to the partitions, then writes their
+results back. It also holds the registers, the PLL and the resets.
+
+.. list-table:: Spine units
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Unit
+     - Module
+     - Job
+   * - Read master
+     - ``sgm_read_master``
+     - strip and row sequencing, 256-bit AXI4 reads in aligned 128-byte bursts, strip descriptors
+   * - Normalizer
+     - ``sgm_normalizer``
+     - four stacks a cycle to zero-mean 4-bit vectors
+   * - Stream FIFOs
+     - ``sgm_stream_fifo`` (4 instances)
+     - eight 64-bit beats per partition, one burst's worth
+   * - Write master
+     - ``sgm_write_master``
+     - four result streams to 64-bit AXI4 writes of the owned columns
+   * - Registers
+     - ``sgm_regs``
+     - 32-bit AHB-Lite slave on ``hclk``, job and PLL registers, status, interrupt
+   * - Clock and reset
+     - ``sgm_clock_reset``
+     - PLL instance, reset and lock synchronizers, exported clock buffer
+
+Read master
+~~~~~~~~~~~
+
+The read master walks the strips in order and hands strip s to partition ``s mod 4``. For each partition it
+sends the strip descriptor against a descriptor credit, and then the strip's rows against row-slot credits. A
+row is 16 bursts of four beats, the right image's 12 words and then the left image's 4, at
+``base + y * IN_STRIDE + 8 * x``. Bursts are issued in round robin over the partitions that hold a row-slot
+credit, so every burst in flight has a reserved place in a vector store. Up to 32 bursts may be in flight (the
+derivation is in section Memory traffic).
+
+Every burst uses ID 0, so data returns in order. The read master keeps the owner of every burst in flight in a
+32-entry queue and steers each returning beat to that partition. ``WIDTH`` is a multiple of 16, so a burst lies
+either wholly inside the image or wholly outside it. A burst outside it (in the first and last strips) is never
+issued. It takes its place in the queue like any other, and when its turn comes the read master feeds four zero
+stacks instead of data, which the normalizer turns into zero vectors.
+
+``rd_axi_rready`` is low when the FIFO of the partition that owns the next beat has no room for it, counting the
+beats already in the normalizer. Data for the other partitions then waits behind it. This cannot deadlock, because
+every beat in flight has a reserved row slot, and a partition drains its FIFO whether it runs (one free
+vector-store slot a pixel) or waits for its row (every slot free).
+
+Normalizer and stream FIFOs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The normalizer takes a whole read beat of four stacks a cycle and computes section Normalizer for each of them,
+with the 32-entry reciprocal table as constants. It is pipelined over a few cycles and never stalls, since the
+read master holds ``rd_axi_rready`` instead. Its output of four vectors, 128 bits, enters the owning partition's
+FIFO as two 64-bit beats. A burst thus arrives at 8 beats in four cycles and leaves at one beat a cycle.
+
+.. list-table:: Stream rates per partition at the steady rate
+   :header-rows: 1
+
+   * - Stream
+     - Need
+     - Capacity
+   * - ``vec_`` beats (two vectors)
+     - 128 a row, 0.2 a cycle
+     - 1 a cycle
+   * - ``disp_`` words
+     - 64 a row, 0.1 a cycle
+     - 1 a cycle
+   * - Vector-store writes
+     - 16 words a row
+     - 60 words a row while running
+
+Each ``vec_`` and ``disp_`` signal is registered next to its pin on both sides, which puts two registers in each
+direction of the handshake. Up to three beats can follow a fall of the ready signal, and the skid buffer at the
+receiving end holds four.
+
+Write master
+~~~~~~~~~~~~
+
+The write master takes each partition's results in strip and row order, drops the columns that the strip does not
+own, and packs four results to a 64-bit beat. It buffers two bursts a partition, so one fills while the other is
+written. Bursts of four beats (16 pixels) go out in round robin over the partitions that have 16 owned results
+waiting, at ``OUT_BASE + y * OUT_STRIDE + 2 * x``. An owned range is a multiple of 16 columns on a 16-column
+boundary, so every burst is whole and every strobe is set. A row of a middle strip gives three bursts, strip 0
+gives four and the last strip of a 2448-pixel image gives two. Up to 16 bursts may wait for their responses, and
+the job ends when the last response has arrived.
+
+Registers, resets and the PLL setup
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register map and what each reset does are specified in :doc:`interface`, sections Registers and Resets. Here
+we note how the units are built.
+
+``sgm_regs`` runs on ``hclk`` and uses ``hresetn`` as the fabric releases it, so an access in the first cycle
+after the reset is taken. The job registers cross into the core domain as a shadow copy, taken by a four-phase
+request and acknowledge through ``sgm_sync`` on each side. Both halves are idle at reset, and each side drops its
+half while the other is in reset, so a reset of one side alone never replays or invents a job. Status, the core
+reset, ``rst_n`` and the PLL lock return through synchronizers on ``hclk``.
+
+PLL_CTRL drives the PLL's ``pwrdn`` and ``fbdiv`` pins directly, since they are asynchronous. It is reset only by
+``rst_n``, through its own reset synchronizer on ``hclk``, so ``hresetn`` alone never moves the setup pins under
+a running job. Writes to it are accepted while the core is in reset, because powering the PLL down drops lock,
+which resets the core, and the write that powers it up again must get through. They are refused while a job runs
+or a handshake is pending, and FBDIV changes only while the PLL is powered down.
+
+In ``sgm_clock_reset`` the core reset is asserted asynchronously by ``rst_n`` low or by lock low and released
+through ``sgm_reset_sync`` on ``core_clk``, so a stopped or unlocked clock never leaves the core running. The
+released reset is registered into each unit and each partition, where it is a synchronous reset, and leaves the
+block on ``bridge_rst_n``. While the core is in reset every AXI valid output is low. ``test_mode`` forces the PLL
+into bypass, holds its setup pins at their reset values and releases the reset synchronizers' outputs.
+
+Clocks
+------
+
+The PLL multiplies the 100 MHz ``ref_clk`` by FBDIV (10) to make ``core_clk``. ``hclk`` is the fabric's
+asynchronous 250 MHz clock and serves only the AHB-Lite slave and its half of the crossings. In shift mode the
+PLL bypasses ``ref_clk`` to ``core_clk``, and the tester drives ``hclk``, both at 100 MHz.
+
+.. list-table:: Clocks by mode
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - ``func``
+     - ``shift``
+   * - ``core_clk``
+     - ``u_pll`` output pin
+     - 1.0 ns
+     - 10 ns, ``ref_clk`` through the bypass
+   * - ``hclk``
+     - port
+     - 4.0 ns
+     - 10 ns
+   * - ``ref_clk``
+     - port
+     - 10 ns
+     - 10 ns
+
+Every clock has 30 ps of setup and 10 ps of hold uncertainty, and timing uses a 5% derate. ``core_clk`` and
+``hclk`` are asynchronous, and every crossing goes through ``sgm_sync`` or the four-phase handshake. The core
+clock is ``core_clk`` at both levels, and the partition's clock port is ``clk``.
+
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The insertion delay from the PLL's output pin to every flop and SRAM clock pin may be at most 595 ps, with skew
+within 100 ps, at the slow corner with the late derate. We share it out as derated budgets:
+
+.. list-table:: Insertion delay budget (slow corner, derated)
+   :header-rows: 1
+
+   * - Segment
+     - Budget
+   * - PLL output to each partition's ``clk`` pin (top)
+     - 310 ps
+   * - Partition ``clk`` pin to every leaf
+     - 230 ps
+   * - Margin
+     - 55 ps
+   * - Total
+     - 595 ps
+
+Every sink of the block is balanced to one target, the mean leaf arrival of the four partitions. With the partition
+pins at about 310 ps and a partition's leaves 180 to 230 ps behind its pin, the target is about 520 ps. The spine's
+flops, its AXI port registers and the spine side of every partition port are all balanced to it, so a port register
+and its partner across the boundary see nearly the same edge. Leaves of one partition lie within a window of 50 ps
+around that partition's mean, and the four means and the spine's flops within a window of 50 ps around the target.
+Two leaves in different partitions then differ by at most 25 + 25 + 25 + 25 = 100 ps, and a spine flop and a
+partition leaf by at most 75 ps. The latest leaf arrives by 310 + 230 = 540 ps, 55 ps inside the limit.
+
+The partition's abstract carries its clock latency, so the top's tree builder aims each partition pin at the
+target less that latency. A trial tree on the placed partition confirms the partition's share before the top's
+tree is built. The farthest sinks of a partition are the SRAM clock pins at the far ends of the west macro column,
+about 215 um from ``clk`` along the routes. One view serves both orientations, so the tree and the port budgets
+are checked in all four placements.
+
+Exported clock and the bridge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The exported clock leaves the PLL on its own buffer chain, outside the balanced tree, and reaches
+``core_clk_out`` within 120 ps. The bridge's AXI flops sit 460 ps down the bridge's own tree, which starts at
+``core_clk_out``, so the bridge's edge is the exported clock's port arrival plus 460 ps. The constraints model the
+bridge clock exactly so, and the AXI input and output delays of 400 ps refer to it.
+
+We aim the chain at about 60 ps, which puts the bridge's edge on the target of about 520 ps. At the limit of 120 ps
+it lies at 580 ps, up to 85 ps after our earliest AXI port register. That costs our outputs hold margin at the
+bridge and our inputs setup margin, and a model that leaves out the chain's delay hides both. The flat timing run
+checks the AXI paths against the real arrival at both corners.
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gates are the kit's ICG cells behind ``sgm_clock_gate``, with the test enable driven by ``scan_en``, so
+shift opens every gate. A gate counts as a point of the tree, and the leaves behind it are balanced like any
+other.
+
+Power
+-----
+
+The core rail ``VDD`` and the PLL rail ``VDDPLL`` are both 0.7 V and share ``VSS``. A partition routes signals on
+M1 to M6 and has its supply pins on M6 straps. The top routes signals up to M7, carries power on M8 and M9, and
+drops to the partitions' M6 pins through M7. There is no core grid over the PLL, whose rail comes from two
+dedicated bumps just north of it.
+
+.. list-table:: Power estimates
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+     - Basis
+   * - Partition SRAMs
+     - 32 mW
+     - 4 x 5 + 2 x 2 + 2 x 4 mW for the 256x128, 256x32 and 64x256 macros
+   * - Partition logic
+     - about 25 mW
+     - 24,000 cells
+   * - Spine
+     - about 17 mW
+     - 16,000 cells
+   * - Core rail
+     - about 245 mW, 350 mA
+     - 4 x 57 + 17 mW
+   * - PLL rail
+     - 3 mW, 4.3 mA
+     - the analog team's figure
+
+The static drops of the two levels add on the core rail, so its 3% is shared out as 1% inside a partition and 2%
+at the top. The PLL rail's 2% lies wholly at the top, and since the top has one limit for all its rails, the top's
+share of the core rail cannot be raised above 2%. For the PLL rail the limit is 14 mV at 4.3 mA, so the path from
+the two bumps to the PLL's pins may have up to 3.3 ohm, which two short M9 and M8 straps meet easily.
+
+We assume that the SoC's bump map puts ``VDD`` and ``VSS`` bumps each on a 50 um pitch, staggered, which gives
+about 60 ``VDD`` bumps over the die and about 6 mA a bump. Each bump is modelled as the points where the M9 straps
+cross under its 16 um pad. With this model we estimate the top's drop at 1.7 to 1.8%, so the top's M8 and M9
+straps are widened if a run exceeds 1.8%. The north part of the spine is mostly empty and takes decap.
+
+Scan
+----
+
+Every flop is a scan flop except the two stages of each reset synchronizer, which are the kit's set/reset flops and
+have no scan version. ``test_mode`` releases those synchronizers' outputs, so the tester controls the resets. The
+flops are swapped to scan flops after the floorplan and stitched by location after the first global placement.
+Shift runs at 100 MHz, ``core_clk`` through the PLL bypass and ``hclk`` from the tester.
+
+A partition has four chains, ``scan_in[3:0]`` to ``scan_out[3:0]``. The top has nine. Chains 0 to 7 run on
+``core_clk`` and each passes through two partition chains and a share of the spine's core flops. Chains 0 to 3
+pass through chain k of ``u_part_nw`` and of ``u_part_sw``, and chains 4 to 7 through chain ``k - 4`` of
+``u_part_ne`` and of ``u_part_se``, so a chain stays on one side of the spine. Chain 8 holds the
+``hclk`` flops, which shift on their own clock. No chain ends on a synchronizer's first stage. The chains are
+balanced once the trial synthesis gives the flop counts.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is sized from its macros and the cell estimate. The eight macros take 9,432 um² (four 256x128 of
+16.72 x 84 um, two 256x32 of 8.36 x 42 um and two 64x256 of 33.25 x 46.8 um). We take the 24,000 cells at about
+0.2 um² each after the scan swap, since about a third of them are scan flops of 0.36 um², which with the taps
+comes to about 4,900 um². At 53% utilization, counting cells, taps and macros over the core area at global
+placement, the core is (9,432 + 4,900) / 0.53 = 27,100 um². An aspect of 1.2 with the long edge facing the spine
+gives 150 x 180.3 um, which we round to 150 x 181 um. A cell count off the estimate at trial synthesis changes
+this size by the same rule.
+
+The coordinates below are for the partition in orientation R0, with its pins on the east edge and its origin at
+the south-west corner. Every macro keeps 2 um from the partition edge.
+
+.. list-table:: Partition macros (R0)
+   :header-rows: 1
+   :widths: 28 18 24 30
+
+   * - Macros
+     - Orientation
+     - x (um)
+     - y (um)
+   * - Bank A, two 256x128 stacked
+     - MY
+     - 2.00 to 18.72
+     - 6.5 to 90.5 and 90.5 to 174.5
+   * - Bank B, two 256x128 stacked
+     - MY
+     - 26.72 to 43.44
+     - 6.5 to 90.5 and 90.5 to 174.5
+   * - Banks A and B, 256x32
+     - MY
+     - 51.44 to 59.80
+     - 90.5 to 132.5 (A) and 48.5 to 90.5 (B)
+   * - Vector store, 64x256 (positions 0 to 7)
+     - R0
+     - 114.75 to 148.00
+     - 132.2 to 179.0
+   * - Vector store, 64x256 (positions 8 to 15)
+     - R0
+     - 114.75 to 148.00
+     - 2.0 to 48.8
+
+The macros have their pins on one long edge, on M4, and block M1 to M4, so the partition's M5 and M6 pass over
+them. The row-buffer macros stand near the west edge in three columns, mirrored so that their pins face east. Six
+macros along one edge would need 4 x 84 + 2 x 42 = 420 um against 181 um, so bank A's pair is stacked in one
+column of 168 um and bank B's pair in a second. Between the columns an 8 um channel takes bank A's pins, about
+160 M5 tracks, enough to stagger the via stacks of 269 pins along each 84 um edge, and bank A's nets then cross
+bank B on M6. The two 256x32 macros form a short third column at mid-height behind another 8 um channel. The
+vector-store macros sit at the east corners with their pins facing west, toward the lanes.
+
+The lanes fill the area between the third column and the vector store, about 55 um wide, in order from lane 0 in
+the north to lane 15 in the south. The north vector-store macro holds vector positions 0 to 7 for lanes 0 to 7,
+and the south one positions 8 to 15. The row-buffer bit map follows the same order. Lane j keeps 16 of its 18
+bits in the 256x128 macro of its half in each bank (lanes 0 to 7 in the north macro, 8 to 15 in the south one)
+and its other 2 bits in the 256x32 macro, so most of a lane's bits are beside it.
+
+All 148 pins are on the east edge, in a band at mid-height between the two vector-store macros, with ``clk`` in
+the middle at y = 90.5 um. They are grouped by interface (``vec_`` 67 pins, ``cfg_`` 51, ``disp_`` 18, and
+``clk``, ``rst_n``, scan and test 12) and sit on M4 and M6 about 0.5 um apart on each layer, so the band is about
+40 um, from y = 70.5 to 110.5 um. Every port is registered next to its pin.
+
+Top
+~~~
+
+The die is about 380 x 378 um. The partitions sit at the four corners, ``u_part_nw`` and ``u_part_sw`` in
+orientation R0 and ``u_part_ne`` and ``u_part_se`` mirrored (MY), so every partition's pins face the spine.
+
+.. list-table:: Main sizes of the top
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Item
+     - Size
+     - Derivation
+   * - PLL body
+     - 36 x 48 um
+     - the analog team's 48 x 36 um, drawn tall with all pins on its north edge
+   * - PLL keep-out
+     - 52 x 64 um
+     - the body and its 8 um halo, free of cells, with no routing over the body
+   * - Stream corridors
+     - 12 um each
+     - one on each side of the keep-out
+   * - Spine width
+     - 76 um
+     - 52 + 2 x 12
+   * - Channel between north and south partitions
+     - 12 um
+     - the requirements' limit
+   * - Die width
+     - 380 um
+     - 2 + 150 + 76 + 150 + 2, with a 2 um margin at each edge
+   * - Die height
+     - 378 um
+     - 2 + 181 + 12 + 181 + 2
+
+The west partitions span x = 2 to 152 um, the spine 152 to 228 um and the east partitions 228 to 378 um. The
+south partitions span y = 2 to 183 um and the north ones 195 to 376 um. Their pin bands lie at y = 72.5 to 112.5
+um and 265.5 to 305.5 um.
+
+Every external port is on the spine's south edge, in an interface strip that holds the AXI and AHB port
+registers, both masters, the normalizer and the stream FIFOs. At the spine's estimate of 16,000 cells of about
+0.2 um² and a density near 60%, the strip is about 60 um tall, and the trial synthesis sets its height. The 543
+ports (308 read, 126 write, 82 AHB and 27 clock, reset, scan and test) fit on the strip's 76 um edge at about
+0.42 um apart on each of M3, M5 and M7, 181 a layer.
+
+The PLL is centered in the spine just north of the strip, so its keep-out spans x = 164 to 216 um and y = 62 to
+126 um, with the body at y = 70 to 118 um. Its two ``VDDPLL`` bumps are north of it, and ``sgm_clock_reset``
+sits beside its pins. The four input streams and the result streams run north through the corridors on both sides
+of the keep-out. A corridor carries the ports of two partitions, about 300 nets, and its 12 um give 333 M3, 250
+M5 and 187 M7 tracks, so it stays under 40% full, and the halo beside it can take routes too. The south pin bands
+sit beside the keep-out and are reached straight from the corridors, and the north ones lie about 200 um further
+on, where the spine is free across its width. The spine side of every partition port is registered next to the
+partition's pin.
+
+The channel between the north and south partitions carries no signal, since every partition pin faces the spine,
+and holds only the top's grid and fill. The north part of the spine is mostly empty and takes decap.
+
+The partition port budgets must hold in all four placements, for setup where the wires are longest (the north
+partitions, whose streams come from the strip) and for hold where the clock arrives earliest.
+
+Trial synthesis
+---------------
+
+The trial synthesis counts the cells of the partition and the spine at 16 lanes, full size, and checks the
+estimates from which the floorplan and the power figures are derived. A count off the estimate resizes the
+partition by the rule of section Floorplan, and the figures here are then replaced by the counts.
+
+.. list-table:: Trial synthesis against the estimates
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - Count
+   * - Partition cells
+     - 24,000
+     - pending
+   * - Spine cells
+     - 16,000
+     - pending
+   * - Engine cells (four partitions and the spine)
+     - 112,000
+     - pending
+   * - Skew-register flops in a partition
+     - about 2,900
+     - pending
+   * - SLVT share of cells
+     - at most 28%
+     - pending
+   * - Partition size at 53%
+     - 150 x 181 um
+     - pending
+
+Counts pending the first synthesis run.
+
+Verification
+------------
+
+The reference model computes the sections Arithmetic and Strip paths bit for bit, and both benches check the RTL
+against it. The engine bench (``sgm_engine_tb``) drives the AXI and AHB ports with slave and master models, and
+the partition bench (``sgm_part_tb``) drives one partition's ports. A run is chosen with ``+test=``. Both are
+self-checking and are written from this specification and :doc:`interface`. None of the runs below has a result
+yet.
+
+.. list-table:: What each bench run or check covers
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Covers
+   * - Engine bench, sustained workload
+     - a full-width image at a read latency of 200 cycles, with up to 32 bursts in flight and ``rd_axi_rready``
+       held by full FIFOs, measuring ``FIGURE engine_mpx_per_s`` over a steady window (at least 251) and giving
+       the activity for power
+   * - Engine bench, image runs
+     - maps equal to the model's, on an image whose width is not a whole number of strips, with every AXI address
+       checked against the image, the first and last strips, a flat region, and the normalizer pixels
+       ``(255, 0, 0, 0, 0, 0, 0, 0)`` and ``(200, 20, 20, 20, 20, 20, 20, 20)``
+   * - Engine bench, reset runs
+     - ``rst_n`` alone in mid-job and in mid-burst with the slave models reset by ``bridge_rst_n``, ``hresetn``
+       alone in mid-job with PLL_CTRL unchanged, lock dropped in mid-job, and an access in the first cycle after
+       each reset ends
+   * - Engine bench, PLL runs
+     - power-down, new FBDIV and power-up written while the core is in reset, and PLL_CTRL writes refused while
+       a job runs or a handshake is pending
+   * - Engine bench, register runs
+     - refused writes (P2 of 33, SIZE out of range, job registers while busy), AXI error responses, and the
+       concurrent requests of :doc:`interface`
+   * - Partition bench, sustained run
+     - several strips with no stalls, measuring ``FIGURE tile_mpx_per_s`` over a steady window (at least 84)
+   * - Partition bench, stall runs
+     - random gaps on ``vec_valid`` and random ``vec_ready`` and ``disp_ready`` stalls, with every beat's order
+       and count checked and the macro wrappers' assertions on
+   * - Partition bench, edge runs
+     - first row, tile columns 0 and 63, ``cfg_last`` below 63, candidates with ``x - d < 0``, P2 of 32 and group
+       boundaries, against the model
+   * - Scan shift simulation
+     - every chain of both levels, with ``test_mode`` holding the PLL in bypass
+   * - Four-state simulation
+     - no control output unknown after reset
+   * - Placed timing of the partition
+     - the left-path loop at the slow corner
+   * - Partition floorplan and placement
+     - macro columns and orientations, pin side, utilization and the congestion map
+   * - Flat timing across both levels
+     - insertion delay, skew, hold at the partition ports in all four placements, and the AXI ports against the
+       bridge clock
+   * - First IR run
+     - the top's share of the core rail and the PLL rail
+   * - Model against a full-width run
+     - the figures of section Strip approximation

@@ -1,0 +1,157 @@
+Seosan-SGM design review
+========================
+
+The plan was reviewed twice before design work, each time by working concrete cases through it and recomputing
+its budgets. Findings R1 to R20 come from the first review and S1 to S6 from the second. Every fix is now in
+:doc:`plan` and :doc:`interface`, and the runs named below are described in the plan's section Verification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 9 30 25
+
+   * - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1. The spine's flops were balanced to the partition pins, near 300 ps, while the partition port
+       registers clock near 525 ps. The 275 ps of skew makes every registered partition input miss hold by
+       about 100 ps at the fast corner, and neither level's own sign-off sees it.
+     - serious
+     - Every sink, spine flops and AXI port registers included, is balanced to the partitions' mean leaf
+       arrival, with derated budgets of 310, 230 and 55 ps and a trial partition tree before the top's tree.
+     - flat timing run across both levels, with insertion, skew and hold at the partition ports in all four
+       placements
+   * - R2. Pixel 63's last two write-backs fall in the first cycles of the next row. If that row starts one
+       cycle late, its groups 0 and 1 read banks A and B in the same cycles as those write-backs.
+     - serious
+     - The pipeline waits only in whole pixel slots or freezes with its write-backs, and each macro wrapper
+       asserts one access a cycle.
+     - partition bench, stall runs, with the assertions on
+   * - R3. Edge strips reach outside the image. Strip 0 fetches columns -128 to -1, the last strip writes 16
+       columns past the row end, candidates with x - d < 0 meet unrelated pixels, and tile column 0 takes
+       history from the previous row's pixel 63.
+     - serious
+     - Strip 0 owns columns 0 to 63, reads and writes are clipped to the image, x - d < 0 costs 31, tile
+       columns 0 and 63 have no-history flags, and pixel 63 reads E(0, g).
+     - engine bench, image runs (every AXI address, first and last strips against the model), and partition
+       bench, edge runs
+   * - R4. The normalizer's 8s - sum needs 12 bits. For (255, 0, 0, 0, 0, 0, 0, 0) it is 1785, which wraps in
+       11 bits, and for (200, 20, 20, 20, 20, 20, 20, 20) the table's rounding gives 8, which reads as -8.
+     - serious
+     - 12-bit differences, a 13-bit L1 norm, and a clamp to -7 to 7.
+     - engine bench, image runs with both pixels, and the model
+   * - R5. A toggled START request misfires after one reset alone. ``hresetn`` alone drops the toggle and the
+       busy core starts a job with reset-value addresses, and ``rst_n`` alone clears the core's edge detector,
+       which reruns the aborted job.
+     - serious
+     - A four-phase request and acknowledge whose reset state is idle on both sides.
+     - engine bench, reset runs (``hresetn`` alone and ``rst_n`` alone in mid-job)
+   * - R6. A core reset after AW and two of four W beats leaves the bridge waiting. The next job's first W beats
+       complete the old burst at the old address, and stale R and B responses are taken as the new job's.
+     - serious
+     - AXI valid outputs are low in reset, and the synchronized core reset leaves on ``bridge_rst_n`` to reset
+       the bridge's AXI ports with ours.
+     - engine bench, reset runs (``rst_n`` in mid-burst, slave models reset by ``bridge_rst_n``)
+   * - R7. With the lock synchronizer on ``core_clk``, a PLL power-down stops the clock before lock is seen to
+       fall, and the frozen job resumes on an unlocked clock. In shift the PLL setup flops toggle at 100 MHz and
+       the lock synchronizer can leave a chain holding 1.
+     - serious
+     - Lock low asserts the core reset asynchronously, lock and ``rst_n`` are reported on ``hclk``,
+       ``test_mode`` holds the PLL in bypass with its setup pins at reset values, and both resets are asserted
+       while ``test_mode`` changes.
+     - engine bench, reset runs (lock dropped in mid-job), and the scan shift simulation
+   * - R8. With ``hresetn`` released through a synchronizer, a write in the first cycle after the reset gets
+       OKAY while our logic is still in reset, and is lost.
+     - serious
+     - ``hresetn`` is used directly in the ``hclk`` domain, as the fabric releases it, and synchronized only
+       into the core.
+     - engine bench, reset runs (AHB write and read in the first cycle after ``hresetn`` rises)
+   * - R9. The left-path minimum in one cycle takes five compare-select levels, about 1.2 ns at the slow corner
+       with the flop, setup and wires. Eleven cycles a pixel break the bank schedule and twelve give 48.9 maps
+       a second.
+     - serious
+     - Stages A, B1 and B2 within the ten-cycle pixel.
+     - placed timing of the partition at the slow corner, with the loop's paths reported
+   * - R10. Six row-buffer macros with their pins along the west edge need 420 um of edge against 181 um.
+     - serious
+     - Two stacked columns for banks A and B with an 8 um pin channel, the 256x32 macros in a short third
+       column, and the lane order and bit map derived from that.
+     - partition floorplan and placement runs, with the congestion map
+   * - R11. When the staging register fills, the FIFO sees ``vec_ready`` fall two cycles later through the pin
+       registers, and the beats in flight arrive with no room.
+     - serious
+     - A skid buffer sized for the round trip on every registered valid/ready port, and burst-level credits.
+     - partition bench, stall runs, checking every beat's order and count
+   * - R12. Tile column 63 has no top-right history, so the last owned columns get fewer than 16 top-right
+       steps and a full-width model would not match.
+     - serious
+     - The model computes the same strip-local paths, and the plan states the difference and gives all 16
+       overlap columns to the left.
+     - model against a full-width run, recorded in the plan's section Strip approximation
+   * - R13. The skew registers need about 2,900 flops, not 2,304, with the boundary registers for d - 1 and
+       d + 1.
+     - minor
+     - The plan is corrected.
+     - partition bench, edge runs (group boundaries), and the trial synthesis count
+   * - R14. A path cost of 31 + P2 wraps in 6 bits for P2 above 32.
+     - minor
+     - P2 is limited to 32, and larger writes get ERROR.
+     - engine bench, register runs (P2 of 33)
+   * - R15. With rotating lanes, preferring the lower lane turns a flat region into a 0 to 15 sawtooth.
+     - minor
+     - The winner compares (sum, disparity).
+     - engine bench, image runs (flat region)
+   * - R16. The read data channel can be held when only one or two partitions fetch, against the plan's claim.
+     - minor
+     - The claim is dropped and burst-level credits are added.
+     - engine bench, sustained workload
+   * - R17. A row needs 256 stacks, the frame-average rate is 294 Mpx/s with one partition idle in the last
+       round, the margin is 14.8%, and the vector store sets the pixel period as well as the loop.
+     - minor
+     - The figures are corrected and recomputed in the plan's section Throughput.
+     - engine bench, sustained workload
+   * - R18. The IR split leaves the top about 0.2% of margin.
+     - minor
+     - The limits stay at 1% and 2%, since the top's 2% also holds the PLL rail, and the top's straps are
+       widened if a run exceeds 1.8%.
+     - first IR run
+   * - R19. Most of the 45 ps clock margin went to the 5% derate.
+     - minor
+     - The budgets are restated as derated figures of 310, 230 and 55 ps.
+     - flat timing run across both levels
+   * - R20. No scan port pair was left for an ``hclk`` chain.
+     - minor
+     - Nine chains on ``scan_in[8:0]`` and ``scan_out[8:0]``, with chain 8 for the ``hclk`` flops.
+     - scan shift simulation
+   * - S1. PLL writes were refused while the core is in reset. A powered-down PLL holds the core in reset, so
+       it could never be set up or restarted.
+     - serious
+     - PLL_CTRL writes are accepted in core reset and refused only while a job runs or a handshake is pending,
+       and FBDIV changes only while the PLL is powered down.
+     - engine bench, PLL runs
+   * - S2. With one read burst in flight per partition, a 112-cycle burst round trip gives about 21 maps a
+       second.
+     - serious
+     - Bursts are issued against reserved row slots with up to 32 in flight, and ``rd_axi_rready`` is held when
+       the owning FIFO is full. The workload runs at a read latency of 200 cycles.
+     - engine bench, sustained workload
+   * - S3. ``hresetn`` alone returned PLL_CTRL to its default and so changed the PLL setup pins under a running
+       job.
+     - serious
+     - PLL_CTRL is reset only by ``rst_n``, synchronized to ``hclk``.
+     - engine bench, reset runs (``hresetn`` alone in mid-job, PLL_CTRL unchanged)
+   * - S4. The AXI clock alignment left out the exported clock's delay, so the bridge's edge is up to 120 ps
+       later than modelled and hold failures at the bridge stay hidden.
+     - serious
+     - The constraints model the bridge clock as the exported clock's port arrival plus 460 ps.
+     - flat timing run across both levels (not built yet in the first milestone)
+   * - S5. In the last strip, tile columns beyond the image's last column fed costs into owned pixels through
+       the top-right path.
+     - serious
+     - The top-right path has no history at the image's last column, in the RTL and in the model.
+     - partition bench, edge runs (``cfg_last`` below 63), and engine bench, image runs (last strip)
+   * - S6. Capture overwrote the pixel stacks while the engine read them, so a job could compare different
+       patterns in one position.
+     - serious
+     - Two stack buffers per image, swapped only between jobs (:doc:`interface`, section Memory formats).
+     - no bench run, since the rule binds the SoC's capture path, which chip integration confirms
