@@ -707,7 +707,8 @@ gives 150 x 180.3 um, which we round to 150 x 181 um. A cell count off the estim
 this size by the same rule.
 
 The coordinates below are for the partition in orientation R0, with its pins on the east edge and its origin at
-the south-west corner. Every macro keeps 2 um from the partition edge.
+the south-west corner. They are nominal, since the floorplan script derives them from the synthesized core size
+and snaps them to the track and row grid. Every macro keeps about 2 um from the partition edge.
 
 .. list-table:: Partition macros (R0)
    :header-rows: 1
@@ -754,8 +755,8 @@ and its other 2 bits in the 256x32 macro, so most of a lane's bits are beside it
 
 All 148 pins are on the east edge, in a band at mid-height between the two vector-store macros, with ``clk`` in
 the middle at y = 90.5 um. They are grouped by interface (``vec_`` 67 pins, ``cfg_`` 51, ``disp_`` 18, and
-``clk``, ``rst_n``, scan and test 12) and sit on M4 and M6 about 0.5 um apart on each layer, so the band is about
-40 um, from y = 70.5 to 110.5 um. Every port is registered next to its pin.
+``clk``, ``rst_n``, scan and test 12) and sit on M4 every 0.192 um (four tracks), with 1 um between groups, so
+the band is about 32 um, from y = 74.5 to 106.5 um. Every port is registered next to its pin.
 
 Top
 ~~~
@@ -793,8 +794,8 @@ orientation R0 and ``u_part_ne`` and ``u_part_se`` mirrored (MY), so every parti
      - 2 + 181 + 12 + 181 + 2
 
 The west partitions span x = 2 to 152 um, the spine 152 to 228 um and the east partitions 228 to 378 um. The
-south partitions span y = 2 to 183 um and the north ones 195 to 376 um. Their pin bands lie at y = 72.5 to 112.5
-um and 265.5 to 305.5 um.
+south partitions span y = 2 to 183 um and the north ones 195 to 376 um. Their pin bands lie at y = 76.5 to 108.5
+um and 269.5 to 301.5 um.
 
 Every external port is on the spine's south edge, in an interface strip that holds the AXI and AHB port
 registers, both masters, the normalizer and the stream FIFOs. At the spine's estimate of 16,000 cells of about
