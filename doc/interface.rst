@@ -347,9 +347,14 @@ The first cycle after a reset:
 PLL control
 -----------
 
+The PLL (cell ``sgm_pll``, instance ``u_pll`` in ``sgm_clock_reset``) has the pins ``ref_clk``, ``pwrdn``,
+``bypass`` and ``fbdiv[6:0]`` (inputs), and ``clk_out`` and ``lock`` (outputs), with its supplies ``VDDPLL`` and
+``VSS``. Locked, ``clk_out`` runs at ``ref_clk`` times ``fbdiv``. In bypass ``clk_out`` is ``ref_clk`` and
+``lock`` is high. Powered down and not in bypass, ``clk_out`` is low and ``lock`` is low.
+
 FBDIV and PWRDN drive the PLL's setup pins, which are asynchronous and are changed only while the PLL is powered
 down. When PWRDN is cleared the PLL locks after at most 20 us. While lock is low the core is held in reset. The
-PLL model used in simulation locks after 200 reference cycles.
+PLL model used in simulation locks 50 reference cycles after PWRDN falls.
 
 Concurrent requests
 -------------------
