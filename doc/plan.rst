@@ -132,7 +132,38 @@ boundary, so the write master writes whole bursts and never needs partial strobe
 side would give every path at least 8 steps but break that alignment.
 
 The reference model computes the strip-local paths exactly as the RTL does, and the difference is measured by
-comparing its maps with a full-width run. The model's comparison figures are pending.
+comparing its maps with a full-width run (``model/strip_study.py``, a generated scene of 2448 x 64 pixels, seed 1,
+P1 = 4, P2 = 32, UNIQ = 8).
+
+.. list-table:: Owned pixels whose disparity differs from a full-width run
+   :header-rows: 1
+
+   * - Tile columns
+     - Pixels differing
+     - Mean absolute difference
+     - Textured pixels differing
+   * - 16 to 31
+     - 1.39%
+     - 0.67
+     - 0.02%
+   * - 32 to 47
+     - 1.07%
+     - 0.49
+     - 0.00%
+   * - 48 to 63
+     - 2.40%
+     - 0.96
+     - 1.49%
+   * - all owned
+     - 1.61%
+     - 0.70
+     - 0.50%
+
+Most of the differences lie in the scene's shadowed patch, which has no pattern and no right answer. On textured
+pixels they sit almost wholly in tile columns 56 to 63, where the top-right path is short. An even split (owned
+columns ``X0 + 8`` to ``X0 + 55``) would lower the textured figure to 0.16% on the same scene, at the cost of
+partial bursts at every strip edge, so we keep the split above. Seeds 2 and 3 give 1.56% and 1.50% of owned
+pixels, and a noisier scene (noise 40) 2.35%, of which 1.29% textured.
 
 Throughput
 ----------
