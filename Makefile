@@ -1,0 +1,138 @@
+# Seosan-SGM build: synthesis, the partition's layout flow, checks and CI
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+PART        := sgm_part
+TOP         := sgm_engine
+PART_BUILD  := build/part
+TOP_BUILD   := build/top
+PYTHON      ?= python3
+
+THREADS     ?= 4
+
+# Kit: the slow corner of every threshold flavour, and the macros
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS    := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SLOW_LIBS    := $(foreach vt,LVT RVT SLVT,\
+                  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+MACROS       := fakeram_256x128 fakeram7_256x32 fakeram7_64x256
+MACRO_LIBS   := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+MACRO_LEFS   := $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+
+# Cells kept out: the platform's congestion list, and the flops that have no scan twin of the
+# same edge and output. The scan flops come in with the layout flow.
+DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ*
+
+export THREADS PLATFORM_DIR TECH_LEF CELL_LEFS SLOW_LIBS MACRO_LIBS MACRO_LEFS DONT_USE
+
+include tools/tools.mk
+
+# Sources
+RTL_COMMON  := $(sort $(wildcard rtl/common/*.sv))
+RTL_PART    := $(RTL_COMMON) $(sort $(wildcard rtl/part/*.sv))
+RTL_SPINE   := $(sort $(wildcard rtl/spine/*.sv)) $(wildcard rtl/sgm_engine.sv)
+PART_SDC    := constraints/$(PART)/func.sdc
+PART_SDCS   := $(wildcard constraints/$(PART)/*.sdc)
+
+# The top is synthesized with the partitions as black boxes, and with the PLL as one too
+# until its Liberty views exist.
+PLL_LIB     := $(wildcard views/sgm_pll_slow.lib)
+TOP_BOXES   := $(PART) $(if $(PLL_LIB),,sgm_pll)
+TOP_SOURCES := $(RTL_COMMON) $(RTL_SPINE) $(wildcard rtl/part/$(PART).sv) $(if $(PLL_LIB),,models/sgm_pll.v)
+TOP_SDC     := constraints/$(TOP)/func.sdc
+
+.PHONY: all synth synth-part synth-top floorplan scan pdn place-global place-detail cts \
+        part equivalence-part early-part early-top check-floorplan lint-signoff test-model ci ci-part clean-part
+
+all: part
+
+# Synthesis
+synth: synth-part synth-top
+synth-part: $(PART_BUILD)/synth/$(PART).v
+synth-top: $(TOP_BUILD)/synth/$(TOP).v
+
+$(PART_BUILD)/synth/$(PART).v: $(RTL_PART) $(PART_SDCS) tools/synth.tcl tools/tools.mk
+	$(call synthesize,$(PART),$(PART_BUILD)/synth,$(PART_SDC),$(RTL_PART),,)
+	$(PYTHON) scripts/cell_report.py --estimate 24000 $(PART_BUILD)/synth/cells.rpt | tee $(PART_BUILD)/synth/summary.txt
+
+$(TOP_BUILD)/synth/$(TOP).v: $(TOP_SOURCES) $(TOP_SDC) tools/synth.tcl tools/tools.mk
+	$(call synthesize,$(TOP),$(TOP_BUILD)/synth,$(TOP_SDC),$(TOP_SOURCES),$(TOP_BOXES),$(PLL_LIB))
+	$(PYTHON) scripts/cell_report.py --estimate 16000 --exclude $(PART) $(TOP_BUILD)/synth/cells.rpt | tee $(TOP_BUILD)/synth/summary.txt
+
+# Partition layout, one database per stage
+FLOW_COMMON := $(wildcard flow/common/*.tcl) flow/part/settings.tcl tools/tools.mk
+
+define stage_env
+DESIGN=$(PART) BUILD_DIR=$(PART_BUILD) SDC_FILE=$(PART_SDC) IN_DB=$(1) OUT_DB=$(2)
+endef
+
+$(PART_BUILD)/1_floorplan.odb: $(PART_BUILD)/synth/$(PART).v flow/part/1_floorplan.tcl $(FLOW_COMMON) $(PART_SDCS)
+	$(call stage_env,$<,$@) $(call layout,flow/part/1_floorplan.tcl,$(PART_BUILD)/1_floorplan.log)
+
+$(PART_BUILD)/2_scan.odb: $(PART_BUILD)/1_floorplan.odb flow/part/2_scan.tcl $(FLOW_COMMON)
+	$(call stage_env,$<,$@) $(call layout,flow/part/2_scan.tcl,$(PART_BUILD)/2_scan.log)
+
+$(PART_BUILD)/3_pdn.odb: $(PART_BUILD)/2_scan.odb flow/part/3_pdn.tcl $(FLOW_COMMON)
+	$(call stage_env,$<,$@) $(call layout,flow/part/3_pdn.tcl,$(PART_BUILD)/3_pdn.log)
+
+$(PART_BUILD)/4_place_global.odb: $(PART_BUILD)/3_pdn.odb flow/part/4_place_global.tcl $(FLOW_COMMON) $(PART_SDCS)
+	$(call stage_env,$<,$@) $(call layout,flow/part/4_place_global.tcl,$(PART_BUILD)/4_place_global.log)
+
+$(PART_BUILD)/5_scan_stitch.odb: $(PART_BUILD)/4_place_global.odb flow/part/5_scan_stitch.tcl $(FLOW_COMMON) $(PART_SDCS)
+	$(call stage_env,$<,$@) $(call layout,flow/part/5_scan_stitch.tcl,$(PART_BUILD)/5_scan_stitch.log)
+
+$(PART_BUILD)/6_place_detail.odb: $(PART_BUILD)/5_scan_stitch.odb flow/part/6_place_detail.tcl $(FLOW_COMMON) $(PART_SDCS)
+	$(call stage_env,$<,$@) $(call layout,flow/part/6_place_detail.tcl,$(PART_BUILD)/6_place_detail.log)
+
+$(PART_BUILD)/7_cts.odb: $(PART_BUILD)/6_place_detail.odb flow/part/7_cts.tcl $(FLOW_COMMON) $(PART_SDCS)
+	$(call stage_env,$<,$@) $(call layout,flow/part/7_cts.tcl,$(PART_BUILD)/7_cts.log)
+
+floorplan: $(PART_BUILD)/1_floorplan.odb
+scan: $(PART_BUILD)/2_scan.odb
+pdn: $(PART_BUILD)/3_pdn.odb
+place-global: $(PART_BUILD)/5_scan_stitch.odb
+place-detail: $(PART_BUILD)/6_place_detail.odb
+cts: $(PART_BUILD)/7_cts.odb
+part: cts
+
+# Checks of the placed partition
+equivalence-part: $(PART_BUILD)/equivalence/passed
+$(PART_BUILD)/equivalence/passed: $(PART_BUILD)/5_scan_stitch.odb scripts/drop_ports.py
+	$(call equivalence,$(PART),$(PART_BUILD)/equivalence,$(PART_BUILD)/5_scan_stitch.v,$(PART_BUILD)/synth/stages,$(RTL_PART),scan_out)
+	touch $@
+
+check-floorplan: $(PART_BUILD)/5_scan_stitch.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(PART_BUILD)/5_scan_stitch.def \
+	  --settings flow/part/settings.tcl --report $(PART_BUILD)/5_scan_stitch.util
+
+early-part: $(PART_BUILD)/5_scan_stitch.odb
+	signoff run signoff/$(PART).toml --early $(PART_BUILD)/5_scan_stitch.def
+
+early-top: $(TOP_BUILD)/synth/$(TOP).v
+	signoff run signoff/$(TOP).toml --early $(or $(TOP_PLACED_DEF),$(TOP_BUILD)/synth/$(TOP).v)
+
+lint-signoff:
+	signoff run signoff/$(PART).toml --only lock,design,bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench
+
+test-model:
+	$(PYTHON) -m pytest -q tests
+
+# CI: sign-off's source checks, the model, the partition through global placement with its
+# checks, equivalence of that netlist, and the early sign-off of both levels
+ci-part: place-global check-floorplan equivalence-part early-part
+
+ci: lint-signoff test-model ci-part early-top
+
+clean-part:
+	rm -rf $(PART_BUILD)
+
+-include flow/top/top.mk

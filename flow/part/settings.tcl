@@ -1,0 +1,27 @@
+# sgm_part layout settings, by stage
+
+# Floorplan
+set core_utilization 0.53
+set core_aspect      1.2
+set core_margin      1.08
+set macro_halo_x     4.0
+set macro_halo_y     2.16
+set pin_layer        M4
+set pin_pitch        0.192
+set pin_group_gap    1.0
+
+# Scan
+set scan_chains      4
+
+# Power grid
+set grid_pin_layer   M6
+
+# Placement
+set min_routing_layer M2
+set max_routing_layer M6
+set place_density     0.62
+
+# Clock tree
+set cts_max_skew     0.030
+set cts_buffer       BUFx12f_ASAP7_75t_R
+set cts_leaf_buffer  BUFx4f_ASAP7_75t_R
