@@ -20,8 +20,15 @@ set grid_pin_layer   M6
 set min_routing_layer M2
 set max_routing_layer M6
 set place_density     0.62
+set setup_margin      0.0
+
+# Left path: the registers that end each stage of the loop
+set loop_stages {}
 
 # Clock tree
-set cts_max_skew     0.030
-set cts_buffer       BUFx12f_ASAP7_75t_R
-set cts_leaf_buffer  BUFx4f_ASAP7_75t_R
+set cts_max_skew         30
+set cts_buffer           BUFx12f_ASAP7_75t_R
+set cts_leaf_buffer      BUFx4f_ASAP7_75t_R
+set cts_cluster_size     20
+set cts_insertion_budget 230
+set cts_leaf_window      50
