@@ -1,0 +1,228 @@
+// Winner and uniqueness. Each group's 16 sums are reduced in two cycles to the group's lowest pair (S, d) and
+// to its minima without its first and without its last disparity. Groups arrive in order of disparity, so
+// the second cost can be kept exactly: besides the best pair we keep the minimum of the groups before the
+// best group's neighbours, the neighbour groups' minima with and without their facing ends, the minimum of
+// the groups after, and the best group's own sums. After group 7 the best group's sums are reduced without
+// d1 - 1 to d1 + 1 and everything is combined into {unique, s1, d1}.
+module sgm_winner (
+  input  logic clk,
+  input  logic scan_en,
+
+  input  logic [16:9]      tok_valid,
+  input  logic [16:9][2:0] tok_group,
+  input  logic [3:0]       lane_b,
+  input  logic [7:0]       uniq,
+
+  input  logic [15:0][7:0] sum,
+
+  output logic        result_valid,
+  output logic [15:0] result
+);
+
+  localparam logic [7:0] NONE = 8'hff;
+
+  function automatic logic [7:0] min8(input logic [7:0] a, input logic [7:0] b);
+    return (a < b) ? a : b;
+  endfunction
+
+  // position of lane j in its group: d = 16 g + ((b - j) mod 16)
+  logic [3:0] group_b;
+
+  always_ff @(posedge clk) begin
+    if (tok_valid[9] & (tok_group[9] == 3'd0)) begin
+      group_b <= lane_b;
+    end
+  end
+
+  // group reduction, first half: 16 to 4
+  logic [3:0][11:0] best_quarter;
+  logic [3:0][7:0]  no_last_quarter;
+  logic [3:0][7:0]  no_first_quarter;
+  logic [15:0][7:0] sum_held;
+  logic             reduce_clk;
+
+  sgm_clock_gate u_reduce_gate (
+    .clk     (clk),
+    .en      (tok_valid[10]),
+    .test_en (scan_en),
+    .gclk    (reduce_clk)
+  );
+
+  always_ff @(posedge reduce_clk) begin
+    for (int q = 0; q < 4; q++) begin
+      logic [3:0][11:0] key;
+      logic [3:0][7:0]  no_last;
+      logic [3:0][7:0]  no_first;
+      logic [11:0]      low_key;
+      logic [11:0]      high_key;
+      for (int i = 0; i < 4; i++) begin
+        logic [3:0] position;
+        position    = group_b - 4'(4 * q + i);
+        key[i]      = {sum[4*q+i], position};
+        no_last[i]  = (position == 4'd15) ? NONE : sum[4*q+i];
+        no_first[i] = (position == 4'd0) ? NONE : sum[4*q+i];
+      end
+      low_key  = (key[0] < key[1]) ? key[0] : key[1];
+      high_key = (key[2] < key[3]) ? key[2] : key[3];
+      best_quarter[q]     <= (low_key < high_key) ? low_key : high_key;
+      no_last_quarter[q]  <= min8(min8(no_last[0], no_last[1]), min8(no_last[2], no_last[3]));
+      no_first_quarter[q] <= min8(min8(no_first[0], no_first[1]), min8(no_first[2], no_first[3]));
+    end
+    sum_held <= sum;
+  end
+
+  // second half: 4 to 1
+  logic [11:0]      group_key;
+  logic [7:0]       group_no_last;
+  logic [7:0]       group_no_first;
+  logic [15:0][7:0] group_sums;
+  logic             merge_clk;
+
+  sgm_clock_gate u_merge_gate (
+    .clk     (clk),
+    .en      (tok_valid[11]),
+    .test_en (scan_en),
+    .gclk    (merge_clk)
+  );
+
+  always_ff @(posedge merge_clk) begin
+    logic [11:0] low_key;
+    logic [11:0] high_key;
+    low_key        = (best_quarter[0] < best_quarter[1]) ? best_quarter[0] : best_quarter[1];
+    high_key       = (best_quarter[2] < best_quarter[3]) ? best_quarter[2] : best_quarter[3];
+    group_key      <= (low_key < high_key) ? low_key : high_key;
+    group_no_last  <= min8(min8(no_last_quarter[0], no_last_quarter[1]), min8(no_last_quarter[2], no_last_quarter[3]));
+    group_no_first <= min8(min8(no_first_quarter[0], no_first_quarter[1]),
+                           min8(no_first_quarter[2], no_first_quarter[3]));
+    group_sums     <= sum_held;
+  end
+
+  // running state over the groups of a pixel
+  logic [2:0]       update_group;
+  logic [7:0]       group_min;
+  logic             new_best;
+  logic [7:0]       best_sum;
+  logic [3:0]       best_position;
+  logic [2:0]       best_group;
+  logic [3:0]       best_b;
+  logic [15:0][7:0] best_sums;
+  logic [7:0]       before_min;
+  logic [7:0]       previous_full;
+  logic [7:0]       previous_no_last;
+  logic [7:0]       next_full;
+  logic [7:0]       next_no_first;
+  logic [7:0]       after_min;
+  logic [7:0]       seen_min;
+  logic [7:0]       seen_min_but_last;
+  logic [7:0]       last_full;
+  logic [7:0]       last_no_last;
+  logic             best_clk;
+
+  assign update_group = tok_group[12];
+  assign group_min    = group_key[11:4];
+  assign new_best     = (update_group == 3'd0) | (group_min < best_sum);
+
+  sgm_clock_gate u_best_gate (
+    .clk     (clk),
+    .en      (tok_valid[12] & new_best),
+    .test_en (scan_en),
+    .gclk    (best_clk)
+  );
+
+  always_ff @(posedge best_clk) begin
+    best_sums <= group_sums;
+    best_b    <= group_b;
+  end
+
+  always_ff @(posedge clk) begin
+    if (tok_valid[12]) begin
+      if (new_best) begin
+        best_sum      <= group_min;
+        best_position <= group_key[3:0];
+        best_group    <= update_group;
+        next_full     <= NONE;
+        next_no_first <= NONE;
+        after_min     <= NONE;
+        if (update_group == 3'd0) begin
+          before_min       <= NONE;
+          previous_full    <= NONE;
+          previous_no_last <= NONE;
+        end else begin
+          before_min       <= seen_min_but_last;
+          previous_full    <= last_full;
+          previous_no_last <= last_no_last;
+        end
+      end else if (update_group == best_group + 3'd1) begin
+        next_full     <= group_min;
+        next_no_first <= group_no_first;
+      end else begin
+        after_min <= min8(after_min, group_min);
+      end
+      if (update_group == 3'd0) begin
+        seen_min          <= group_min;
+        seen_min_but_last <= NONE;
+      end else begin
+        seen_min          <= min8(seen_min, group_min);
+        seen_min_but_last <= seen_min;
+      end
+      last_full    <= group_min;
+      last_no_last <= group_no_last;
+    end
+  end
+
+  // final, first cycle: the best group without d1 - 1 to d1 + 1, first half, and the other parts
+  logic [3:0][7:0] within_quarter;
+  logic [7:0]      outside_min;
+  logic [7:0]      final_sum;
+  logic [6:0]      final_disparity;
+
+  always_ff @(posedge clk) begin
+    if (tok_valid[13] & (tok_group[13] == 3'd7)) begin
+      for (int q = 0; q < 4; q++) begin
+        logic [3:0][7:0] masked;
+        for (int i = 0; i < 4; i++) begin
+          logic [3:0] position;
+          logic [4:0] distance;
+          position  = best_b - 4'(4 * q + i);
+          distance  = {1'b0, position} - {1'b0, best_position};
+          masked[i] = ((distance == 5'd0) | (distance == 5'd1) | (distance == 5'h1f)) ? NONE : best_sums[4*q+i];
+        end
+        within_quarter[q] <= min8(min8(masked[0], masked[1]), min8(masked[2], masked[3]));
+      end
+      outside_min <= min8(min8(before_min, after_min),
+                          min8((best_position == 4'd0) ? previous_no_last : previous_full,
+                               (best_position == 4'd15) ? next_no_first : next_full));
+      final_sum       <= best_sum;
+      final_disparity <= {best_group, best_position};
+    end
+  end
+
+  // second cycle: 4 to 1
+  logic [7:0] within_min;
+  logic [7:0] second_outside;
+  logic [7:0] second_sum;
+  logic [6:0] second_disparity;
+
+  always_ff @(posedge clk) begin
+    if (tok_valid[14] & (tok_group[14] == 3'd7)) begin
+      within_min       <= min8(min8(within_quarter[0], within_quarter[1]), min8(within_quarter[2], within_quarter[3]));
+      second_outside   <= outside_min;
+      second_sum       <= final_sum;
+      second_disparity <= final_disparity;
+    end
+  end
+
+  // third cycle: uniqueness and the result word
+  always_ff @(posedge clk) begin
+    if (tok_valid[15] & (tok_group[15] == 3'd7)) begin
+      logic [7:0] second_cost;
+      logic [8:0] margin;
+      second_cost = min8(within_min, second_outside);
+      margin      = {1'b0, second_cost} - {1'b0, second_sum};
+      result      <= {(margin >= {1'b0, uniq}), second_sum, second_disparity};
+    end
+  end
+
+  assign result_valid = tok_valid[16] & (tok_group[16] == 3'd7);
+
+endmodule
