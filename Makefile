@@ -110,8 +110,8 @@ $(PART_BUILD)/equivalence/passed: $(PART_BUILD)/5_scan_stitch.odb scripts/drop_p
 	touch $@
 
 check-floorplan: $(PART_BUILD)/5_scan_stitch.odb
-	$(PYTHON) scripts/check_floorplan.py --def $(PART_BUILD)/5_scan_stitch.def \
-	  --settings flow/part/settings.tcl --report $(PART_BUILD)/5_scan_stitch.util
+	$(PYTHON) scripts/check_floorplan.py --def $(PART_BUILD)/5_scan_stitch.def --settings flow/part/settings.tcl \
+	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) --report $(PART_BUILD)/reports/floorplan.txt
 
 early-part: $(PART_BUILD)/5_scan_stitch.odb
 	signoff run signoff/$(PART).toml --early $(PART_BUILD)/5_scan_stitch.def

@@ -51,15 +51,17 @@ puts [format "Floorplan: cells %.1f um2 with scan, macros %.1f um2 (%d)" $cell_a
 # Macros by bank
 # A bank's macros share their address or enables, so the first of these pins whose nets split
 # the four 256x128 macros into two pairs tells the banks apart.
+# Macros of one master in word order: the word that holds lanes 0 to 7 first, as its
+# instance's index or low/high tells.
 proc macros_of {master_name} {
     global macros
     set found {}
     foreach inst $macros {
         if {[[$inst getMaster] getName] eq $master_name} {
-            lappend found [list [$inst getName] $inst]
+            lappend found [list [string map {low 0 high 1} [$inst getName]] $inst]
         }
     }
-    lmap pair [lsort -index 0 $found] { lindex $pair 1 }
+    lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }
 }
 proc net_on {inst pin} {
     [[$inst findITerm $pin] getNet] getName
@@ -121,7 +123,7 @@ proc lay_out_core {core_area} {
 
     # Row buffer: bank A's pair stacked at the west edge, bank B's pair one pin channel east of
     # it, and the 256x32 pair in a third column with bank A's on top. All are mirrored so that
-    # their pins face east. In each column the first macro by name (lanes 0 to 7) is the north one.
+    # their pins face east. In each column the word of lanes 0 to 7 is the north one.
     set master_a [[lindex $bank_a 0] getMaster]
     set column_w [expr {double([$master_a getWidth]) / $dbu}]
     set column_h [expr {double([$master_a getHeight]) / $dbu}]
@@ -186,9 +188,13 @@ puts [format "Floorplan: core %.2f x %.2f um, taps %.1f um2, utilization %.1f%% 
     [expr {$ux - $lx}] [expr {$uy - $ly}] $taps \
     [expr {100 * ($cell_area + $macro_area + $taps) / (($ux - $lx) * ($uy - $ly))}]]
 
-# Macros are fixed from here on
+# Macros are fixed from here on, and their keep-outs closed to cells
 foreach inst $macros {
     $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block \
+        [expr {[$box xMin] - round($macro_halo_x * $dbu)}] [expr {[$box yMin] - round($macro_halo_y * $dbu)}] \
+        [expr {[$box xMax] + round($macro_halo_x * $dbu)}] [expr {[$box yMax] + round($macro_halo_y * $dbu)}]
 }
 
 # Pins

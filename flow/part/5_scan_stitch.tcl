@@ -137,11 +137,15 @@ set roots [buffer_by_place $trunks 40.0 BUFx8_ASAP7_75t_R scan_en_trunk]
 buffer_by_place $roots 1e6 BUFx12_ASAP7_75t_R scan_en_root
 
 # Placement with the chains and the tree
+# The placement is legalized too, so that the checks see every cell in a row, on the rails and
+# clear of the keep-outs. Utilization is that of global placement, since no cell is added.
 global_connect
 global_placement -incremental -timing_driven -density $place_density
+detailed_placement
 
+check_placement -verbose
 check_constraints
-check_supplies 1
+check_supplies
 check_macros
 
 estimate_parasitics -placement

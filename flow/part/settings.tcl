@@ -23,7 +23,11 @@ set place_density     0.62
 set setup_margin      0.0
 
 # Left path: the registers that end each stage of the loop
-set loop_stages {}
+set loop_stages {
+    A  {*u_lane.left_cost*}
+    B1 {u_left_path.quarter_min*}
+    B2 {u_left_path.running_min* u_left_path.left_minimum*}
+}
 
 # Clock tree
 set cts_max_skew         30
