@@ -91,7 +91,19 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 # bridge_rst_n is taken asynchronously by the SoC into the bridge's AXI ports, so only its delay is bounded.
 set_max_delay 1000 -ignore_clock_latency -to [get_ports bridge_rst_n]
 
-# Scan ports
-# In this mode scan_en deselects every scan input, and nothing outside samples the chains' last flops.
+# Scan chains
+# scan_en deselects every scan input in this mode, and nothing outside samples the chains' last
+# flops, so the chains' shift budgets are given and then cut.
+set core_chains {0 1 2 3 4 5 6 7}
+set core_scan_inputs [get_ports [lmap chain $core_chains { string cat "scan_in\[" $chain "\]" }]]
+set core_scan_outputs [get_ports [lmap chain $core_chains { string cat "scan_out\[" $chain "\]" }]]
+set_input_delay {*}$core -max 3000 $core_scan_inputs
+set_input_delay {*}$core -min 0 $core_scan_inputs
+set_output_delay {*}$core -max 3000 $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
+set_input_delay {*}$fabric -max 3000 [get_ports {scan_in[8]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[8]}]
+set_output_delay {*}$fabric -max 3000 [get_ports {scan_out[8]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[8]}]
 set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]

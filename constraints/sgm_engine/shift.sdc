@@ -41,13 +41,13 @@ source /opt/signoff/sdc.tcl
 # Scan chains
 # Chains 0 to 7 shift on core_clk and chain 8 on hclk.
 set core_chains {0 1 2 3 4 5 6 7}
-set core_inputs [get_ports [lmap chain $core_chains { string cat "scan_in\[" $chain "\]" }]]
-set core_outputs [get_ports [lmap chain $core_chains { string cat "scan_out\[" $chain "\]" }]]
+set core_scan_inputs [get_ports [lmap chain $core_chains { string cat "scan_in\[" $chain "\]" }]]
+set core_scan_outputs [get_ports [lmap chain $core_chains { string cat "scan_out\[" $chain "\]" }]]
 set core [at_mean_arrival core_clk]
-set_input_delay {*}$core -max 3000 $core_inputs
-set_input_delay {*}$core -min 0 $core_inputs
-set_output_delay {*}$core -max 3000 $core_outputs
-set_output_delay {*}$core -min 0 $core_outputs
+set_input_delay {*}$core -max 3000 $core_scan_inputs
+set_input_delay {*}$core -min 0 $core_scan_inputs
+set_output_delay {*}$core -max 3000 $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
 set fabric [at_mean_arrival hclk]
 set_input_delay {*}$fabric -max 3000 [get_ports {scan_in[8]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[8]}]
@@ -56,9 +56,21 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[8]}]
 
 # Functional ports
 # While the chains shift, the tester drives only the clocks and the scan ports, and samples only
-# the scan outputs, so the bus and reset ports carry nothing to time.
-set_false_path -from [get_ports -filter "direction == input" {rd_axi_* wr_axi_* ahb_* hresetn}]
-set_false_path -to [get_ports -filter "direction == output" {rd_axi_* wr_axi_* ahb_* irq bridge_rst_n}]
+# the scan outputs, so the bus ports keep their functional budgets and are then cut.
+set axi_inputs [get_ports -filter "direction == input" {rd_axi_* wr_axi_*}]
+set axi_outputs [get_ports -filter "direction == output" {rd_axi_* wr_axi_*}]
+set_input_delay {*}$core -max 400 $axi_inputs
+set_input_delay {*}$core -min 0 $axi_inputs
+set_output_delay {*}$core -max 400 $axi_outputs
+set_output_delay {*}$core -min 0 $axi_outputs
+set ahb_inputs [get_ports -filter "direction == input" {ahb_* hresetn}]
+set ahb_outputs [get_ports -filter "direction == output" {ahb_* irq}]
+set_input_delay {*}$fabric -max 2200 $ahb_inputs
+set_input_delay {*}$fabric -min 0 $ahb_inputs
+set_output_delay {*}$fabric -max 2200 $ahb_outputs
+set_output_delay {*}$fabric -min 0 $ahb_outputs
+set_false_path -from [concat $axi_inputs $ahb_inputs]
+set_false_path -to [concat $axi_outputs $ahb_outputs]
 
 # Clock crossings
 # core_clk and hclk meet only at synchronizers and the four-phase job handshake, so each crossing is
