@@ -50,6 +50,8 @@ set part_w [um [$part_master getWidth]]
 set part_h [um [$part_master getHeight]]
 set pll_w  [um [$pll_master getWidth]]
 set pll_h  [um [$pll_master getHeight]]
+set row_height [um [[[$db findMaster TAPCELL_ASAP7_75t_R] getSite] getHeight]]
+set m5_pitch   [um [[[$db getTech] findLayer M5] getPitch]]
 
 # Die
 # The spine is the PLL keep-out and a stream corridor on each side. The interface strip below the
@@ -59,8 +61,11 @@ set die_w   [expr {2 * $die_margin + 2 * $part_w + $spine_w}]
 set die_h   [expr {2 * $die_margin + 2 * $part_h + $channel_height}]
 set strip_h [expr {max($strip_min_height, $cell_area / ($spine_w * $strip_density))}]
 
-# Rows fill the die. The margins beside the partitions lose theirs to the taps' halo.
-initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_w $die_h] -core_area [list 0 0 $die_w $die_h]
+# Rows fill the die but for two rows at the south and north edges, where the rails would get no
+# vias to the straps. The margins beside the partitions lose their rows to the taps' halo.
+set edge_rows [expr {2 * $row_height}]
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_w $die_h] \
+    -core_area [list 0 $edge_rows $die_w [expr {$die_h - $edge_rows}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 puts [format "Floorplan: die %.3f x %.3f um, partitions %.3f x %.3f um, spine %.3f um, strip %.1f um for %.0f um2 of cells" \
     $die_w $die_h $part_w $part_h $spine_w $strip_h $cell_area]
@@ -72,8 +77,8 @@ set north_y  [expr {$die_margin + $part_h + $channel_height}]
 # PLL
 # Centred in the spine on the interface strip, with its origin on the M5 track pitch so that its
 # north pins land on tracks
-set pll_x  [snap [expr {($spine_x0 + $spine_x1 - $pll_w) / 2}] 0.048]
-set pll_y  [snap [expr {$die_margin + $strip_h + $pll_halo}] 0.048]
+set pll_x  [snap [expr {($spine_x0 + $spine_x1 - $pll_w) / 2}] $m5_pitch]
+set pll_y  [snap [expr {$die_margin + $strip_h + $pll_halo}] $m5_pitch]
 set pll_x1 [expr {$pll_x + $pll_w}]
 set pll_y1 [expr {$pll_y + $pll_h}]
 place_macro -macro_name [$pll getName] -location [list $pll_x $pll_y] -orientation R0 -exact

@@ -14,11 +14,17 @@ set pin_end_margin    1.0
 
 # Power grid
 set core_strap_width  1.6
-set core_strap_pitch  12.0
+set core_strap_pitch  8.0
 set m7_strap_width    0.544
 set m7_strap_pitch    5.4
-set pll_strap_width   2.0
 set pll_feed_length   24.0
+
+# Drop estimate
+# The SoC's bumps for each core rail on a 50 um grid, the two rails offset by half a pitch, with
+# 16 um pads. The partition's power is the plan's estimate, since its view carries none.
+set bump_pitch        50.0
+set bump_size         16.0
+set part_power_w      0.057
 
 # Placement
 set min_routing_layer M2
