@@ -12,17 +12,18 @@ PYTHON      ?= python3
 
 THREADS     ?= 4
 
-# Kit: the slow corner of every threshold flavour, and the macros
+# Kit: every threshold flavour at a corner (SS, TT or FF), and the macros
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS    := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-SLOW_LIBS    := $(foreach vt,LVT RVT SLVT,\
-                  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-                  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-                  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-                  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
-                  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+corner_libs   = $(foreach vt,LVT RVT SLVT,\
+                  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+SLOW_LIBS    := $(call corner_libs,SS)
 MACROS       := fakeram_256x128 fakeram7_256x32 fakeram7_64x256
 MACRO_LIBS   := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
 MACRO_LEFS   := $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
@@ -49,7 +50,7 @@ TOP_BOXES   := $(PART) $(if $(PLL_LIB),,sgm_pll)
 TOP_SOURCES := $(RTL_COMMON) $(RTL_SPINE) $(wildcard rtl/part/$(PART).sv) $(if $(PLL_LIB),,models/sgm_pll.v)
 TOP_SDC     := constraints/$(TOP)/func.sdc
 
-.PHONY: all synth synth-part synth-top floorplan scan pdn place-global place-detail cts \
+.PHONY: all synth synth-part synth-top floorplan scan pdn place-global place-detail cts views \
         part equivalence-part early-part early-top check-floorplan lint-signoff test-model ci ci-part clean-part
 
 all: part
@@ -94,6 +95,20 @@ $(PART_BUILD)/6_place_detail.odb: $(PART_BUILD)/5_scan_stitch.odb flow/part/6_pl
 
 $(PART_BUILD)/7_cts.odb: $(PART_BUILD)/6_place_detail.odb flow/part/7_cts.tcl $(FLOW_COMMON) $(PART_SDCS)
 	$(call stage_env,$<,$@) $(call layout,flow/part/7_cts.tcl,$(PART_BUILD)/7_cts.log)
+
+# Views for the top, from the trial tree: one corner a session, since a session with several
+# corners gives every view the slow corner's clock-to-output.
+PART_VIEWS := $(PART_BUILD)/views
+VIEW_CORNER_slow    := SS
+VIEW_CORNER_typical := TT
+VIEW_CORNER_fast    := FF
+$(PART_VIEWS)/$(PART)_%.lib: $(PART_BUILD)/7_cts.odb flow/part/8_views.tcl $(FLOW_COMMON) $(PART_SDCS)
+	mkdir -p $(PART_VIEWS)
+	VIEW=$* VIEW_LIBS="$(call corner_libs,$(VIEW_CORNER_$*))" $(call stage_env,$<,$(PART_VIEWS)/$(PART).odb) \
+	  $(call layout,flow/part/8_views.tcl,$(PART_VIEWS)/$*.log)
+$(PART_VIEWS)/$(PART).lef: $(PART_VIEWS)/$(PART)_slow.lib
+
+views: $(PART_VIEWS)/$(PART).lef $(PART_VIEWS)/$(PART)_typical.lib $(PART_VIEWS)/$(PART)_fast.lib
 
 floorplan: $(PART_BUILD)/1_floorplan.odb
 scan: $(PART_BUILD)/2_scan.odb

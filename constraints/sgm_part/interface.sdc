@@ -1,21 +1,24 @@
 # sgm_part port budgets, drivers, loads and derates, shared by both modes
 
-# On-chip variation
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late 1.05 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late 1.05 -net_delay
+# On-chip variation, drivers and loads
+# The partition's timing views are written without derates and drivers: the top derates the
+# views itself, and a view would count the clock port's driver into every arc.
+if {![info exists partition_views]} {
+    set_timing_derate -early 0.95 -cell_delay
+    set_timing_derate -late 1.05 -cell_delay
+    set_timing_derate -early 0.95 -net_delay
+    set_timing_derate -late 1.05 -net_delay
 
-# The SRAM macros have a typical view only, so they get twice the derate.
-foreach macro {fakeram_256x128 fakeram7_256x32 fakeram7_64x256} {
-    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
-    set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+    # The SRAM macros have a typical view only, so they get twice the derate.
+    foreach macro {fakeram_256x128 fakeram7_256x32 fakeram7_64x256} {
+        set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+        set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+    }
+
+    # Every port meets a spine register beside the pin band, through at most one repeater.
+    set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports clk]
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 }
-
-# Drivers and loads
-# Every port meets a spine register beside the pin band, through at most one repeater.
-set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports clk]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -12,8 +12,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # Tree
 # The skew bound keeps the tree builder from trading skew for slack, since the partition's
 # leaves must stay within their window for the port budgets.
-clock_tree_synthesis -root_buf $cts_buffer -buf_list [list $cts_buffer $cts_leaf_buffer] \
-    -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew
 detailed_placement
 check_placement -verbose
 

@@ -24,15 +24,17 @@ set setup_margin      0.0
 
 # Left path: the registers that end each stage of the loop
 set loop_stages {
-    A  {*u_lane.left_cost*}
-    B1 {u_left_path.quarter_min*}
-    B2 {u_left_path.running_min* u_left_path.left_minimum*}
+    A    {*u_lane.left_cost*}
+    B1   {u_left_path.u_quarter* u_left_path.v_quarter*}
+    B2   {u_left_path.u_min* u_left_path.v_min*}
+    step {u_left_path.left_minimum*}
 }
 
 # Clock tree
+# SLVT buffers keep the tree of some 10,000 sinks within its insertion budget; LVT ones miss it by
+# about 10 ps. They are a few hundred cells, well inside the SLVT share.
+set cts_root_buffer      BUFx24_ASAP7_75t_SL
+set cts_buffers          {BUFx24_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 set cts_max_skew         30
-set cts_buffer           BUFx12f_ASAP7_75t_R
-set cts_leaf_buffer      BUFx4f_ASAP7_75t_R
-set cts_cluster_size     20
 set cts_insertion_budget 230
 set cts_leaf_window      50
