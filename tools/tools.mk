@@ -1,4 +1,8 @@
-# Commands and options of the installed tools; the Makefile names only the variables below.
+# Commands and options of the installed tools; the Makefile names only the macros below.
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
 
 # Synthesis: gatesyn, by tools/synth.tcl
 #   $(call synthesize,top,out_dir,sdc,sources,black_boxes,extra_libs)
@@ -49,6 +53,11 @@ define equivalence
 	  > job.yaml && eqcheck --config job.yaml > eqcheck.log 2>&1 \
 	  || (tail -30 eqcheck.log; exit 1)
 endef
-empty :=
-space := $(empty) $(empty)
-comma := ,
+
+# Simulation: poppy, in four states; the kit's sequential cell models give the clock gate.
+#   $(call simulate,top,sources,plusargs,log)
+define simulate
+	poppy sim --threads $(THREADS) --build-threads $(THREADS) --top $(1) --timescale 1ns/1ps \
+	  -v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(2) $(3) > $(4) 2>&1 \
+	  || (tail -20 $(4); exit 1)
+endef
