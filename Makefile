@@ -51,7 +51,7 @@ TOP_SOURCES := $(RTL_COMMON) $(RTL_SPINE) $(wildcard rtl/part/$(PART).sv) $(if $
 TOP_SDC     := constraints/$(TOP)/func.sdc
 
 .PHONY: all synth synth-part synth-top floorplan scan pdn place-global place-detail cts views \
-        part equivalence-part early-part early-top check-floorplan lint-signoff test-model ci ci-part clean-part
+        part equivalence-part early-part early-top check-floorplan lint-signoff test-model sim-part ci ci-part clean-part
 
 all: part
 
@@ -140,6 +140,11 @@ lint-signoff:
 
 test-model:
 	$(PYTHON) -m pytest -q tests
+
+# The partition bench in the simulator, outside CI (sign-off runs the benches itself)
+sim-part:
+	mkdir -p $(PART_BUILD)/sim
+	$(call simulate,sgm_part_tb,$(RTL_PART) $(wildcard models/fakeram*.v) tb/sgm_part_tb.sv,+test=workload +period_ns=1.0,$(PART_BUILD)/sim/workload.log)
 
 # CI: sign-off's source checks, the model, the partition through global placement with its
 # checks, equivalence of that netlist, and the early sign-off of both levels
