@@ -52,6 +52,8 @@ module sgm_part (
   logic [5:0]  pix_col;
   logic [1:0]  pix_row_slot;
   logic [3:0]  lane_b;
+  logic [3:0][15:0] lane_first;
+  logic [3:0][15:0] lane_last;
   logic [11:0] lane_x;
   logic        fresh_left;
   logic        fresh_top_left;
@@ -88,6 +90,8 @@ module sgm_part (
     .tok_valid            (tok_valid),
     .tok_group            (tok_group),
     .lane_b               (lane_b),
+    .lane_first           (lane_first),
+    .lane_last            (lane_last),
     .lane_x               (lane_x),
     .lane_fresh_left      (fresh_left),
     .lane_fresh_top_left  (fresh_top_left),
@@ -100,10 +104,11 @@ module sgm_part (
   logic         store_write;
   logic [5:0]   store_addr;
   logic [511:0] store_data;
-  logic [511:0] window;
-  logic         window_stage;
+  logic [511:0] read_data;
+  logic         read_stage;
+  logic         reduce_stage;
   logic         cost_stage;
-  logic [31:0]  left_vector;
+  logic [3:0][31:0] left_vector;
 
   sgm_part_input u_input (
     .clk         (clk),
@@ -131,8 +136,9 @@ module sgm_part (
     .store_write  (store_write),
     .store_addr   (store_addr),
     .store_data   (store_data),
-    .window       (window),
-    .window_stage (window_stage),
+    .read_data    (read_data),
+    .read_stage   (read_stage),
+    .reduce_stage (reduce_stage),
     .cost_stage   (cost_stage),
     .left_vector  (left_vector)
   );
@@ -143,9 +149,10 @@ module sgm_part (
   sgm_cost u_cost (
     .clk          (clk),
     .scan_en      (scan_en),
-    .window       (window),
+    .read_data    (read_data),
+    .read_stage   (read_stage),
     .left_vector  (left_vector),
-    .window_stage (window_stage),
+    .reduce_stage (reduce_stage),
     .cost_stage   (cost_stage),
     .select_valid (tok_valid[6]),
     .select_group (tok_group[6]),
@@ -155,19 +162,19 @@ module sgm_part (
   );
 
   // path histories
-  logic [15:0][5:0]      left_same;
   logic [15:0][5:0]      left_minus;
   logic [15:0][5:0]      left_plus;
-  logic [15:0]           left_minus_ok;
-  logic [15:0]           left_plus_ok;
-  logic [5:0]            left_minimum;
+  logic [15:0][5:0]      left_same;
+  logic [3:0][5:0]       left_minimum;
   logic [15:0][5:0]      left_next;
   logic [15:0][5:0]      left_cost;
-  logic [15:0][2:0][5:0] upper_same;
+  logic [15:0][7:0]      left_u;
+  logic [15:0][6:0]      left_v;
   logic [15:0][2:0][5:0] upper_minus;
   logic [15:0][2:0][5:0] upper_plus;
-  logic [15:0]           upper_minus_ok;
-  logic [15:0]           upper_plus_ok;
+  logic [15:0][2:0][5:0] upper_same;
+  logic [15:0][5:0]      right_late;
+  logic [15:0]           right_late_ok;
   logic [2:0][5:0]       upper_minimum;
   logic [15:0][2:0][5:0] upper_cost;
   logic [15:0][7:0]      sum;
@@ -175,21 +182,26 @@ module sgm_part (
   sgm_left_path u_left_path (
     .clk           (clk),
     .scan_en       (scan_en),
+    .s1_group      (tok_group[5]),
     .w_valid       (tok_valid[6]),
-    .w_group       (tok_group[6]),
     .a_valid       (tok_valid[8]),
     .a_group       (tok_group[8]),
-    .b1_valid      (tok_valid[9]),
-    .b2_valid      (tok_valid[10]),
-    .b2_group      (tok_group[10]),
+    .b1_valid      (tok_valid[8]),
+    .b2_valid      (tok_valid[9]),
+    .b2_group      (tok_group[9]),
+    .step_valid    (tok_valid[10]),
+    .step_group    (tok_group[10]),
     .lane_b        (lane_b),
+    .lane_first    (lane_first[0]),
+    .lane_last     (lane_last[0]),
+    .fresh_capture (tok_valid[8] & (tok_group[8] == 3'd0)),
+    .lane_fresh    (fresh_left),
     .left_next     (left_next),
-    .left_cost     (left_cost),
-    .left_same     (left_same),
+    .left_u        (left_u),
+    .left_v        (left_v),
     .left_minus    (left_minus),
     .left_plus     (left_plus),
-    .left_minus_ok (left_minus_ok),
-    .left_plus_ok  (left_plus_ok),
+    .left_same     (left_same),
     .left_minimum  (left_minimum)
   );
 
@@ -200,49 +212,51 @@ module sgm_part (
     .tok_group      (tok_group[16:3]),
     .pix_col        (pix_col),
     .lane_b         (lane_b),
+    .lane_first     (lane_first[3:1]),
+    .lane_last      (lane_last[3:1]),
     .upper_cost     (upper_cost),
-    .upper_same     (upper_same),
     .upper_minus    (upper_minus),
     .upper_plus     (upper_plus),
-    .upper_minus_ok (upper_minus_ok),
-    .upper_plus_ok  (upper_plus_ok),
+    .upper_same     (upper_same),
+    .right_late     (right_late),
+    .right_late_ok  (right_late_ok),
     .upper_minimum  (upper_minimum)
   );
 
-  // lanes, clocked while a group is in stages W to the sum
+  // lanes, clocked while a group is in stages S1 to the sum
   logic lane_clk;
 
   sgm_clock_gate u_lane_gate (
     .clk     (clk),
-    .en      (|tok_valid[9:6]),
+    .en      (|tok_valid[9:5]),
     .test_en (scan_en),
     .gclk    (lane_clk)
   );
 
   for (genvar j = 0; j < 16; j++) begin : g_lane
     sgm_lane u_lane (
-      .clk            (lane_clk),
-      .p1             (p1),
-      .p2             (p2),
-      .left_same      (left_same[j]),
-      .left_minus     (left_minus[j]),
-      .left_plus      (left_plus[j]),
-      .left_minus_ok  (left_minus_ok[j]),
-      .left_plus_ok   (left_plus_ok[j]),
-      .cost           (cost[j]),
-      .upper_same     (upper_same[j]),
-      .upper_minus    (upper_minus[j]),
-      .upper_plus     (upper_plus[j]),
-      .upper_minus_ok (upper_minus_ok[j]),
-      .upper_plus_ok  (upper_plus_ok[j]),
-      .upper_minimum  (upper_minimum),
-      .upper_fresh    ({fresh_top_right, fresh_top, fresh_top_left}),
-      .left_fresh     (fresh_left),
-      .left_minimum   (left_minimum),
-      .left_next      (left_next[j]),
-      .left_cost      (left_cost[j]),
-      .upper_cost     (upper_cost[j]),
-      .sum            (sum[j])
+      .clk           (lane_clk),
+      .p1            (p1),
+      .p2            (p2),
+      .left_minus    (left_minus[j]),
+      .left_plus     (left_plus[j]),
+      .left_same     (left_same[j]),
+      .upper_minus   (upper_minus[j]),
+      .upper_plus    (upper_plus[j]),
+      .upper_same    (upper_same[j]),
+      .right_late    (right_late[j]),
+      .right_late_ok (right_late_ok[j]),
+      .cost          (cost[j]),
+      .upper_minimum (upper_minimum),
+      .upper_fresh   ({fresh_top_right, fresh_top, fresh_top_left}),
+      .left_fresh    (fresh_left),
+      .left_minimum  (left_minimum[j/4]),
+      .left_next     (left_next[j]),
+      .left_u        (left_u[j]),
+      .left_v        (left_v[j]),
+      .left_cost     (left_cost[j]),
+      .upper_cost    (upper_cost[j]),
+      .sum           (sum[j])
     );
   end
 
@@ -256,6 +270,8 @@ module sgm_part (
     .tok_valid    (tok_valid[16:9]),
     .tok_group    (tok_group[16:9]),
     .lane_b       (lane_b),
+    .lane_first   (lane_first[0]),
+    .lane_last    (lane_last[0]),
     .uniq         (uniq),
     .sum          (sum),
     .result_valid (result_valid),

@@ -35,6 +35,8 @@ module sgm_part_ctrl #(
   output logic [TOKENS-1:0][2:0] tok_group,
 
   output logic [3:0]  lane_b,
+  output logic [3:0][15:0] lane_first,
+  output logic [3:0][15:0] lane_last,
   output logic [11:0] lane_x,
   output logic        lane_fresh_left,
   output logic        lane_fresh_top_left,
@@ -74,6 +76,8 @@ module sgm_part_ctrl #(
   logic [5:0]  strip_last;
   logic [5:0]  next_col;
   logic [11:0] next_row;
+  logic [11:0] next_x;
+  logic        next_row_last;
 
   // row slots complete in the store, results reserved in the output FIFO
   logic [2:0] rows_ready;
@@ -86,20 +90,49 @@ module sgm_part_ctrl #(
   logic       start;
   logic       row_done;
 
+  // The start conditions are taken a cycle early. None of them can turn false in between, since only a
+  // start consumes a row, a strip or a result place.
+  logic start_ready;
+
   assign slot_end = (slot == 4'd9);
-  assign start    = slot_end & (strip_active | queued) & (rows_ready != 3'd0) & (reserved < 3'(RESULT_SLOTS));
+  assign start    = slot_end & start_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_ready <= 1'b0;
+    end else begin
+      start_ready <= (strip_active | queued) & (rows_ready != 3'd0) & (reserved < 3'(RESULT_SLOTS));
+    end
+  end
 
   // position of the pixel to start
   logic [11:0] use_x0;
+  logic [11:0] use_x;
   logic [5:0]  use_last;
   logic [5:0]  use_col;
   logic [11:0] use_row;
+  logic        use_last_row;
 
   assign use_x0   = strip_active ? strip_x0 : queued_x0;
+  assign use_x    = strip_active ? next_x : queued_x0;
+
+  logic [11:0] next_x_step;
+  logic [11:0] queued_x_step;
+
+  assign next_x_step   = next_x + 12'd1;
+  assign queued_x_step = queued_x0 + 12'd1;
+
+  // the next row and whether the one after it is the strip's last, from the registers alone
+  logic [11:0] next_row_step;
+  logic        next_row_second;
+
+  assign next_row_step   = next_row + 12'd1;
+  assign next_row_second = (next_row + 12'd2 == cfg_rows_q);
   assign use_last = strip_active ? strip_last : queued_last;
   assign use_col  = strip_active ? next_col : 6'd0;
   assign use_row  = strip_active ? next_row : 12'd0;
-  assign row_done = start & (use_col == 6'd63);
+  assign use_last_row = strip_active ? next_row_last : (cfg_rows_q == 12'd1);
+  assign row_done = start & strip_active & (next_col == 6'd63);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -125,7 +158,7 @@ module sgm_part_ctrl #(
         queued <= 1'b1;
       end
       if (start) begin
-        strip_active <= (use_col != 6'd63) | (use_row + 12'd1 != cfg_rows_q);
+        strip_active <= (use_col != 6'd63) | ~use_last_row;
       end
     end
   end
@@ -139,11 +172,15 @@ module sgm_part_ctrl #(
       strip_x0   <= use_x0;
       strip_last <= use_last;
       if (use_col == 6'd63) begin
-        next_col <= 6'd0;
-        next_row <= use_row + 12'd1;
+        next_col      <= 6'd0;
+        next_row      <= strip_active ? next_row_step : 12'd1;
+        next_row_last <= strip_active ? next_row_second : (cfg_rows_q == 12'd2);
+        next_x        <= use_x0;
       end else begin
-        next_col <= use_col + 6'd1;
-        next_row <= use_row;
+        next_col      <= use_col + 6'd1;
+        next_row      <= use_row;
+        next_row_last <= use_last_row;
+        next_x        <= strip_active ? next_x_step : queued_x_step;
       end
     end
   end
@@ -183,7 +220,7 @@ module sgm_part_ctrl #(
     if (start) begin
       pix_col        <= use_col;
       pix_first_row  <= (use_row == 12'd0);
-      pix_x          <= use_x0 + {6'd0, use_col};
+      pix_x          <= use_x;
       pix_right_edge <= (use_col == 6'd63) | (use_col == use_last);
       pix_row_slot   <= read_row_slot;
     end
@@ -207,11 +244,23 @@ module sgm_part_ctrl #(
     tok_group[TOKENS-1:1] <= tok_group[TOKENS-2:0];
   end
 
+  // The left path reads its neighbours from cycle 5, so its copy of the lane masks is taken a cycle early.
+  always_ff @(posedge clk) begin
+    if (tok_valid[4] & (tok_group[4] == 3'd0)) begin
+      lane_first[0] <= 16'd1 << pix_col[3:0];
+      lane_last[0]  <= (16'd2 << pix_col[3:0]) | 16'(pix_col[3:0] == 4'd15);
+    end
+  end
+
   // Pixel fields for the lanes, held from cycle 6 to 15 of the pixel, since the slot registers move on
-  // at cycle 10.
+  // at cycle 10. The lane masks come in four copies, one for each path, to keep their fan-out low.
   always_ff @(posedge clk) begin
     if (tok_valid[5] & (tok_group[5] == 3'd0)) begin
       lane_b               <= pix_col[3:0];
+      for (int c = 1; c < 4; c++) begin
+        lane_first[c] <= 16'd1 << pix_col[3:0];
+        lane_last[c]  <= (16'd2 << pix_col[3:0]) | 16'(pix_col[3:0] == 4'd15);
+      end
       lane_x               <= pix_x;
       lane_fresh_left      <= (pix_col == 6'd0);
       lane_fresh_top_left  <= (pix_col == 6'd0) | pix_first_row;

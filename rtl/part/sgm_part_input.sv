@@ -67,9 +67,11 @@ module sgm_part_input (
     store_data <= {skid[skid_head], store_data[511:64]};
   end
 
-  // word and row-slot counters of the write side
+  // Word and row-slot counters of the write side, advanced a cycle after the write, which is safe since the
+  // next write is eight beats away.
   logic [3:0] word;
   logic [1:0] row_slot;
+  logic       written;
 
   assign store_addr = {row_slot, word};
 
@@ -96,19 +98,21 @@ module sgm_part_input (
       word        <= 4'd0;
       row_slot    <= 2'd0;
       row_written <= 1'b0;
+      written     <= 1'b0;
       vec_ready   <= 1'b0;
     end else begin
       skid_count  <= skid_count_next;
       fill        <= fill_next;
       vec_ready   <= (occupancy_next <= 5'd7);
-      row_written <= store_write & (word == 4'd15);
+      written     <= store_write;
+      row_written <= written & (word == 4'd15);
       if (beat_valid) begin
         skid_tail <= skid_tail + 2'd1;
       end
       if (skid_pop) begin
         skid_head <= skid_head + 2'd1;
       end
-      if (store_write) begin
+      if (written) begin
         word <= word + 4'd1;
         if (word == 4'd15) begin
           row_slot <= row_slot + 2'd1;

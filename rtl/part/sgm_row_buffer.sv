@@ -12,14 +12,16 @@ module sgm_row_buffer (
   input  logic [16:3][2:0] tok_group,
   input  logic [5:0]       pix_col,
   input  logic [3:0]       lane_b,
+  input  logic [2:0][15:0] lane_first,
+  input  logic [2:0][15:0] lane_last,
 
   input  logic [15:0][2:0][5:0] upper_cost,
 
-  output logic [15:0][2:0][5:0] upper_same,
   output logic [15:0][2:0][5:0] upper_minus,
   output logic [15:0][2:0][5:0] upper_plus,
-  output logic [15:0]           upper_minus_ok,
-  output logic [15:0]           upper_plus_ok,
+  output logic [15:0][2:0][5:0] upper_same,
+  output logic [15:0][5:0]      right_late,
+  output logic [15:0]           right_late_ok,
   output logic [2:0][5:0]       upper_minimum
 );
 
@@ -115,9 +117,7 @@ module sgm_row_buffer (
   logic [15:0][5:0]       right_hold;
   logic [5:0]             right_boundary;
   logic [8:0][15:0][5:0]  top_skew;
-  logic [5:0]             top_boundary;
   logic [16:0][15:0][5:0] top_left_skew;
-  logic [5:0]             top_left_boundary;
   logic                   right_clk;
   logic                   top_clk;
   logic                   top_left_clk;
@@ -143,13 +143,10 @@ module sgm_row_buffer (
     .gclk    (top_left_clk)
   );
 
-  // The boundary registers keep the one value of group g - 1 that group g needs for d - 1, since the
-  // group itself moves on in the same cycle.
   always_ff @(posedge right_clk) begin
     for (int j = 0; j < 16; j++) begin
       right_hold[j] <= entry[j][TOP_RIGHT];
     end
-    right_boundary <= right_hold[lane_b + 4'd2];
   end
 
   always_ff @(posedge top_clk) begin
@@ -159,7 +156,6 @@ module sgm_row_buffer (
     for (int k = 1; k < 9; k++) begin
       top_skew[k] <= top_skew[k-1];
     end
-    top_boundary <= top_skew[8][lane_b + 4'd1];
   end
 
   always_ff @(posedge top_left_clk) begin
@@ -169,36 +165,105 @@ module sgm_row_buffer (
     for (int k = 1; k < 17; k++) begin
       top_left_skew[k] <= top_left_skew[k-1];
     end
-    top_left_boundary <= top_left_skew[16][lane_b];
   end
 
-  // Histories for the lanes. The top path stays in its lane, the top-left path comes from lane j - 1 and
-  // the top-right path from lane j + 1, and d - 1 and d + 1 sit one lane further each way.
-  always_comb begin
-    for (int j = 0; j < 16; j++) begin
-      logic is_first;
-      logic is_last;
-      is_first = (4'(j) == lane_b);
-      is_last  = (4'(j) == lane_b + 4'd1);
-
-      upper_same[j][TOP]       = top_skew[8][j];
-      upper_minus[j][TOP]      = is_first ? top_boundary : top_skew[8][(j + 1) % 16];
-      upper_plus[j][TOP]       = is_last ? top_skew[7][(j + 15) % 16] : top_skew[8][(j + 15) % 16];
-
-      upper_same[j][TOP_LEFT]  = top_left_skew[16][(j + 15) % 16];
-      upper_minus[j][TOP_LEFT] = is_first ? top_left_boundary : top_left_skew[16][j];
-      upper_plus[j][TOP_LEFT]  = is_last ? top_left_skew[15][(j + 14) % 16] : top_left_skew[16][(j + 14) % 16];
-
-      upper_same[j][TOP_RIGHT]  = right_hold[(j + 1) % 16];
-      upper_minus[j][TOP_RIGHT] = is_first ? right_boundary : right_hold[(j + 2) % 16];
-      upper_plus[j][TOP_RIGHT]  = is_last ? entry[j][TOP_RIGHT] : right_hold[j];
-
-      upper_minus_ok[j] = ~(is_first & (tok_group[7] == 3'd0));
-      upper_plus_ok[j]  = ~(is_last & (tok_group[7] == 3'd7));
+  // The top-right's d - 1 term of the group's first lane comes from the group before, which has left the
+  // read register by the time it is needed, so its one value is kept in a boundary register.
+  always_ff @(posedge clk) begin
+    if (tok_valid[5]) begin
+      right_boundary <= entry[lane_b + 4'd2][TOP_RIGHT];
     end
   end
 
-  // minima of the new row: 16 to 4, then 4 to 1 and the running minimum
+  // Neighbours for stage S1 in cycle 6 + g. Group g of the row above is then in top_skew[7] and
+  // top_left_skew[15], with the groups after and before one place on either side. The top path stays in its
+  // lane, the top-left path comes from lane j - 1 and the top-right path from lane j + 1, and d - 1 and d + 1
+  // sit one lane further each way. The top-right's d + 1 term of the last lane arrives a cycle later.
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      logic no_minus;
+      logic no_plus;
+      no_minus = (tok_group[6] == 3'd0);
+      no_plus  = (tok_group[6] == 3'd7);
+
+      if (lane_first[TOP][j]) begin
+        upper_minus[j][TOP] = no_minus ? 6'd63 : top_skew[8][(j + 1) % 16];
+      end else begin
+        upper_minus[j][TOP] = top_skew[7][(j + 1) % 16];
+      end
+      if (lane_last[TOP][j]) begin
+        upper_plus[j][TOP] = no_plus ? 6'd63 : top_skew[6][(j + 15) % 16];
+      end else begin
+        upper_plus[j][TOP] = top_skew[7][(j + 15) % 16];
+      end
+
+      if (lane_first[TOP_LEFT][j]) begin
+        upper_minus[j][TOP_LEFT] = no_minus ? 6'd63 : top_left_skew[16][j];
+      end else begin
+        upper_minus[j][TOP_LEFT] = top_left_skew[15][j];
+      end
+      if (lane_last[TOP_LEFT][j]) begin
+        upper_plus[j][TOP_LEFT] = no_plus ? 6'd63 : top_left_skew[14][(j + 14) % 16];
+      end else begin
+        upper_plus[j][TOP_LEFT] = top_left_skew[15][(j + 14) % 16];
+      end
+
+      if (lane_first[TOP_RIGHT][j]) begin
+        upper_minus[j][TOP_RIGHT] = no_minus ? 6'd63 : right_boundary;
+      end else begin
+        upper_minus[j][TOP_RIGHT] = entry[(j + 2) % 16][TOP_RIGHT];
+      end
+      upper_plus[j][TOP_RIGHT] = lane_last[TOP_RIGHT][j] ? 6'd63 : entry[j][TOP_RIGHT];
+    end
+  end
+
+  // d itself for stage S2 in cycle 7 + g, and the late d + 1 term from the next group's entry
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      upper_same[j][TOP]       = top_skew[8][j];
+      upper_same[j][TOP_LEFT]  = top_left_skew[16][(j + 15) % 16];
+      upper_same[j][TOP_RIGHT] = right_hold[(j + 1) % 16];
+      right_late[j]            = entry[j][TOP_RIGHT];
+      right_late_ok[j]         = lane_last[TOP_RIGHT][j] & (tok_group[7] != 3'd7);
+    end
+  end
+
+  // lowest of four and of five values, by comparing every pair at once
+  function automatic logic [5:0] min4(input logic [3:0][5:0] x);
+    logic [3:0][5:0] pick;
+    for (int i = 0; i < 4; i++) begin
+      logic wins;
+      wins = 1'b1;
+      for (int k = 0; k < 4; k++) begin
+        if (k < i) begin
+          wins = wins & (x[i] < x[k]);
+        end else if (k > i) begin
+          wins = wins & (x[i] <= x[k]);
+        end
+      end
+      pick[i] = wins ? x[i] : 6'd0;
+    end
+    return pick[0] | pick[1] | pick[2] | pick[3];
+  endfunction
+
+  function automatic logic [5:0] min5(input logic [4:0][5:0] x);
+    logic [4:0][5:0] pick;
+    for (int i = 0; i < 5; i++) begin
+      logic wins;
+      wins = 1'b1;
+      for (int k = 0; k < 5; k++) begin
+        if (k < i) begin
+          wins = wins & (x[i] < x[k]);
+        end else if (k > i) begin
+          wins = wins & (x[i] <= x[k]);
+        end
+      end
+      pick[i] = wins ? x[i] : 6'd0;
+    end
+    return pick[0] | pick[1] | pick[2] | pick[3] | pick[4];
+  endfunction
+
+  // minima of the new row: 16 to 4, then 4 to 1 folded into the pixel's minimum
   logic [2:0][3:0][5:0] quarter_min;
   logic [2:0][5:0]      running_min;
 
@@ -206,11 +271,8 @@ module sgm_row_buffer (
     if (tok_valid[9]) begin
       for (int r = 0; r < 3; r++) begin
         for (int q = 0; q < 4; q++) begin
-          logic [5:0] low;
-          logic [5:0] high;
-          low  = (upper_cost[4*q][r] < upper_cost[4*q+1][r]) ? upper_cost[4*q][r] : upper_cost[4*q+1][r];
-          high = (upper_cost[4*q+2][r] < upper_cost[4*q+3][r]) ? upper_cost[4*q+2][r] : upper_cost[4*q+3][r];
-          quarter_min[r][q] <= (low < high) ? low : high;
+          quarter_min[r][q] <= min4({upper_cost[4*q+3][r], upper_cost[4*q+2][r], upper_cost[4*q+1][r],
+                                     upper_cost[4*q][r]});
         end
       end
     end
@@ -219,14 +281,10 @@ module sgm_row_buffer (
   always_ff @(posedge clk) begin
     if (tok_valid[10]) begin
       for (int r = 0; r < 3; r++) begin
-        logic [5:0] half_low;
-        logic [5:0] half_high;
-        logic [5:0] group_min;
-        half_low  = (quarter_min[r][0] < quarter_min[r][1]) ? quarter_min[r][0] : quarter_min[r][1];
-        half_high = (quarter_min[r][2] < quarter_min[r][3]) ? quarter_min[r][2] : quarter_min[r][3];
-        group_min = (half_low < half_high) ? half_low : half_high;
-        if ((tok_group[10] == 3'd0) | (group_min < running_min[r])) begin
-          running_min[r] <= group_min;
+        if (tok_group[10] == 3'd0) begin
+          running_min[r] <= min4(quarter_min[r]);
+        end else begin
+          running_min[r] <= min5({running_min[r], quarter_min[r]});
         end
       end
     end

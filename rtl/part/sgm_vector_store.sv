@@ -17,10 +17,11 @@ module sgm_vector_store (
   input  logic [5:0]   store_addr,
   input  logic [511:0] store_data,
 
-  output logic [511:0] window,
-  output logic         window_stage,
-  output logic         cost_stage,
-  output logic [31:0]  left_vector
+  output logic [511:0]     read_data,
+  output logic             read_stage,
+  output logic             reduce_stage,
+  output logic             cost_stage,
+  output logic [3:0][31:0] left_vector
 );
 
   logic [1:0] word_high;
@@ -53,8 +54,7 @@ module sgm_vector_store (
   end
 
   // macros: vector positions 0 to 7 and 8 to 15
-  logic [511:0] read_data;
-  logic         write_enable;
+  logic write_enable;
 
   assign write_enable = store_write & ~store_busy;
 
@@ -81,34 +81,22 @@ module sgm_vector_store (
   logic right_data;
   logic word_data;
 
+  assign read_stage = right_data;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       left_data    <= 1'b0;
       right_data   <= 1'b0;
       word_data    <= 1'b0;
-      window_stage <= 1'b0;
+      reduce_stage <= 1'b0;
       cost_stage   <= 1'b0;
     end else begin
       left_data    <= left_read;
       right_data   <= right_read;
       word_data    <= word_slot;
-      window_stage <= word_data;
-      cost_stage   <= window_stage;
+      reduce_stage <= word_data;
+      cost_stage   <= reduce_stage;
     end
-  end
-
-  // window register
-  logic window_clk;
-
-  sgm_clock_gate u_window_gate (
-    .clk     (clk),
-    .en      (right_data),
-    .test_en (scan_en),
-    .gclk    (window_clk)
-  );
-
-  always_ff @(posedge window_clk) begin
-    window <= read_data;
   end
 
   // left word, held for 16 pixels
@@ -126,10 +114,13 @@ module sgm_vector_store (
     left_word <= read_data;
   end
 
-  // the pixel's own left vector, ready for the first dot product in slot 3
+  // The pixel's own left vector, ready for the first word in slot 2, and taken straight from the macro when
+  // the left word is read in this pixel. Each of the four copies drives four lanes.
   always_ff @(posedge clk) begin
-    if (pix_valid & (pix_slot == 4'd2)) begin
-      left_vector <= left_word[pixel_b];
+    if (pix_valid & (pix_slot == 4'd1)) begin
+      for (int c = 0; c < 4; c++) begin
+        left_vector[c] <= (pixel_b == 4'd0) ? read_data[31:0] : left_word[pixel_b];
+      end
     end
   end
 

@@ -11,6 +11,8 @@ module sgm_winner (
   input  logic [16:9]      tok_valid,
   input  logic [16:9][2:0] tok_group,
   input  logic [3:0]       lane_b,
+  input  logic [15:0]      lane_first,
+  input  logic [15:0]      lane_last,
   input  logic [7:0]       uniq,
 
   input  logic [15:0][7:0] sum,
@@ -25,12 +27,42 @@ module sgm_winner (
     return (a < b) ? a : b;
   endfunction
 
-  // position of lane j in its group: d = 16 g + ((b - j) mod 16)
-  logic [3:0] group_b;
+  // lowest of four, by comparing every pair at once
+  function automatic logic [11:0] min4(input logic [3:0][11:0] x);
+    logic [3:0][11:0] pick;
+    for (int i = 0; i < 4; i++) begin
+      logic wins;
+      wins = 1'b1;
+      for (int k = 0; k < 4; k++) begin
+        if (k < i) begin
+          wins = wins & (x[i] < x[k]);
+        end else if (k > i) begin
+          wins = wins & (x[i] <= x[k]);
+        end
+      end
+      pick[i] = wins ? x[i] : 12'd0;
+    end
+    return pick[0] | pick[1] | pick[2] | pick[3];
+  endfunction
+
+  function automatic logic [7:0] min4_sum(input logic [3:0][7:0] x);
+    logic [11:0] low;
+    low = min4({{x[3], 4'd0}, {x[2], 4'd0}, {x[1], 4'd0}, {x[0], 4'd0}});
+    return low[11:4];
+  endfunction
+
+  // position of lane j in its group, d = 16 g + ((b - j) mod 16), and the lanes of positions 0 and 15
+  logic [15:0][3:0] position;
+  logic [15:0]      first_lane;
+  logic [15:0]      last_lane;
 
   always_ff @(posedge clk) begin
     if (tok_valid[9] & (tok_group[9] == 3'd0)) begin
-      group_b <= lane_b;
+      for (int j = 0; j < 16; j++) begin
+        position[j] <= lane_b - 4'(j);
+      end
+      first_lane <= lane_first;
+      last_lane  <= lane_last;
     end
   end
 
@@ -53,20 +85,14 @@ module sgm_winner (
       logic [3:0][11:0] key;
       logic [3:0][7:0]  no_last;
       logic [3:0][7:0]  no_first;
-      logic [11:0]      low_key;
-      logic [11:0]      high_key;
       for (int i = 0; i < 4; i++) begin
-        logic [3:0] position;
-        position    = group_b - 4'(4 * q + i);
-        key[i]      = {sum[4*q+i], position};
-        no_last[i]  = (position == 4'd15) ? NONE : sum[4*q+i];
-        no_first[i] = (position == 4'd0) ? NONE : sum[4*q+i];
+        key[i]      = {sum[4*q+i], position[4*q+i]};
+        no_last[i]  = last_lane[4*q+i] ? NONE : sum[4*q+i];
+        no_first[i] = first_lane[4*q+i] ? NONE : sum[4*q+i];
       end
-      low_key  = (key[0] < key[1]) ? key[0] : key[1];
-      high_key = (key[2] < key[3]) ? key[2] : key[3];
-      best_quarter[q]     <= (low_key < high_key) ? low_key : high_key;
-      no_last_quarter[q]  <= min8(min8(no_last[0], no_last[1]), min8(no_last[2], no_last[3]));
-      no_first_quarter[q] <= min8(min8(no_first[0], no_first[1]), min8(no_first[2], no_first[3]));
+      best_quarter[q]     <= min4(key);
+      no_last_quarter[q]  <= min4_sum(no_last);
+      no_first_quarter[q] <= min4_sum(no_first);
     end
     sum_held <= sum;
   end
@@ -76,6 +102,7 @@ module sgm_winner (
   logic [7:0]       group_no_last;
   logic [7:0]       group_no_first;
   logic [15:0][7:0] group_sums;
+  logic [15:0]      group_near;
   logic             merge_clk;
 
   sgm_clock_gate u_merge_gate (
@@ -86,15 +113,19 @@ module sgm_winner (
   );
 
   always_ff @(posedge merge_clk) begin
-    logic [11:0] low_key;
-    logic [11:0] high_key;
-    low_key        = (best_quarter[0] < best_quarter[1]) ? best_quarter[0] : best_quarter[1];
-    high_key       = (best_quarter[2] < best_quarter[3]) ? best_quarter[2] : best_quarter[3];
-    group_key      <= (low_key < high_key) ? low_key : high_key;
-    group_no_last  <= min8(min8(no_last_quarter[0], no_last_quarter[1]), min8(no_last_quarter[2], no_last_quarter[3]));
-    group_no_first <= min8(min8(no_first_quarter[0], no_first_quarter[1]),
-                           min8(no_first_quarter[2], no_first_quarter[3]));
+    group_key      <= min4(best_quarter);
+    group_no_last  <= min4_sum(no_last_quarter);
+    group_no_first <= min4_sum(no_first_quarter);
     group_sums     <= sum_held;
+  end
+
+  // lanes within one disparity of the group's best
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      logic [4:0] distance;
+      distance      = {1'b0, position[j]} - {1'b0, group_key[3:0]};
+      group_near[j] = (distance == 5'd0) | (distance == 5'd1) | (distance == 5'h1f);
+    end
   end
 
   // running state over the groups of a pixel
@@ -104,7 +135,7 @@ module sgm_winner (
   logic [7:0]       best_sum;
   logic [3:0]       best_position;
   logic [2:0]       best_group;
-  logic [3:0]       best_b;
+  logic [15:0]      best_near;
   logic [15:0][7:0] best_sums;
   logic [7:0]       before_min;
   logic [7:0]       previous_full;
@@ -131,7 +162,7 @@ module sgm_winner (
 
   always_ff @(posedge best_clk) begin
     best_sums <= group_sums;
-    best_b    <= group_b;
+    best_near <= group_near;
   end
 
   always_ff @(posedge clk) begin
@@ -170,9 +201,9 @@ module sgm_winner (
     end
   end
 
-  // final, first cycle: the best group without d1 - 1 to d1 + 1, first half, and the other parts
+  // final, first cycle: the best group without d1 - 1 to d1 + 1 to quarters, and the other parts in pairs
   logic [3:0][7:0] within_quarter;
-  logic [7:0]      outside_min;
+  logic [1:0][7:0] outside_pair;
   logic [7:0]      final_sum;
   logic [6:0]      final_disparity;
 
@@ -181,45 +212,43 @@ module sgm_winner (
       for (int q = 0; q < 4; q++) begin
         logic [3:0][7:0] masked;
         for (int i = 0; i < 4; i++) begin
-          logic [3:0] position;
-          logic [4:0] distance;
-          position  = best_b - 4'(4 * q + i);
-          distance  = {1'b0, position} - {1'b0, best_position};
-          masked[i] = ((distance == 5'd0) | (distance == 5'd1) | (distance == 5'h1f)) ? NONE : best_sums[4*q+i];
+          masked[i] = best_near[4*q+i] ? NONE : best_sums[4*q+i];
         end
-        within_quarter[q] <= min8(min8(masked[0], masked[1]), min8(masked[2], masked[3]));
+        within_quarter[q] <= min4_sum(masked);
       end
-      outside_min <= min8(min8(before_min, after_min),
-                          min8((best_position == 4'd0) ? previous_no_last : previous_full,
-                               (best_position == 4'd15) ? next_no_first : next_full));
+      outside_pair[0] <= min8(before_min, after_min);
+      outside_pair[1] <= min8((best_position == 4'd0) ? previous_no_last : previous_full,
+                              (best_position == 4'd15) ? next_no_first : next_full);
       final_sum       <= best_sum;
       final_disparity <= {best_group, best_position};
     end
   end
 
-  // second cycle: 4 to 1
+  // second cycle: 4 to 1, and the outside minimum
   logic [7:0] within_min;
-  logic [7:0] second_outside;
+  logic [7:0] outside_min;
   logic [7:0] second_sum;
   logic [6:0] second_disparity;
 
   always_ff @(posedge clk) begin
     if (tok_valid[14] & (tok_group[14] == 3'd7)) begin
-      within_min       <= min8(min8(within_quarter[0], within_quarter[1]), min8(within_quarter[2], within_quarter[3]));
-      second_outside   <= outside_min;
+      within_min       <= min4_sum(within_quarter);
+      outside_min      <= min8(outside_pair[0], outside_pair[1]);
       second_sum       <= final_sum;
       second_disparity <= final_disparity;
     end
   end
 
-  // third cycle: uniqueness and the result word
+  // third cycle: s2 - s1 >= UNIQ holds when it holds for both parts of s2
   always_ff @(posedge clk) begin
     if (tok_valid[15] & (tok_group[15] == 3'd7)) begin
-      logic [7:0] second_cost;
-      logic [8:0] margin;
-      second_cost = min8(within_min, second_outside);
-      margin      = {1'b0, second_cost} - {1'b0, second_sum};
-      result      <= {(margin >= {1'b0, uniq}), second_sum, second_disparity};
+      logic [8:0] within_margin;
+      logic [8:0] outside_margin;
+      logic       is_unique;
+      within_margin  = {1'b0, within_min} - {1'b0, second_sum};
+      outside_margin = {1'b0, outside_min} - {1'b0, second_sum};
+      is_unique      = (within_margin >= {1'b0, uniq}) & (outside_margin >= {1'b0, uniq});
+      result         <= {is_unique, second_sum, second_disparity};
     end
   end
 
