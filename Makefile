@@ -125,6 +125,7 @@ $(PART_BUILD)/equivalence/passed: $(PART_BUILD)/5_scan_stitch.odb scripts/drop_p
 	touch $@
 
 check-floorplan: $(PART_BUILD)/5_scan_stitch.odb
+	mkdir -p $(PART_BUILD)/reports
 	$(PYTHON) scripts/check_floorplan.py --def $(PART_BUILD)/5_scan_stitch.def --settings flow/part/settings.tcl \
 	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) --report $(PART_BUILD)/reports/floorplan.txt
 
