@@ -162,6 +162,7 @@ proc lay_out_core {core_area} {
 
     # Keep-outs and taps
     # The halo closes the pin channels to cells, so no row piece there is too short for a tap.
+    # Taps 25 um apart, staggered from row to row, keep every cell within the kit's 30 um of one.
     tapcell -distance 25 \
         -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
         -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y -row_min_width 14

@@ -35,16 +35,19 @@ report_failing_paths -format tsv -slack_max 50 -file $reports/6_place_detail.fai
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_place_detail.limits.rpt
 report_design_area
 
-# Left-path loop, one report a stage
+# Left-path loop, the worst path into each stage
+set loop [open $reports/6_place_detail.loop.rpt w]
 foreach {stage pattern} $loop_stages {
     set ends [get_cells -quiet $pattern]
     if {![llength $ends]} {
         error "Placement: no register of loop stage $stage matches $pattern"
     }
     with_output_to_variable text { report_checks -path_delay max -to $ends -format full -digits 1 }
-    puts "Loop stage $stage ($pattern)"
-    puts $text
+    regexp {(-?[0-9.]+)\s+slack} $text -> slack
+    puts "Loop stage $stage: slack $slack ps"
+    puts $loop "Loop stage $stage ($pattern)\n$text"
 }
+close $loop
 
 write_db $::env(OUT_DB)
 write_def [file rootname $::env(OUT_DB)].def
