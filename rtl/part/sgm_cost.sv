@@ -9,7 +9,7 @@ module sgm_cost (
 
   input  logic [511:0]     read_data,
   input  logic             read_stage,
-  input  logic [3:0][31:0] left_vector,
+  input  logic [7:0][31:0] left_vector,
   input  logic             reduce_stage,
   input  logic             cost_stage,
 
@@ -159,7 +159,7 @@ module sgm_cost (
   always_ff @(posedge state_clk) begin
     for (int j = 0; j < 16; j++) begin
       logic [32:0][10:0] rows;
-      rows = product_rows(left_vector[j/4], read_data[32*j +: 32]);
+      rows = product_rows(left_vector[j/2], read_data[32*j +: 32]);
       for (int level = 0; level < 4; level++) begin
         rows = carry_save(rows);
       end

@@ -33,7 +33,6 @@ module sgm_lane (
   output logic [7:0] left_u,
   output logic [6:0] left_v,
 
-  output logic [5:0]      left_cost,
   output logic [2:0][5:0] upper_cost,
   output logic [7:0]      sum
 );
@@ -102,6 +101,7 @@ module sgm_lane (
   // the sign of v + m - u, which runs beside the subtraction instead of after it.
   logic [7:0] left_step;
   logic [8:0] left_margin;
+  logic [5:0] left_cost;
 
   always_comb begin
     left_step   = left_u - {2'b0, left_minimum};

@@ -9,7 +9,7 @@ module sgm_left_path (
   input  logic clk,
   input  logic scan_en,
 
-  input  logic [2:0] s1_group,
+  input  logic [2:0] s1_group_next,
   input  logic       w_valid,
   input  logic       a_valid,
   input  logic [2:0] a_group,
@@ -18,7 +18,6 @@ module sgm_left_path (
   input  logic [2:0] b2_group,
   input  logic       step_valid,
   input  logic [2:0] step_group,
-  input  logic [3:0] lane_b,
   input  logic [15:0] lane_first,
   input  logic [15:0] lane_last,
   input  logic        fresh_capture,
@@ -86,13 +85,24 @@ module sgm_left_path (
   // Lane b holds the group's first disparity and lane b + 1 its last, so their outer neighbours come from
   // the groups before and after. Stage S1 reads the neighbours a cycle before stage W, when group g sits at
   // position 1 of the ring (position 0 for group 0, which is read before the pixel's first rotation).
+  // group 0 and group 7 of stage S1, decoded a cycle early, one copy a lane
+  logic [15:0] s1_first;
+  logic [15:0] s1_last;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 16; c++) begin
+      s1_first[c] <= (s1_group_next == 3'd0);
+      s1_last[c]  <= (s1_group_next == 3'd7);
+    end
+  end
+
   always_comb begin
     for (int j = 0; j < 16; j++) begin
       logic [5:0] minus_inner;
       logic [5:0] minus_outer;
       logic [5:0] plus_inner;
       logic [5:0] plus_outer;
-      if (s1_group == 3'd0) begin
+      if (s1_first[j]) begin
         minus_inner = ring[0][j];
         minus_outer = 6'd63;
         plus_inner  = ring[0][(j + 14) % 16];
@@ -101,7 +111,7 @@ module sgm_left_path (
         minus_inner = ring[1][j];
         minus_outer = ring[0][j];
         plus_inner  = ring[1][(j + 14) % 16];
-        plus_outer  = (s1_group == 3'd7) ? 6'd63 : ring[2][(j + 14) % 16];
+        plus_outer  = s1_last[j] ? 6'd63 : ring[2][(j + 14) % 16];
       end
       left_minus[j] = lane_first[j] ? minus_outer : minus_inner;
       left_plus[j]  = lane_last[j] ? plus_outer : plus_inner;

@@ -108,7 +108,7 @@ module sgm_part (
   logic         read_stage;
   logic         reduce_stage;
   logic         cost_stage;
-  logic [3:0][31:0] left_vector;
+  logic [7:0][31:0] left_vector;
 
   sgm_part_input u_input (
     .clk         (clk),
@@ -167,7 +167,6 @@ module sgm_part (
   logic [15:0][5:0]      left_same;
   logic [3:0][5:0]       left_minimum;
   logic [15:0][5:0]      left_next;
-  logic [15:0][5:0]      left_cost;
   logic [15:0][7:0]      left_u;
   logic [15:0][6:0]      left_v;
   logic [15:0][2:0][5:0] upper_minus;
@@ -182,7 +181,7 @@ module sgm_part (
   sgm_left_path u_left_path (
     .clk           (clk),
     .scan_en       (scan_en),
-    .s1_group      (tok_group[5]),
+    .s1_group_next (tok_group[4]),
     .w_valid       (tok_valid[6]),
     .a_valid       (tok_valid[8]),
     .a_group       (tok_group[8]),
@@ -191,7 +190,6 @@ module sgm_part (
     .b2_group      (tok_group[9]),
     .step_valid    (tok_valid[10]),
     .step_group    (tok_group[10]),
-    .lane_b        (lane_b),
     .lane_first    (lane_first[0]),
     .lane_last     (lane_last[0]),
     .fresh_capture (tok_valid[8] & (tok_group[8] == 3'd0)),
@@ -208,8 +206,8 @@ module sgm_part (
   sgm_row_buffer u_row_buffer (
     .clk            (clk),
     .scan_en        (scan_en),
-    .tok_valid      (tok_valid[16:3]),
-    .tok_group      (tok_group[16:3]),
+    .tok_valid      (tok_valid[10:3]),
+    .tok_group      (tok_group[10:3]),
     .pix_col        (pix_col),
     .lane_b         (lane_b),
     .lane_first     (lane_first[3:1]),
@@ -254,7 +252,6 @@ module sgm_part (
       .left_next     (left_next[j]),
       .left_u        (left_u[j]),
       .left_v        (left_v[j]),
-      .left_cost     (left_cost[j]),
       .upper_cost    (upper_cost[j]),
       .sum           (sum[j])
     );

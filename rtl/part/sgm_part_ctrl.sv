@@ -78,6 +78,7 @@ module sgm_part_ctrl #(
   logic [11:0] next_row;
   logic [11:0] next_x;
   logic        next_row_last;
+  logic        next_col_last;
 
   // row slots complete in the store, results reserved in the output FIFO
   logic [2:0] rows_ready;
@@ -88,20 +89,24 @@ module sgm_part_ctrl #(
   logic [3:0] slot;
   logic       slot_end;
   logic       start;
+  logic [2:0] start_copy;
   logic       row_done;
 
-  // The start conditions are taken a cycle early. None of them can turn false in between, since only a
-  // start consumes a row, a strip or a result place.
-  logic start_ready;
+  // The start is decided a cycle early, in slot 8. None of its conditions can turn false in between, since
+  // only a start consumes a row, a strip or a result place. Copies enable the strip, position and pixel
+  // registers.
+  logic start_next;
 
-  assign slot_end = (slot == 4'd9);
-  assign start    = slot_end & start_ready;
+  assign slot_end   = (slot == 4'd9);
+  assign start_next = (slot == 4'd8) & (strip_active | queued) & (rows_ready != 3'd0) & (reserved < 3'(RESULT_SLOTS));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      start_ready <= 1'b0;
+      start      <= 1'b0;
+      start_copy <= 3'd0;
     end else begin
-      start_ready <= (strip_active | queued) & (rows_ready != 3'd0) & (reserved < 3'(RESULT_SLOTS));
+      start      <= start_next;
+      start_copy <= {3{start_next}};
     end
   end
 
@@ -112,6 +117,7 @@ module sgm_part_ctrl #(
   logic [5:0]  use_col;
   logic [11:0] use_row;
   logic        use_last_row;
+  logic        use_last_col;
 
   assign use_x0   = strip_active ? strip_x0 : queued_x0;
   assign use_x    = strip_active ? next_x : queued_x0;
@@ -132,7 +138,8 @@ module sgm_part_ctrl #(
   assign use_col  = strip_active ? next_col : 6'd0;
   assign use_row  = strip_active ? next_row : 12'd0;
   assign use_last_row = strip_active ? next_row_last : (cfg_rows_q == 12'd1);
-  assign row_done = start & strip_active & (next_col == 6'd63);
+  assign use_last_col = strip_active & next_col_last;
+  assign row_done = start & strip_active & next_col_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -151,14 +158,14 @@ module sgm_part_ctrl #(
       strip_active <= 1'b0;
       cfg_credit   <= 1'b0;
     end else begin
-      cfg_credit <= start & ~strip_active;
-      if (start & ~strip_active) begin
+      cfg_credit <= start_copy[0] & ~strip_active;
+      if (start_copy[0] & ~strip_active) begin
         queued <= 1'b0;
       end else if (cfg_valid_q) begin
         queued <= 1'b1;
       end
-      if (start) begin
-        strip_active <= (use_col != 6'd63) | ~use_last_row;
+      if (start_copy[0]) begin
+        strip_active <= ~use_last_col | ~use_last_row;
       end
     end
   end
@@ -168,10 +175,11 @@ module sgm_part_ctrl #(
       queued_x0   <= cfg_x0_q;
       queued_last <= cfg_last_q;
     end
-    if (start) begin
+    if (start_copy[1]) begin
       strip_x0   <= use_x0;
       strip_last <= use_last;
-      if (use_col == 6'd63) begin
+      next_col_last <= ~use_last_col & (use_col == 6'd62);
+      if (use_last_col) begin
         next_col      <= 6'd0;
         next_row      <= strip_active ? next_row_step : 12'd1;
         next_row_last <= strip_active ? next_row_second : (cfg_rows_q == 12'd2);
@@ -217,7 +225,7 @@ module sgm_part_ctrl #(
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (start_copy[2]) begin
       pix_col        <= use_col;
       pix_first_row  <= (use_row == 12'd0);
       pix_x          <= use_x;

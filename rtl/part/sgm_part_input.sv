@@ -75,9 +75,11 @@ module sgm_part_input (
 
   assign store_addr = {row_slot, word};
 
+  // Ready looks at the beats held now and the one arriving, a bound that ignores a write in this cycle and
+  // so lowers ready at most a cycle early.
   logic [2:0] skid_count_next;
   logic [3:0] fill_next;
-  logic [4:0] occupancy_next;
+  logic [4:0] occupancy_bound;
 
   always_comb begin
     skid_count_next = skid_count + {2'd0, beat_valid} - {2'd0, skid_pop};
@@ -86,7 +88,7 @@ module sgm_part_input (
     end else begin
       fill_next = fill + {3'd0, skid_pop};
     end
-    occupancy_next = {2'd0, skid_count_next} + {1'b0, fill_next};
+    occupancy_bound = {2'd0, skid_count} + {1'b0, fill} + {4'd0, beat_valid};
   end
 
   always_ff @(posedge clk) begin
@@ -103,7 +105,7 @@ module sgm_part_input (
     end else begin
       skid_count  <= skid_count_next;
       fill        <= fill_next;
-      vec_ready   <= (occupancy_next <= 5'd7);
+      vec_ready   <= (occupancy_bound <= 5'd7);
       written     <= store_write;
       row_written <= written & (word == 4'd15);
       if (beat_valid) begin

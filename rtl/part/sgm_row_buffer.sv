@@ -8,8 +8,8 @@ module sgm_row_buffer (
   input  logic clk,
   input  logic scan_en,
 
-  input  logic [16:3]      tok_valid,
-  input  logic [16:3][2:0] tok_group,
+  input  logic [10:3]      tok_valid,
+  input  logic [10:3][2:0] tok_group,
   input  logic [5:0]       pix_col,
   input  logic [3:0]       lane_b,
   input  logic [2:0][15:0] lane_first,
@@ -179,37 +179,44 @@ module sgm_row_buffer (
   // top_left_skew[15], with the groups after and before one place on either side. The top path stays in its
   // lane, the top-left path comes from lane j - 1 and the top-right path from lane j + 1, and d - 1 and d + 1
   // sit one lane further each way. The top-right's d + 1 term of the last lane arrives a cycle later.
+  logic [2:0] no_minus;
+  logic [2:0] no_plus;
+  logic       late_ok;
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 3; r++) begin
+      no_minus[r] <= (tok_group[5] == 3'd0);
+      no_plus[r]  <= (tok_group[5] == 3'd7);
+    end
+    late_ok <= (tok_group[6] != 3'd7);
+  end
+
   always_comb begin
     for (int j = 0; j < 16; j++) begin
-      logic no_minus;
-      logic no_plus;
-      no_minus = (tok_group[6] == 3'd0);
-      no_plus  = (tok_group[6] == 3'd7);
-
       if (lane_first[TOP][j]) begin
-        upper_minus[j][TOP] = no_minus ? 6'd63 : top_skew[8][(j + 1) % 16];
+        upper_minus[j][TOP] = no_minus[TOP] ? 6'd63 : top_skew[8][(j + 1) % 16];
       end else begin
         upper_minus[j][TOP] = top_skew[7][(j + 1) % 16];
       end
       if (lane_last[TOP][j]) begin
-        upper_plus[j][TOP] = no_plus ? 6'd63 : top_skew[6][(j + 15) % 16];
+        upper_plus[j][TOP] = no_plus[TOP] ? 6'd63 : top_skew[6][(j + 15) % 16];
       end else begin
         upper_plus[j][TOP] = top_skew[7][(j + 15) % 16];
       end
 
       if (lane_first[TOP_LEFT][j]) begin
-        upper_minus[j][TOP_LEFT] = no_minus ? 6'd63 : top_left_skew[16][j];
+        upper_minus[j][TOP_LEFT] = no_minus[TOP_LEFT] ? 6'd63 : top_left_skew[16][j];
       end else begin
         upper_minus[j][TOP_LEFT] = top_left_skew[15][j];
       end
       if (lane_last[TOP_LEFT][j]) begin
-        upper_plus[j][TOP_LEFT] = no_plus ? 6'd63 : top_left_skew[14][(j + 14) % 16];
+        upper_plus[j][TOP_LEFT] = no_plus[TOP_LEFT] ? 6'd63 : top_left_skew[14][(j + 14) % 16];
       end else begin
         upper_plus[j][TOP_LEFT] = top_left_skew[15][(j + 14) % 16];
       end
 
       if (lane_first[TOP_RIGHT][j]) begin
-        upper_minus[j][TOP_RIGHT] = no_minus ? 6'd63 : right_boundary;
+        upper_minus[j][TOP_RIGHT] = no_minus[TOP_RIGHT] ? 6'd63 : right_boundary;
       end else begin
         upper_minus[j][TOP_RIGHT] = entry[(j + 2) % 16][TOP_RIGHT];
       end
@@ -224,7 +231,7 @@ module sgm_row_buffer (
       upper_same[j][TOP_LEFT]  = top_left_skew[16][(j + 15) % 16];
       upper_same[j][TOP_RIGHT] = right_hold[(j + 1) % 16];
       right_late[j]            = entry[j][TOP_RIGHT];
-      right_late_ok[j]         = lane_last[TOP_RIGHT][j] & (tok_group[7] != 3'd7);
+      right_late_ok[j]         = lane_last[TOP_RIGHT][j] & late_ok;
     end
   end
 

@@ -21,7 +21,7 @@ module sgm_vector_store (
   output logic             read_stage,
   output logic             reduce_stage,
   output logic             cost_stage,
-  output logic [3:0][31:0] left_vector
+  output logic [7:0][31:0] left_vector
 );
 
   logic [1:0] word_high;
@@ -115,10 +115,10 @@ module sgm_vector_store (
   end
 
   // The pixel's own left vector, ready for the first word in slot 2, and taken straight from the macro when
-  // the left word is read in this pixel. Each of the four copies drives four lanes.
+  // the left word is read in this pixel. Each of the eight copies drives two lanes.
   always_ff @(posedge clk) begin
     if (pix_valid & (pix_slot == 4'd1)) begin
-      for (int c = 0; c < 4; c++) begin
+      for (int c = 0; c < 8; c++) begin
         left_vector[c] <= (pixel_b == 4'd0) ? read_data[31:0] : left_word[pixel_b];
       end
     end

@@ -1,8 +1,8 @@
 // Winner and uniqueness. Each group's 16 sums are reduced in two cycles to the group's lowest pair (S, d) and
 // to its minima without its first and without its last disparity. Groups arrive in order of disparity, so
 // the second cost can be kept exactly: besides the best pair we keep the minimum of the groups before the
-// best group's neighbours, the neighbour groups' minima with and without their facing ends, the minimum of
-// the groups after, and the best group's own sums. After group 7 the best group's sums are reduced without
+// best group's neighbours, each neighbour group's minimum (without its facing end where d1 sits at the best
+// group's edge), the minimum of the groups after, and the best group's own sums. After group 7 the best group's sums are reduced without
 // d1 - 1 to d1 + 1 and everything is combined into {unique, s1, d1}.
 module sgm_winner (
   input  logic clk,
@@ -138,10 +138,8 @@ module sgm_winner (
   logic [15:0]      best_near;
   logic [15:0][7:0] best_sums;
   logic [7:0]       before_min;
-  logic [7:0]       previous_full;
-  logic [7:0]       previous_no_last;
-  logic [7:0]       next_full;
-  logic [7:0]       next_no_first;
+  logic [7:0]       previous_part;
+  logic [7:0]       next_part;
   logic [7:0]       after_min;
   logic [7:0]       seen_min;
   logic [7:0]       seen_min_but_last;
@@ -149,13 +147,27 @@ module sgm_winner (
   logic [7:0]       last_no_last;
   logic             best_clk;
 
+  // The update stage's valid and group-0 flag come from own registers, in copies for the best pair, the
+  // neighbour groups, the minima of the groups seen and the clock gate, since they enable most of this state.
+  logic [3:0] update_valid;
+  logic [2:0] update_first;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      update_valid[c] <= tok_valid[11];
+    end
+    for (int c = 0; c < 3; c++) begin
+      update_first[c] <= (tok_group[11] == 3'd0);
+    end
+  end
+
   assign update_group = tok_group[12];
   assign group_min    = group_key[11:4];
-  assign new_best     = (update_group == 3'd0) | (group_min < best_sum);
+  assign new_best     = update_first[0] | (group_min < best_sum);
 
   sgm_clock_gate u_best_gate (
     .clk     (clk),
-    .en      (tok_valid[12] & new_best),
+    .en      (update_valid[3] & new_best),
     .test_en (scan_en),
     .gclk    (best_clk)
   );
@@ -166,30 +178,43 @@ module sgm_winner (
   end
 
   always_ff @(posedge clk) begin
-    if (tok_valid[12]) begin
+    if (update_valid[0] & new_best) begin
+      best_sum      <= group_min;
+      best_position <= group_key[3:0];
+      best_group    <= update_group;
+    end
+  end
+
+  // the fold of the groups after the best's neighbour, formed beside the new-best compare
+  logic [7:0] after_fold;
+
+  assign after_fold = min8(after_min, group_min);
+
+  always_ff @(posedge clk) begin
+    if (update_valid[1]) begin
+      // The group before the best counts without its last disparity when d1 is the best group's first,
+      // and the group after without its first when d1 is the last.
       if (new_best) begin
-        best_sum      <= group_min;
-        best_position <= group_key[3:0];
-        best_group    <= update_group;
-        next_full     <= NONE;
-        next_no_first <= NONE;
-        after_min     <= NONE;
-        if (update_group == 3'd0) begin
-          before_min       <= NONE;
-          previous_full    <= NONE;
-          previous_no_last <= NONE;
+        next_part <= NONE;
+        after_min <= NONE;
+        if (update_first[1]) begin
+          before_min    <= NONE;
+          previous_part <= NONE;
         end else begin
-          before_min       <= seen_min_but_last;
-          previous_full    <= last_full;
-          previous_no_last <= last_no_last;
+          before_min    <= seen_min_but_last;
+          previous_part <= (group_key[3:0] == 4'd0) ? last_no_last : last_full;
         end
       end else if (update_group == best_group + 3'd1) begin
-        next_full     <= group_min;
-        next_no_first <= group_no_first;
+        next_part <= (best_position == 4'd15) ? group_no_first : group_min;
       end else begin
-        after_min <= min8(after_min, group_min);
+        after_min <= after_fold;
       end
-      if (update_group == 3'd0) begin
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (update_valid[2]) begin
+      if (update_first[2]) begin
         seen_min          <= group_min;
         seen_min_but_last <= NONE;
       end else begin
@@ -217,8 +242,7 @@ module sgm_winner (
         within_quarter[q] <= min4_sum(masked);
       end
       outside_pair[0] <= min8(before_min, after_min);
-      outside_pair[1] <= min8((best_position == 4'd0) ? previous_no_last : previous_full,
-                              (best_position == 4'd15) ? next_no_first : next_full);
+      outside_pair[1] <= min8(previous_part, next_part);
       final_sum       <= best_sum;
       final_disparity <= {best_group, best_position};
     end
