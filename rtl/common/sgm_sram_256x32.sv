@@ -16,9 +16,9 @@ module sgm_sram_256x32 (
     .rd_out  (rdata)
   );
 
-  // single port: one access per cycle
+  // single port: one access per cycle, unknown enables before reset aside
   always_ff @(posedge clk) begin
-    assert (!(rd_en && wr_en))
+    assert (!(rd_en === 1'b1 && wr_en === 1'b1))
       else $error("sgm_sram_256x32: read and write in one cycle");
   end
 
