@@ -51,7 +51,7 @@ TOP_SOURCES := $(RTL_COMMON) $(RTL_SPINE) $(wildcard rtl/part/$(PART).sv) $(if $
 TOP_SDC     := constraints/$(TOP)/func.sdc
 
 .PHONY: all synth synth-part synth-top floorplan scan pdn place-global place-detail cts views \
-        part equivalence-part early-part early-top check-floorplan lint-signoff test-model sim-part ci ci-part clean-part
+        part equivalence-part early-part early-top check-floorplan lint-signoff lint-part lint-top test-model sim-part ci ci-part clean-part
 
 all: part
 
@@ -135,8 +135,10 @@ early-part: $(PART_BUILD)/5_scan_stitch.odb
 early-top: $(TOP_BUILD)/synth/$(TOP).v
 	signoff run signoff/$(TOP).toml --early $(or $(TOP_PLACED_DEF),$(TOP_BUILD)/synth/$(TOP).v)
 
-lint-signoff:
+lint-signoff: lint-part lint-top
+lint-part:
 	signoff run signoff/$(PART).toml --only lock,design,bench
+lint-top:
 	signoff run signoff/$(TOP).toml --only lock,design,bench
 
 test-model:
