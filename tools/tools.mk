@@ -31,7 +31,7 @@ define equivalence
 	gatesyn ref --top $(1) --threads $(THREADS) $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) \
 	  $(foreach port,$(6),--remove-port $(port)) --findings $(2)/in/ref.findings -o $(2)/in/ref.v $(5) \
 	  > $(2)/ref.log 2>&1 || (tail -20 $(2)/ref.log; exit 1)
-	python3 scripts/drop_ports.py --top $(1) $(foreach port,$(6),--port $(port)) $(3) $(2)/in/netlist.v
+	$(PYTHON) scripts/drop_ports.py --top $(1) $(foreach port,$(6),--port $(port)) $(3) $(2)/in/netlist.v
 	cp -r $(4) $(2)/in/stages
 	cd $$(realpath $(2)) && printf '%s\n' \
 	  "input_paths:" \
