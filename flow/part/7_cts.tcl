@@ -28,6 +28,7 @@ report_clock_latency -digits 1
 report_clock_skew -digits 1
 report_worst_slack -max
 report_tns
+report_worst_slack -min
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 \
     > $reports/7_cts.setup.rpt
 
