@@ -83,6 +83,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name partitions -macro -cells {sgm_part} -voltage_domains CORE
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.08 0.08}
 
+# pdngen reports the PLL's VSS pins cut off from the grid; the straps drawn below join them.
 pdngen
 foreach keepout $keepouts {
     odb::dbObstruction_destroy $keepout
