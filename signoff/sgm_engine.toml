@@ -44,3 +44,33 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# The bridge's AXI flops, 460 ps down the bridge's tree from core_clk_out
+[[timing.clock]]
+name = "bridge_clk"
+modes = ["func"]
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func"]
+input_ns = [0.0, 2.2]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["rd_axi_*", "wr_axi_*", "ahb_*", "irq", "hresetn"]
+modes = ["shift"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["hclk", "ref_clk", "rst_n", "bridge_rst_n", "core_clk_out"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
