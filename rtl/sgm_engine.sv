@@ -73,6 +73,7 @@ module sgm_engine (
 
   // registers
   logic        start_request;
+  logic        fabric_up;
   logic [24:0] left_base;
   logic [24:0] right_base;
   logic [24:0] in_stride;
@@ -110,6 +111,7 @@ module sgm_engine (
     .core_ack      (core_ack),
     .pll_lock      (pll_lock),
     .start_request (start_request),
+    .fabric_up     (fabric_up),
     .left_base     (left_base),
     .right_base    (right_base),
     .in_stride     (in_stride),
@@ -144,7 +146,7 @@ module sgm_engine (
     .clk             (core_clk),
     .rst_n           (core_rst_n),
     .start_request   (start_request),
-    .hresetn         (hresetn),
+    .fabric_up       (fabric_up),
     .left_base       (left_base),
     .right_base      (right_base),
     .in_stride       (in_stride),

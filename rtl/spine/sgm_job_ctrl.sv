@@ -6,7 +6,7 @@ module sgm_job_ctrl (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        start_request,
-  input  logic        hresetn,
+  input  logic        fabric_up,
   input  logic [24:0] left_base,
   input  logic [24:0] right_base,
   input  logic [24:0] in_stride,
@@ -38,7 +38,7 @@ module sgm_job_ctrl (
 );
 
   logic request_seen;
-  logic fabric_up;
+  logic fabric_seen;
   logic take;
   logic job_end;
 
@@ -49,14 +49,14 @@ module sgm_job_ctrl (
     .q     (request_seen)
   );
 
-  sgm_sync u_hresetn_sync (
+  sgm_sync u_fabric_sync (
     .clk   (clk),
     .rst_n (1'b1),
-    .d     (hresetn),
-    .q     (fabric_up)
+    .d     (fabric_up),
+    .q     (fabric_seen)
   );
 
-  assign take = request_seen & fabric_up & ~ack & ~busy;
+  assign take = request_seen & fabric_seen & ~ack & ~busy;
 
   // The start pulse cycle is left out, because the masters still show the previous job's idle state.
   assign job_end = busy & ~job_start & all_written;
@@ -70,7 +70,7 @@ module sgm_job_ctrl (
       job_start <= 1'b0;
     end else begin
       job_start <= take;
-      if (!fabric_up || !request_seen) begin
+      if (!fabric_seen || !request_seen) begin
         ack <= 1'b0;
       end else if (take) begin
         ack <= 1'b1;

@@ -1,6 +1,7 @@
 // Normalizer: four pixel stacks a cycle become four 32-bit vectors of eight 4-bit samples. Each stack is
 // made zero-mean, its L1 norm gives a leading-one position p and a five-bit table index, and each
 // sample is then rounded against seven thresholds of that table entry instead of being multiplied.
+// The last stage's codes are decoded on the way into the stream FIFOs.
 // Scaling a sample by 2**(12 - p) turns the rounding of e * T * 14 / 2**(p + 8) into the comparison of
 // a 12-bit value with ceil((2m - 1) * 2**19 / (14 * T)) for m = 1 to 7, which gives the same codes.
 module sgm_normalizer (
@@ -44,15 +45,28 @@ module sgm_normalizer (
 
   localparam logic [32*LEVELS*12-1:0] THRESHOLD_TABLE = threshold_table();
 
+  // a >= b as a tree over three 4-bit groups, which is shallower than a borrow chain
+  function automatic logic at_least(input logic [11:0] a, input logic [11:0] b);
+    logic [2:0] greater;
+    logic [2:0] equal;
+    for (int group = 0; group < 3; group++) begin
+      greater[group] = (a[4*group +: 4] > b[4*group +: 4]);
+      equal[group] = (a[4*group +: 4] == b[4*group +: 4]);
+    end
+    return greater[2] | (equal[2] & (greater[1] | (equal[1] & (greater[0] | equal[0]))));
+  endfunction
+
   // valid, owner and zero-burst flag
   logic       valid_1;
   logic       valid_2;
   logic       valid_3;
   logic       valid_4;
+  logic       valid_5;
   logic [1:0] owner_1;
   logic [1:0] owner_2;
   logic [1:0] owner_3;
   logic [1:0] owner_4;
+  logic [1:0] owner_5;
   logic       zero_1;
   logic       zero_2;
   logic       zero_3;
@@ -64,11 +78,13 @@ module sgm_normalizer (
       valid_2 <= 1'b0;
       valid_3 <= 1'b0;
       valid_4 <= 1'b0;
+      valid_5 <= 1'b0;
     end else begin
       valid_1 <= in_valid;
       valid_2 <= valid_1;
       valid_3 <= valid_2;
       valid_4 <= valid_3;
+      valid_5 <= valid_4;
     end
   end
 
@@ -77,6 +93,7 @@ module sgm_normalizer (
   logic clk_2;
   logic clk_3;
   logic clk_4;
+  logic clk_5;
 
   sgm_clock_gate u_gate_1 (
     .clk     (clk),
@@ -106,6 +123,13 @@ module sgm_normalizer (
     .gclk    (clk_4)
   );
 
+  sgm_clock_gate u_gate_5 (
+    .clk     (clk),
+    .en      (valid_4),
+    .test_en (scan_en),
+    .gclk    (clk_5)
+  );
+
   always_ff @(posedge clk_1) begin
     owner_1 <= in_owner;
     zero_1 <= in_zero;
@@ -126,131 +150,173 @@ module sgm_normalizer (
     zero_4 <= zero_3;
   end
 
-  assign out_valid = valid_4;
-  assign out_owner = owner_4;
+  always_ff @(posedge clk_5) begin
+    owner_5 <= owner_4;
+  end
+
+  assign out_valid = valid_5;
+  assign out_owner = owner_5;
 
   for (genvar pixel = 0; pixel < PIXELS; pixel++) begin : g_pixel
 
-    // stage 1: sum of the stack
-    logic [7:0][7:0] samples_in;
-    logic [10:0]     sum_in;
-    logic [7:0][7:0] samples_1;
-    logic [10:0]     sum_1;
+    // stage 1: the stack's sum
+    logic [7:0][7:0]  samples_in;
+    logic [7:0][10:0] stack;
+    logic [10:0]      sum_carry_in;
+    logic [10:0]      sum_save_in;
+    logic [7:0][7:0]  samples_1;
+    logic [10:0]      sum_1;
 
     assign samples_in = in_data[64*pixel +: 64];
 
-    always_comb begin
-      sum_in = '0;
-      for (int k = 0; k < 8; k++) begin
-        sum_in = sum_in + 11'(samples_in[k]);
-      end
+    for (genvar k = 0; k < 8; k++) begin : g_stack
+      assign stack[k] = 11'(samples_in[k]);
     end
+
+    sgm_carry_save #(
+      .WIDTH (11)
+    ) u_sum (
+      .operands (stack),
+      .carry    (sum_carry_in),
+      .save     (sum_save_in)
+    );
 
     always_ff @(posedge clk_1) begin
       samples_1 <= samples_in;
-      sum_1 <= sum_in;
+      sum_1 <= sum_carry_in + sum_save_in;
     end
 
-    // stage 2: magnitude and sign of 8 s - sum
-    logic [7:0][10:0] magnitude_2_in;
-    logic [7:0]       negative_2_in;
-    logic [7:0][10:0] magnitude_2;
-    logic [7:0]       negative_2;
+    // stage 2: 8 s - sum
+    logic [7:0][11:0] centered_2_in;
+    logic [7:0][11:0] centered_2;
 
     for (genvar k = 0; k < 8; k++) begin : g_center
-      logic [11:0] above;
-      logic [11:0] below;
-      assign above = {1'b0, samples_1[k], 3'b000} - {1'b0, sum_1};
-      assign below = {1'b0, sum_1} - {1'b0, samples_1[k], 3'b000};
-      assign negative_2_in[k] = above[11];
-      assign magnitude_2_in[k] = above[11] ? below[10:0] : above[10:0];
+      assign centered_2_in[k] = {1'b0, samples_1[k], 3'b000} - {1'b0, sum_1};
     end
 
     always_ff @(posedge clk_2) begin
-      magnitude_2 <= magnitude_2_in;
-      negative_2 <= negative_2_in;
+      centered_2 <= centered_2_in;
     end
 
-    // stage 3: L1 norm
-    logic [12:0]      norm_3_in;
-    logic [12:0]      norm_3;
+    // stage 3: half the L1 norm, and the magnitudes
+    // The samples sum to zero, so the norm is twice the sum of the positive ones, which needs no
+    // negation ahead of the adder tree.
+    logic [7:0][11:0] positive;
+    logic [7:0][10:0] magnitude_3_in;
+    logic [7:0]       negative_3_in;
+    logic [11:0]      half_carry_in;
+    logic [11:0]      half_save_in;
+    logic [11:0]      half_carry_3;
+    logic [11:0]      half_save_3;
     logic [7:0][10:0] magnitude_3;
     logic [7:0]       negative_3;
 
-    always_comb begin
-      norm_3_in = '0;
-      for (int k = 0; k < 8; k++) begin
-        norm_3_in = norm_3_in + 13'(magnitude_2[k]);
-      end
+    for (genvar k = 0; k < 8; k++) begin : g_magnitude
+      logic [11:0] negated;
+      assign negative_3_in[k] = centered_2[k][11];
+      assign negated = -centered_2[k];
+      assign positive[k] = negative_3_in[k] ? 12'd0 : centered_2[k];
+      assign magnitude_3_in[k] = negative_3_in[k] ? negated[10:0] : centered_2[k][10:0];
     end
+
+    sgm_carry_save #(
+      .WIDTH (12)
+    ) u_norm (
+      .operands (positive),
+      .carry    (half_carry_in),
+      .save     (half_save_in)
+    );
 
     always_ff @(posedge clk_3) begin
-      norm_3 <= norm_3_in;
-      magnitude_3 <= magnitude_2;
-      negative_3 <= negative_2;
+      half_carry_3 <= half_carry_in;
+      half_save_3 <= half_save_in;
+      magnitude_3 <= magnitude_3_in;
+      negative_3 <= negative_3_in;
     end
 
-    // stage 4: leading-one shift and table index
-    logic [3:0]       shift_4_in;
-    logic [12:0]      aligned_norm;
-    logic [3:0]       shift_4;
+    // stage 4: norm, its leading one and the table index
+    logic [12:0]      norm;
+    logic [12:0]      lead_in;
+    logic [4:0]       index_4_in;
+    logic [12:0]      lead_4;
     logic [4:0]       index_4;
     logic [7:0][10:0] magnitude_4;
     logic [7:0]       negative_4;
 
+    assign norm = {half_carry_3 + half_save_3, 1'b0};
+
+    // one-hot leading one; a norm of 0 leaves it empty, and then every sample is 0 too
     always_comb begin
-      shift_4_in = 4'd12;
+      lead_in = '0;
       for (int bit_index = 0; bit_index < 13; bit_index++) begin
-        if (norm_3[bit_index]) begin
-          shift_4_in = 4'(12 - bit_index);
-        end
+        lead_in[bit_index] = norm[bit_index] & ~|(norm >> (bit_index + 1));
       end
     end
 
-    assign aligned_norm = norm_3 << shift_4_in;
+    // the five bits below the leading one, zeros filled in below bit 0
+    always_comb begin
+      index_4_in = '0;
+      for (int bit_index = 1; bit_index < 13; bit_index++) begin
+        index_4_in = index_4_in | ({5{lead_in[bit_index]}} & 5'({norm, 5'd0} >> bit_index));
+      end
+    end
 
     always_ff @(posedge clk_4) begin
-      shift_4 <= shift_4_in;
-      index_4 <= aligned_norm[11:7];
+      lead_4 <= lead_in;
+      index_4 <= index_4_in;
       magnitude_4 <= magnitude_3;
       negative_4 <= negative_3;
     end
 
-    // stage 5: compare with the thresholds, straight into the stream FIFO
-    logic [LEVELS*12-1:0] entry;
-    logic                 index_zero;
+    // stage 5: scale the samples and compare them with the thresholds of the table entry
+    logic [LEVELS*12-1:0]      entry;
+    logic                      index_zero;
+    logic [7:0][LEVELS-1:0]    reached_5_in;
+    logic [7:0][LEVELS-1:0]    reached_5;
+    logic [7:0]                negative_5;
 
     assign entry = THRESHOLD_TABLE[LEVELS*12*index_4 +: LEVELS*12];
     assign index_zero = (index_4 == 5'd0);
 
     for (genvar k = 0; k < 8; k++) begin : g_sample
-      logic [22:0]       shifted;
       logic [11:0]       scaled;
       logic [LEVELS-1:0] reached;
-      logic [2:0]        level;
-      logic [3:0]        code;
+      logic              tie;
 
-      // a sample is below 2**p, so the scaled value fits 12 bits
-      assign shifted = 23'(magnitude_4[k]) << shift_4;
-      assign scaled = shifted[11:0];
-
-      for (genvar m = 0; m < LEVELS; m++) begin : g_level
-        assign reached[m] = (scaled >= entry[12*m +: 12]);
+      // Shift by 12 - p as a one-hot select. A sample is below 2**p, so the result fits 12 bits.
+      always_comb begin
+        scaled = '0;
+        for (int bit_index = 0; bit_index < 13; bit_index++) begin
+          scaled = scaled | ({12{lead_4[bit_index]}} & 12'({magnitude_4[k], 12'd0} >> bit_index));
+        end
       end
 
-      // reached is a thermometer code. At index 0 the fourth threshold is met exactly by
-      // 1024, where a negative sample rounds towards zero.
-      logic tie;
-      logic [LEVELS-1:0] reached_signed;
+      for (genvar m = 0; m < LEVELS; m++) begin : g_level
+        assign reached[m] = at_least(scaled, entry[12*m +: 12]);
+      end
 
+      // At index 0 the fourth threshold is met exactly by 1024, where a negative sample rounds
+      // towards zero.
       assign tie = negative_4[k] & index_zero & (scaled == 12'd1024);
-      assign reached_signed = reached & ~(LEVELS'(tie) << 3);
-      assign level[2] = reached_signed[3];
-      assign level[1] = reached_signed[5] | (reached_signed[1] & ~reached_signed[3]);
-      assign level[0] = reached_signed[6] | (reached_signed[4] & ~reached_signed[5])
-                      | (reached_signed[2] & ~reached_signed[3]) | (reached_signed[0] & ~reached_signed[1]);
-      assign code = negative_4[k] ? 4'(-{1'b0, level}) : {1'b0, level};
-      assign out_data[32*pixel + 4*k +: 4] = zero_4 ? 4'd0 : code;
+      assign reached_5_in[k] = zero_4 ? '0 : (reached & ~(LEVELS'(tie) << 3));
+    end
+
+    always_ff @(posedge clk_5) begin
+      reached_5 <= reached_5_in;
+      negative_5 <= negative_4;
+    end
+
+    // reached is a thermometer code of the rounded magnitude; the codes go straight to the FIFOs
+    for (genvar k = 0; k < 8; k++) begin : g_code
+      logic [2:0] level;
+      logic [3:0] code;
+
+      assign level[2] = reached_5[k][3];
+      assign level[1] = reached_5[k][5] | (reached_5[k][1] & ~reached_5[k][3]);
+      assign level[0] = reached_5[k][6] | (reached_5[k][4] & ~reached_5[k][5])
+                      | (reached_5[k][2] & ~reached_5[k][3]) | (reached_5[k][0] & ~reached_5[k][1]);
+      assign code = negative_5[k] ? 4'(-{1'b0, level}) : {1'b0, level};
+      assign out_data[32*pixel + 4*k +: 4] = code;
     end
 
   end

@@ -1,4 +1,5 @@
-// Registered AXI output with a skid copy, so the ready pin only steers the load of the output register
+// Registered AXI output with a skid copy, so the ready pin only steers the load of the output register.
+// The copy takes every pushed word, so that its load does not wait for the pin.
 module sgm_output_skid #(
   parameter int unsigned WIDTH = 32
 ) (
@@ -41,7 +42,7 @@ module sgm_output_skid #(
     if (main_free && (copy_valid || push)) begin
       main_data <= copy_valid ? copy_data : in_data;
     end
-    if (!main_free && push) begin
+    if (push) begin
       copy_data <= in_data;
     end
   end

@@ -24,6 +24,7 @@ module sgm_regs (
   input  logic        core_ack,
   input  logic        pll_lock,
   output logic        start_request,
+  output logic        fabric_up,
   output logic [24:0] left_base,
   output logic [24:0] right_base,
   output logic [24:0] in_stride,
@@ -337,6 +338,16 @@ module sgm_regs (
     end else if (commit && write_word == ADDR_PLL_CTRL) begin
       pll_pwrdn <= ahb_hwdata[0];
       pll_fbdiv <= ahb_hwdata[14:8];
+    end
+  end
+
+  // Register side out of reset, for the core's synchronizer. It is a register so that the core samples
+  // an hclk flop and not the reset pin.
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      fabric_up <= 1'b0;
+    end else begin
+      fabric_up <= 1'b1;
     end
   end
 

@@ -37,6 +37,7 @@ module sgm_write_master (
 
   typedef enum logic [1:0] {
     STATE_IDLE,
+    STATE_PREPARE,
     STATE_ADDRESS,
     STATE_DATA
   } state_t;
@@ -225,10 +226,13 @@ module sgm_write_master (
       case (state)
         STATE_IDLE: begin
           if (grant_start) begin
-            state <= STATE_ADDRESS;
-            address_valid <= 1'b1;
+            state <= STATE_PREPARE;
             turn <= pick + 2'd1;
           end
+        end
+        STATE_PREPARE: begin
+          state <= STATE_ADDRESS;
+          address_valid <= 1'b1;
         end
         STATE_ADDRESS: begin
           if (address_fire) begin
@@ -248,7 +252,9 @@ module sgm_write_master (
   always_ff @(posedge clk) begin
     if (grant_start) begin
       grant <= pick;
-      address <= burst_row[pick] + 27'(burst_group[pick]);
+    end
+    if (state == STATE_PREPARE) begin
+      address <= burst_row[grant] + 27'(burst_group[grant]);
     end
     if (state == STATE_ADDRESS) begin
       beat <= 2'd0;
