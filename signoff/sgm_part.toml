@@ -32,3 +32,52 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# Port budgets against the partition's mean clock arrival (the plan, section Floorplan, partition ports)
+[[timing.port]]
+name = "clk"
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [-0.01, 0.25]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "vec_*"
+input_ns = [-0.01, 0.25]
+output_ns = [-0.06, 0.15]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [-0.01, 0.25]
+output_ns = [-0.06, 0.15]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "disp_*"
+input_ns = [-0.01, 0.25]
+output_ns = [-0.06, 0.15]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [-0.01, 0.25]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [-0.06, 0.15]
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_en"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "test_mode"
+driver = "BUFx2_ASAP7_75t_R"
