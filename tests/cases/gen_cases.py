@@ -168,10 +168,14 @@ def engine_cases():
     engine_case("flat", left, right, (10, 32, 0))
 
     # short jobs for the reset, register and error runs
-    left, right, _, _ = scene.make_scene(4, 176, seed=25)
+    left, right, _, _ = scene.make_scene(6, 176, seed=25)
     engine_case("small", left, right, DEFAULT_PARAMS)
     left, right, _, _ = scene.make_scene(5, 128, seed=26)
     engine_case("next", left, right, (7, 28, 3))
+
+    # the narrowest image, one strip, with the penalties and margin at their limits
+    left, right, _, _ = scene.make_scene(3, 64, seed=27)
+    engine_case("tiny", left, right, (31, 32, 255))
 
 
 if __name__ == "__main__":
