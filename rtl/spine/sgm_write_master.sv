@@ -297,12 +297,13 @@ module sgm_write_master (
   logic       response_ready;
   logic       response_ready_seen;
 
+  // bready is raised only while responses are due, so the port stays quiet between jobs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       response_ready <= 1'b0;
       response_ready_seen <= 1'b0;
     end else begin
-      response_ready <= 1'b1;
+      response_ready <= (outstanding != 5'd0);
       response_ready_seen <= response_ready;
     end
     response_valid <= wr_axi_bvalid;
