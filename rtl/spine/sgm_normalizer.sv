@@ -1,9 +1,7 @@
-// Normalizer: four pixel stacks a cycle become four 32-bit vectors of eight 4-bit samples. Each stack is
-// made zero-mean, its L1 norm gives a leading-one position p and a five-bit table index, and each
-// sample is then rounded against seven thresholds of that table entry instead of being multiplied.
-// The last stage's codes are decoded on the way into the stream FIFOs.
-// Scaling a sample by 2**(12 - p) turns the rounding of e * T * 14 / 2**(p + 8) into the comparison of
-// a 12-bit value with ceil((2m - 1) * 2**19 / (14 * T)) for m = 1 to 7, which gives the same codes.
+// Normalizer: four pixel stacks a cycle become four vectors of eight 4-bit samples, in five stages (sum,
+// centered samples, half the L1 norm, leading one and table index, rounding). We round by comparing each
+// sample, scaled by 2**(12 - p), with the seven thresholds ceil((2m - 1) * 2**19 / (14 * T)) of its table
+// entry, which gives exactly the codes of (e * T * 14 + 2**(p + 7)) >> (p + 8) without a multiplier.
 module sgm_normalizer (
   input  logic         clk,
   input  logic         rst_n,

@@ -98,12 +98,16 @@ module sgm_regs (
     .q     (ack_sync)
   );
 
+  logic core_up_sync;
+
   sgm_sync u_core_reset_sync (
     .clk   (hclk),
     .rst_n (1'b1),
-    .d     (~core_rst_n),
-    .q     (core_reset_sync)
+    .d     (core_rst_n),
+    .q     (core_up_sync)
   );
+
+  assign core_reset_sync = ~core_up_sync;
 
   sgm_sync u_lock_sync (
     .clk   (hclk),
