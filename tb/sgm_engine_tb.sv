@@ -457,7 +457,9 @@ module sgm_engine_tb;
   int write_outstanding_peak;
   int write_beats_total;
   longint last_response_cycle;
-  longint beat_cycle [0:MAX_LINES-1];
+  int steady_column;
+  int steady_beats;
+  longint steady_cycle [0:MAX_LINES-1];
 
   always @(posedge core_clk_out or negedge bridge_rst_n) begin
     int row;
@@ -524,8 +526,10 @@ module sgm_engine_tb;
                    + write_beat;
             map_mem[line] = wr_axi_wdata;
           end
-          if (write_beats_total < MAX_LINES) begin
-            beat_cycle[write_beats_total] = core_cycle;
+          if (steady_column > 0 && 16 * write_queue_group[data_burst % QUEUE] >= steady_column
+              && steady_beats < MAX_LINES) begin
+            steady_cycle[steady_beats] = core_cycle;
+            steady_beats++;
           end
           write_beats_total++;
           write_beat++;
@@ -753,6 +757,7 @@ module sgm_engine_tb;
 
   // Called only while no burst is open, so the write slave's indices can restart.
   task automatic reset_counters();
+    steady_beats = 0;
     address_count = 0;
     data_burst = 0;
     read_bursts = 0;
@@ -910,17 +915,22 @@ module sgm_engine_tb;
   // ---------------------------------------------------------------------------------
   // Runs
 
+  // Eight strips run in two rounds over the four partitions. The figure counts the
+  // second round's owned pixels (48 columns a strip) from its third row to its eleventh.
   task automatic test_workload();
     real rate;
-    int quarter;
+    int first;
+    int last;
     load_case("work");
     place_job(32'h8012_3400, 32'h40f0_0080, 32'hc000_1fe0);
     read_latency_min = 200;
     read_latency_max = 200;
     write_latency = 30;
+    steady_column = 48 * 4 + 16;
     run_job("workload", 120);
-    quarter = write_beats_total / 4;
-    rate = real'(2 * quarter * 4) * 1000.0 / real'(beat_cycle[3 * quarter] - beat_cycle[quarter]);
+    first = steady_beats / 6;
+    last = steady_beats * 5 / 6;
+    rate = real'(4 * (last - first)) * 1000.0 / real'(steady_cycle[last] - steady_cycle[first]);
     $display("FIGURE engine_mpx_per_s %0.1f", rate);
     $display("FIGURE cycles %0d", last_response_cycle - first_read_cycle);
   endtask
@@ -940,14 +950,19 @@ module sgm_engine_tb;
     run_job("edges, 128 columns", 100);
   endtask
 
-  // R15: a flat region of one disparity and a block with no texture
+  // R15: a flat region of one disparity and a block with no texture. Write responses
+  // come late enough that 16 bursts wait for them and the write master must hold.
   task automatic test_flat();
     load_case("flat");
     place_job(32'h0004_0000, 32'h0008_0000, 32'h000c_0000);
     axi_stalls = 1'b1;
     read_latency_min = 20;
     read_latency_max = 60;
-    run_job("flat");
+    write_latency = 1200;
+    run_job("flat", 100);
+    if (write_outstanding_peak != 16) begin
+      fail($sformatf("at most %0d write bursts waited for responses, expected 16", write_outstanding_peak));
+    end
   endtask
 
   // hresetn alone in mid-job: the job ends from its shadow copy, registers are back at
@@ -994,6 +1009,25 @@ module sgm_engine_tb;
     reg_write(IRQ_EN, 32'h0);
     job_open = 1'b0;
     check_job("job across hresetn");
+    expect_no_job(500);
+
+    // START and hresetn together: no request is raised. The reset cuts the transfer, so
+    // its response is not judged.
+    program_job();
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = CTRL;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    @(posedge hclk);
+    #0.5;
+    hresetn = 1'b0;
+    @(negedge hclk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = 32'h1;
+    hclk_cycles(3);
+    hresetn = 1'b1;
     expect_no_job(500);
 
     load_case("next");
@@ -1504,6 +1538,8 @@ module sgm_engine_tb;
     write_beats_total = 0;
     width = 64;
     height = 1;
+    steady_column = 0;
+    steady_beats = 0;
     slaves_idle_settings();
     reset_counters();
     sgm_pll_env::lose_lock = 1'b0;

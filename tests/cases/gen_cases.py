@@ -90,9 +90,11 @@ def partition_cases():
     left, right, _, _ = scene.make_scene(8, 240, seed=13)
     partition_case("edge", left, right, [(DEFAULT_PARAMS, [0, 192])])
 
-    # last strip of a 176-column image, last tile column 31, with filler past it
-    left, right, _, _ = scene.make_scene(8, 176, seed=14)
-    partition_case("last", left, right, [((9, 30, 5), [144])], filler=True)
+    # Last strip of a 176-column image, last tile column 31, with filler past it. Its 40 rows
+    # take the row counters past 32, and the noise brings many pixels near the margin.
+    left, right, _, _ = scene.make_scene(40, 176, seed=14, noise=10.0)
+    results = partition_case("last", left, right, [((9, 30, 5), [144])], filler=True)
+    print("last: %.0f%% of the pixels unique" % (100.0 * np.mean(results >> 15)))
 
     # penalty extremes on strip 0, where the x - d < 0 costs push path costs to 63
     left, right, _, _ = scene.make_scene(6, 128, seed=15)
