@@ -44,8 +44,10 @@ SUPPLIES = [
     ("VSS", "GROUND", [(6.0, 8.0), (28.0, 30.0)]),
 ]
 
-# Liberty figures
-POWER_MW = 3.0
+# Liberty figures. The PLL's 3 mW reaches power and drop analysis as the specification's macro
+# power, which sign-off adds to the instance, so the Liberty states no leakage of its own to avoid
+# counting it twice.
+POWER_MW = 0.0
 INPUT_CAP_FF = {"ref_clk": 1.2}
 DEFAULT_INPUT_CAP_FF = 0.6
 MAX_CAP_FF = {"clk_out": 60.0, "lock": 20.0}
