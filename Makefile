@@ -118,6 +118,30 @@ place-detail: $(PART_BUILD)/6_place_detail.odb
 cts: $(PART_BUILD)/7_cts.odb
 part: cts
 
+# Trial global route of the placed partition and its congestion report, on a database of its
+# own, so that no later stage sees the route
+ROUTE_ADJUSTMENT := 0.25
+.PHONY: route-trial part-images
+route-trial: $(PART_BUILD)/8_route_trial.odb
+$(PART_BUILD)/8_route_trial.odb: $(PART_BUILD)/7_cts.odb flow/part/8_route_trial.tcl $(FLOW_COMMON) $(PART_SDCS)
+	ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) $(call stage_env,$<,$@) \
+	  $(call layout,flow/part/8_route_trial.tcl,$(PART_BUILD)/8_route_trial.log)
+
+# Pictures of the placed partition and of its congestion, drawn by OpenROAD from the DEF. The
+# heat map is filled only in the viewer's own mode, so openroad runs with -gui, offscreen. The
+# PNGs are written again with a palette of 32 colours, which keeps them under 400 KB.
+PART_IMAGES := doc/images/$(PART)_placed.png doc/images/$(PART)_congestion.png
+part-images: $(PART_IMAGES)
+$(PART_IMAGES) &: $(PART_BUILD)/7_cts.odb flow/part/image.tcl flow/part/settings.tcl
+	mkdir -p $(PART_BUILD)/images doc/images
+	DEF_FILE=$(PART_BUILD)/7_cts.def IMAGE_DIR=$(PART_BUILD)/images ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) \
+	LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -no_splash -threads $(THREADS) flow/part/image.tcl > $(PART_BUILD)/image.log 2>&1 \
+	  || (tail -20 $(PART_BUILD)/image.log; exit 1)
+	for image in placed congestion; do \
+	  convert $(PART_BUILD)/images/$$image.png -colors 32 PNG8:doc/images/$(PART)_$$image.png || exit 1; \
+	done
+
 # Checks of the placed partition
 equivalence-part: $(PART_BUILD)/equivalence/passed
 $(PART_BUILD)/equivalence/passed: $(PART_BUILD)/5_scan_stitch.odb scripts/drop_ports.py
