@@ -14,7 +14,7 @@ DESIGN=$(TOP) BUILD_DIR=$(TOP_BUILD) SDC_FILE=$(TOP_SDC) IN_DB=$(1) OUT_DB=$(2) 
 BLOCK_LEFS="$(PART_LEF) views/sgm_pll.lef" BLOCK_LIBS="$(PART_LIB) views/sgm_pll_slow.lib"
 endef
 
-.PHONY: pll-views top-floorplan top-pdn top-place-global top-place-detail top top-image top-ir-estimate early-top-placed
+.PHONY: pll-views top-floorplan top-scan top-pdn top-place-global top-place-detail top top-image top-ir-estimate early-top-placed
 
 # PLL views, written from the analog figures
 pll-views: $(PLL_VIEWS)
@@ -25,34 +25,38 @@ $(TOP_BUILD)/1_floorplan.odb: $(TOP_NETLIST) $(PART_LEF) $(PART_LIB) $(PLL_VIEWS
 	mkdir -p $(TOP_BUILD)
 	$(call top_env,$<,$@) $(call layout,flow/top/1_floorplan.tcl,$(TOP_BUILD)/1_floorplan.log)
 
-$(TOP_BUILD)/2_pdn.odb: $(TOP_BUILD)/1_floorplan.odb flow/top/2_pdn.tcl $(TOP_FLOW)
-	$(call top_env,$<,$@) $(call layout,flow/top/2_pdn.tcl,$(TOP_BUILD)/2_pdn.log)
+$(TOP_BUILD)/2_scan.odb: $(TOP_BUILD)/1_floorplan.odb flow/top/2_scan.tcl flow/common/scan_swap.tcl $(TOP_FLOW)
+	$(call top_env,$<,$@) $(call layout,flow/top/2_scan.tcl,$(TOP_BUILD)/2_scan.log)
 
-$(TOP_BUILD)/3_place_global.odb: $(TOP_BUILD)/2_pdn.odb flow/top/3_place_global.tcl $(TOP_FLOW) $(TOP_SDCS)
-	$(call top_env,$<,$@) $(call layout,flow/top/3_place_global.tcl,$(TOP_BUILD)/3_place_global.log)
+$(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_scan.odb flow/top/3_pdn.tcl $(TOP_FLOW)
+	$(call top_env,$<,$@) $(call layout,flow/top/3_pdn.tcl,$(TOP_BUILD)/3_pdn.log)
 
-$(TOP_BUILD)/4_place_detail.odb: $(TOP_BUILD)/3_place_global.odb flow/top/4_place_detail.tcl $(TOP_FLOW) $(TOP_SDCS)
-	$(call top_env,$<,$@) $(call layout,flow/top/4_place_detail.tcl,$(TOP_BUILD)/4_place_detail.log)
+$(TOP_BUILD)/4_place_global.odb: $(TOP_BUILD)/3_pdn.odb flow/top/4_place_global.tcl $(TOP_FLOW) $(TOP_SDCS)
+	$(call top_env,$<,$@) $(call layout,flow/top/4_place_global.tcl,$(TOP_BUILD)/4_place_global.log)
+
+$(TOP_BUILD)/5_place_detail.odb: $(TOP_BUILD)/4_place_global.odb flow/top/5_place_detail.tcl $(TOP_FLOW) $(TOP_SDCS)
+	$(call top_env,$<,$@) $(call layout,flow/top/5_place_detail.tcl,$(TOP_BUILD)/5_place_detail.log)
 
 top-floorplan: $(TOP_BUILD)/1_floorplan.odb
-top-pdn: $(TOP_BUILD)/2_pdn.odb
-top-place-global: $(TOP_BUILD)/3_place_global.odb
-top-place-detail: $(TOP_BUILD)/4_place_detail.odb
+top-scan: $(TOP_BUILD)/2_scan.odb
+top-pdn: $(TOP_BUILD)/3_pdn.odb
+top-place-global: $(TOP_BUILD)/4_place_global.odb
+top-place-detail: $(TOP_BUILD)/5_place_detail.odb
 top: top-place-detail
 
 # Picture of the placed top, drawn by OpenROAD from the DEF
 top-image: $(TOP_IMAGE)
-$(TOP_IMAGE): $(TOP_BUILD)/4_place_detail.odb flow/top/image.tcl
+$(TOP_IMAGE): $(TOP_BUILD)/5_place_detail.odb flow/top/image.tcl
 	mkdir -p $(dir $@)
-	DEF_FILE=$(TOP_BUILD)/4_place_detail.def IMAGE=$@ LEFS="$(TECH_LEF) $(CELL_LEFS) $(PART_LEF) views/sgm_pll.lef" \
+	DEF_FILE=$(TOP_BUILD)/5_place_detail.def IMAGE=$@ LEFS="$(TECH_LEF) $(CELL_LEFS) $(PART_LEF) views/sgm_pll.lef" \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit flow/top/image.tcl \
 	  > $(TOP_BUILD)/image.log 2>&1 || (tail -20 $(TOP_BUILD)/image.log; exit 1)
 
 # Static drop of the placed top from the assumed bumps, an estimate ahead of sign-off
-top-ir-estimate: $(TOP_BUILD)/4_place_detail.odb flow/top/ir_estimate.tcl
+top-ir-estimate: $(TOP_BUILD)/5_place_detail.odb flow/top/ir_estimate.tcl
 	$(call top_env,$<,$<) $(call layout,flow/top/ir_estimate.tcl,$(TOP_BUILD)/ir_estimate.log)
 	grep -A9 "IR report" $(TOP_BUILD)/ir_estimate.log
 
 # Early sign-off of the placed top
-early-top-placed: $(TOP_BUILD)/4_place_detail.odb
-	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/4_place_detail.def
+early-top-placed: $(TOP_BUILD)/5_place_detail.odb
+	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/5_place_detail.def
