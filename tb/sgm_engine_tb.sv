@@ -457,6 +457,7 @@ module sgm_engine_tb;
   int write_outstanding_peak;
   int write_beats_total;
   longint last_response_cycle;
+  int last_written [0:MAX_GROUPS-1];
   int steady_column;
   int steady_beats;
   longint steady_cycle [0:MAX_LINES-1];
@@ -465,6 +466,7 @@ module sgm_engine_tb;
     int row;
     int group;
     int line;
+    int strip;
     if (!bridge_rst_n) begin
       wr_axi_awready <= 1'b0;
       wr_axi_wready <= 1'b0;
@@ -494,6 +496,15 @@ module sgm_engine_tb;
           if (map_writes[row][group] > 1) begin
             fail($sformatf("row %0d, columns %0d to %0d written twice", row, 16 * group, 16 * group + 15));
           end
+
+          // each strip's bursts in row order, and in column order within a row
+          strip = group < 4 ? 0 : (group - 1) / 3;
+          if (row * MAX_GROUPS + group <= last_written[strip]) begin
+            fail($sformatf("strip %0d: row %0d, columns %0d to %0d written after row %0d, columns from %0d",
+                           strip, row, 16 * group, 16 * group + 15, last_written[strip] / MAX_GROUPS,
+                           16 * (last_written[strip] % MAX_GROUPS)));
+          end
+          last_written[strip] = row * MAX_GROUPS + group;
         end
         write_queue_row[address_count % QUEUE] = row;
         write_queue_group[address_count % QUEUE] = group;
@@ -757,6 +768,9 @@ module sgm_engine_tb;
 
   // Called only while no burst is open, so the write slave's indices can restart.
   task automatic reset_counters();
+    for (int s = 0; s < MAX_GROUPS; s++) begin
+      last_written[s] = -1;
+    end
     steady_beats = 0;
     address_count = 0;
     data_burst = 0;
@@ -779,10 +793,11 @@ module sgm_engine_tb;
     reg_write(PARAM, {8'd0, 8'(uniq), 2'd0, 6'(p2), 3'd0, 5'(p1)});
   endtask
 
-  // START, with the counters cleared while the engine is idle
+  // START, with the counters and any old interrupt cleared while the engine is idle
   task automatic start_job();
     clear_job_memory();
     reset_counters();
+    reg_write(IRQ_STATUS, 32'h3);
     job_open = 1'b1;
     reg_write(CTRL, 32'h1);
     job_start_cycle = core_cycle;
@@ -1030,7 +1045,27 @@ module sgm_engine_tb;
     hresetn = 1'b1;
     expect_no_job(500);
 
+    // hresetn while a START is pending: the job runs once or not at all
     load_case("next");
+    place_job(32'h0021_0000, 32'h0023_0000, 32'h0025_0000);
+    program_job();
+    start_job();
+    hresetn = 1'b0;
+    hclk_cycles(2);
+    hresetn = 1'b1;
+    hclk_cycles(20);
+    do begin
+      hclk_cycles(20);
+      reg_read(STATUS, data);
+    end while (data[BUSY] || data[PENDING]);
+    job_open = 1'b0;
+    if (read_bursts > 0) begin
+      check_job("job whose START met hresetn");
+    end else begin
+      note("START dropped by hresetn");
+    end
+    expect_no_job(300);
+
     place_job(32'h0011_0000, 32'h0013_0000, 32'h0015_0000);
     run_job("job after hresetn");
   endtask
@@ -1455,6 +1490,44 @@ module sgm_engine_tb;
     load_case("next");
     place_job(32'h0011_0000, 32'h0013_0000, 32'h0015_0000);
     run_job("job at FBDIV 10");
+
+    // Test mode, entered and left with both resets low: the PLL is bypassed with its
+    // setup pins held, so the core runs on ref_clk and a power-down write stops nothing.
+    checks_on = 1'b0;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    hclk_cycles(2);
+    test_mode = 1'b1;
+    hclk_cycles(2);
+    hresetn = 1'b1;
+    rst_n = 1'b1;
+    hclk_cycles(4);
+    reg_write(PLL_CTRL, 32'h0000_0a01);
+    reg_write(PLL_CTRL, 32'h0000_0701);
+    hclk_cycles(20);
+    reg_read(STATUS, data);
+    if (!data[LOCK] || data[CORE_RESET]) begin
+      fail($sformatf("STATUS %08h in test mode", data));
+    end
+    @(posedge core_clk_out);
+    first_edge = $realtime;
+    repeat (4) @(posedge core_clk_out);
+    period = ($realtime - first_edge) / 4.0;
+    if (period < 0.99 * ref_period_ns || period > 1.01 * ref_period_ns) begin
+      fail($sformatf("core clock period %0.3f ns in test mode, expected the reference's", period));
+    end
+    @(negedge hclk);
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    hclk_cycles(2);
+    test_mode = 1'b0;
+    hclk_cycles(2);
+    hresetn = 1'b1;
+    rst_n = 1'b1;
+    reg_expect(PLL_CTRL, 32'h0000_0a00);
+    wait_core_ready();
+    checks_on = 1'b1;
+    expect_no_job(100);
   endtask
 
   // SLVERR and DECERR on reads, then on writes
