@@ -1,0 +1,71 @@
+Runs
+====
+
+Each run that decided something has a short record beside this table. Slacks are at the slow corner
+(SS, 0.63 V, 100 C) with 5% derates and 30 ps of setup uncertainty, from the stage's own timing report.
+Before the clock tree the clocks are ideal, so hold figures there only show where repair will be needed.
+Overflow is the global router's, and a dash means the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - :doc:`top_m1_first`
+     - c082008
+     - ``sgm_engine``
+     - detailed placement
+     - -1222.9
+     - -1252.6
+     - -21.7
+     - 0 (trial)
+     - --
+     - die 408.1 x 408.9 um
+   * - :doc:`part_m1`
+     - 8d1664b
+     - ``sgm_part``
+     - trial clock tree
+     - +96.8 placed, +76.9 after the tree
+     - 0
+     - -65.9 after the tree, not repaired
+     - --
+     - --
+     - die 163.89 x 196.29 um, 53.5% utilization
+   * - :doc:`part_route_trial`
+     - 80334f9
+     - ``sgm_part``
+     - trial global route
+     - --
+     - --
+     - --
+     - 0 (17.5% of tracks used)
+     - --
+     - as above
+   * - :doc:`top_m1`
+     - 75607a5
+     - ``sgm_engine``
+     - detailed placement, no scan swap
+     - +43.3
+     - 0
+     - -22.1
+     - --
+     - --
+     - die 408.1 x 408.9 um
+   * - :doc:`top_m1`
+     - 7d079d0
+     - ``sgm_engine``
+     - detailed placement with scan flops
+     - -39.4
+     - -39.4
+     - -7.5
+     - --
+     - --
+     - die 408.1 x 408.9 um
