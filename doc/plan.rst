@@ -734,8 +734,9 @@ The partition is sized from its macros and the cell estimate. The eight macros t
 0.2 um² each after the scan swap, since about a third of them are scan flops of 0.36 um², which with the taps
 comes to about 4,900 um². At 53% utilization, counting cells, taps and macros over the core area at global
 placement, the core is (9,432 + 4,900) / 0.53 = 27,100 um². An aspect of 1.2 with the long edge facing the spine
-gives 150 x 180.3 um, which we round to 150 x 181 um. A cell count off the estimate at trial synthesis changes
-this size by the same rule.
+gives 150 x 180.3 um, which we round to 150 x 181 um. The trial synthesis counted 42,383 cells (section Trial
+synthesis), and the same rule with the synthesized 6,298 um² of cells and the taps then gives a core of
+161.73 x 194.13 um, which the floorplan script derives by itself from the netlist.
 
 The coordinates below are for the partition in orientation R0, with its pins on the east edge and its origin at
 the south-west corner. They are nominal, since the floorplan script derives them from the synthesized core size
@@ -792,7 +793,8 @@ the band is about 32 um, from y = 74.5 to 106.5 um. Every port is registered nex
 Top
 ~~~
 
-The die is about 380 x 378 um. The partitions sit at the four corners, ``u_part_nw`` and ``u_part_sw`` in
+The die was planned at about 380 x 378 um and is 408.1 x 408.9 um with the partitions of the trial synthesis,
+since the floorplan script derives it from the partition's size. The partitions sit at the four corners, ``u_part_nw`` and ``u_part_sw`` in
 orientation R0 and ``u_part_ne`` and ``u_part_se`` mirrored (MY), so every partition's pins face the spine.
 
 .. list-table:: Main sizes of the top
@@ -856,7 +858,7 @@ The trial synthesis counts the cells of the partition and the spine at 16 lanes,
 estimates from which the floorplan and the power figures are derived. A count off the estimate resizes the
 partition by the rule of section Floorplan, and the figures here are then replaced by the counts.
 
-.. list-table:: Trial synthesis against the estimates
+.. list-table:: Trial synthesis against the estimates (runs ``part_m1`` at 8d1664b and ``top_m1`` at 7d079d0)
    :header-rows: 1
 
    * - Figure
@@ -864,24 +866,36 @@ partition by the rule of section Floorplan, and the figures here are then replac
      - Count
    * - Partition cells
      - 24,000
-     - pending
+     - 42,383 (11,300 registers, 16 clock gates)
    * - Spine cells
      - 16,000
-     - pending
+     - 28,206 (7,527 registers, 25 clock gates)
    * - Engine cells (four partitions and the spine)
      - 112,000
-     - pending
+     - 197,738
    * - Skew-register flops in a partition
      - about 2,900
-     - pending
+     - 2,598 (top 864, top-left 1,632, top-right hold 96, boundary 6)
+   * - Column-minimum flops in a partition
+     - 1,152
+     - 1,134
    * - SLVT share of cells
      - at most 28%
-     - pending
+     - 0.3% (partition), 1.9% (spine)
    * - Partition size at 53%
      - 150 x 181 um
-     - pending
+     - 163.89 x 196.29 um (core 161.73 x 194.13 um, 53.5%)
+   * - Die
+     - 380 x 378 um
+     - 408.1 x 408.9 um
 
-Counts pending the first synthesis run.
+The partition came out at 1.77 times the estimate. About 23,000 of its cells are flops and the inverter that
+synthesis puts after each one, because every flop of the kit has only an inverted output and the netlist keeps
+each register's polarity. The rest is the lane arithmetic, which the estimate had about right. The partition
+therefore has 6,298 um2 of cells beside its 9,227 um2 of macros, and the rule of section Floorplan gives a core
+of 161.73 x 194.13 um at 53.5%. The top grows with it, and the planned size of the engine is now about
+198,000 cells on a die of 408.1 x 408.9 um. The lane count stays 16, since the macro widths tie it there
+(section Throughput), and no function was cut or added to move the count.
 
 Verification
 ------------
