@@ -8,6 +8,7 @@ PLL_VIEWS   := views/sgm_pll.lef views/sgm_pll_slow.lib views/sgm_pll_typical.li
 TOP_SDCS    := $(wildcard constraints/$(TOP)/*.sdc)
 TOP_FLOW    := $(wildcard flow/common/*.tcl) flow/top/settings.tcl flow/top/libraries.tcl tools/tools.mk
 TOP_IMAGE   := doc/images/$(TOP)_placed.png
+TOP_SMALL_IMAGE := doc/images/$(TOP)_small.png
 
 define top_env
 DESIGN=$(TOP) BUILD_DIR=$(TOP_BUILD) SDC_FILE=$(TOP_SDC) IN_DB=$(1) OUT_DB=$(2) \
@@ -51,6 +52,7 @@ $(TOP_IMAGE): $(TOP_BUILD)/5_place_detail.odb flow/top/image.tcl
 	DEF_FILE=$(TOP_BUILD)/5_place_detail.def IMAGE=$@ LEFS="$(TECH_LEF) $(CELL_LEFS) $(PART_LEF) views/sgm_pll.lef" \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit flow/top/image.tcl \
 	  > $(TOP_BUILD)/image.log 2>&1 || (tail -20 $(TOP_BUILD)/image.log; exit 1)
+	convert $@ -resize 640x640 -colors 64 PNG8:$(TOP_SMALL_IMAGE)
 
 # Static drop of the placed top from the assumed bumps, an estimate ahead of sign-off
 top-ir-estimate: $(TOP_BUILD)/5_place_detail.odb flow/top/ir_estimate.tcl
