@@ -321,18 +321,20 @@ module sgm_read_master (
   logic       pop;
   logic [3:0][3:0] room;
   logic [3:0][3:0] room_next;
+  logic [3:0]      room_for_two;
   logic [4:0] queue_second;
   logic [1:0] next_owner;
   logic       next_zero;
   logic       next_exists;
   logic [1:0] head_beat_next;
   logic       ready_next;
+  logic [5:0] count_up;
+  logic [5:0] count_down;
+  logic [5:0] count_next;
 
   assign data_beat = data_valid & data_ready;
-  assign head_owner = queue_owner[queue_head];
-  assign head_zero = queue_zero[queue_head];
   assign head_exists = (queue_count != 6'd0);
-  assign zero_beat = head_exists & head_zero & ~data_beat & (room[head_owner] >= 4'd2);
+  assign zero_beat = head_exists & head_zero & ~data_beat & room_for_two[head_owner];
   assign advance = data_beat | zero_beat;
   assign pop = advance & (head_beat == 2'd3);
   assign head_beat_next = head_beat + 2'(advance);
@@ -342,14 +344,77 @@ module sgm_read_master (
   end
 
   assign queue_second = queue_head + 5'd1;
-  assign next_owner = pop ? queue_owner[queue_second] : head_owner;
-  assign next_zero = pop ? queue_zero[queue_second] : head_zero;
+
+  // The first two entries are held in registers, so the 32-way lookup stays off the pop and ready
+  // paths. They load the entries that will be first and second next cycle, with this cycle's write
+  // where it lands there.
+  logic [4:0] queue_third;
+  logic [1:0] second_owner;
+  logic       second_zero;
+  logic       write_head;
+  logic       write_second;
+  logic       write_third;
+  logic [1:0] head_owner_next;
+  logic       head_zero_next;
+  logic [1:0] second_owner_next;
+  logic       second_zero_next;
+  logic [1:0] third_owner_next;
+  logic       third_zero_next;
+
+  assign queue_third = queue_head + 5'd2;
+  assign write_head = pick_valid & (queue_tail == queue_head);
+  assign write_second = pick_valid & (queue_tail == queue_second);
+  assign write_third = pick_valid & (queue_tail == queue_third);
+  assign head_owner_next = write_head ? pick : head_owner;
+  assign head_zero_next = write_head ? burst_zero[pick] : head_zero;
+  assign second_owner_next = write_second ? pick : second_owner;
+  assign second_zero_next = write_second ? burst_zero[pick] : second_zero;
+  assign third_owner_next = write_third ? pick : queue_owner[queue_third];
+  assign third_zero_next = write_third ? burst_zero[pick] : queue_zero[queue_third];
+
+  always_ff @(posedge clk) begin
+    head_owner <= pop ? second_owner_next : head_owner_next;
+    head_zero <= pop ? second_zero_next : head_zero_next;
+    second_owner <= pop ? third_owner_next : second_owner_next;
+    second_zero <= pop ? third_zero_next : second_zero_next;
+  end
+
+  assign next_owner = pop ? second_owner : head_owner;
+  assign next_zero = pop ? second_zero : head_zero;
   assign next_exists = head_exists & ~(pop & (queue_count == 6'd1));
+
+  // Each owner's room is compared both with and without this cycle's beat, so the late advance and pop
+  // only select among the results.
+  logic [3:0] room_kept_enough;
+  logic [3:0] room_taken_enough;
+  logic [3:0] room_enough;
+
+  for (genvar part = 0; part < 4; part++) begin : g_enough
+    logic [3:0] room_kept;
+    logic [3:0] room_taken;
+
+    assign room_kept = room[part] + 4'(fifo_popped[part]);
+    assign room_taken = room_kept - 4'd2;
+    assign room_kept_enough[part] = (room_kept >= (ready_out ? 4'd4 : 4'd2));
+    assign room_taken_enough[part] = (room_taken >= (ready_out ? 4'd4 : 4'd2));
+    assign room_enough[part] = (advance && head_owner == 2'(part)) ? room_taken_enough[part] : room_kept_enough[part];
+  end
 
   // A beat may already be on its way under the current rready, so that one is counted too, and rready
   // drops for a cycle where that beat could close the burst and hand the next beat to another owner.
-  assign ready_next = next_exists & ~next_zero & ~(ready_out & (head_beat_next == 2'd3))
-                    & (room_next[next_owner] >= (ready_out ? 4'd4 : 4'd2));
+  assign ready_next = next_exists & ~next_zero & ~(ready_out & (head_beat_next == 2'd3)) & room_enough[next_owner];
+
+  // both neighbours of the count are formed ahead of the late pop
+  assign count_up = queue_count + 6'd1;
+  assign count_down = queue_count - 6'd1;
+
+  always_comb begin
+    case ({pick_valid, pop})
+      2'b10: count_next = count_up;
+      2'b01: count_next = count_down;
+      default: count_next = queue_count;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -359,13 +424,19 @@ module sgm_read_master (
       queue_head <= 5'd0;
       head_beat <= 2'd0;
       room <= {4{4'(FIFO_BEATS)}};
+      room_for_two <= 4'hF;
     end else begin
       ready_out <= ready_next;
-      queue_count <= queue_count + 6'(pick_valid) - 6'(pop);
+      queue_count <= count_next;
       queue_tail <= queue_tail + 5'(pick_valid);
       queue_head <= queue_head + 5'(pop);
       head_beat <= head_beat_next;
       room <= room_next;
+
+      // room for a zero beat, kept as flags so the head's check is a plain select
+      for (int part = 0; part < 4; part++) begin
+        room_for_two[part] <= (room_next[part] >= 4'd2);
+      end
     end
   end
 
