@@ -267,7 +267,8 @@ module sgm_read_master (
   logic [24:0] address_out;
 
   sgm_output_skid #(
-    .WIDTH (25)
+    .WIDTH  (25),
+    .SPACED (1'b1)
   ) u_address_skid (
     .clk       (clk),
     .rst_n     (rst_n),
