@@ -236,7 +236,7 @@ module sgm_normalizer (
     logic [12:0]      norm;
     logic [12:0]      lead_in;
     logic [4:0]       index_4_in;
-    logic [12:0]      lead_4;
+    logic [3:0][12:0] lead_4;
     logic [4:0]       index_4;
     logic [7:0][10:0] magnitude_4;
     logic [7:0]       negative_4;
@@ -259,8 +259,10 @@ module sgm_normalizer (
       end
     end
 
+    // One copy of the leading one for every two samples, since a single copy drove the shift selects
+    // of all eight (72 loads).
     always_ff @(posedge clk_4) begin
-      lead_4 <= lead_in;
+      lead_4 <= {4{lead_in}};
       index_4 <= index_4_in;
       magnitude_4 <= magnitude_3;
       negative_4 <= negative_3;
@@ -285,7 +287,7 @@ module sgm_normalizer (
       always_comb begin
         scaled = '0;
         for (int bit_index = 0; bit_index < 13; bit_index++) begin
-          scaled = scaled | ({12{lead_4[bit_index]}} & 12'({magnitude_4[k], 12'd0} >> bit_index));
+          scaled = scaled | ({12{lead_4[k/2][bit_index]}} & 12'({magnitude_4[k], 12'd0} >> bit_index));
         end
       end
 
