@@ -320,7 +320,10 @@ Resets
      - Resets the core at once (asynchronously): the job is aborted, the partitions and the spine's data path are
        cleared, every AXI valid output is low, ``bridge_rst_n`` is low. The registers keep their values, except
        PLL_CTRL, which returns to its default through a synchronizer on ``hclk``. A pending start handshake is
-       dropped by the register side, since it sees CORE_RESET, so no job starts when the core leaves reset.
+       dropped by the register side, which sees the reset through a flag of its own that falls at once and
+       rises two ``hclk`` edges after ``rst_n`` and lock are high, so a pulse of any width drops it. The core
+       takes a request only after it has seen it low since its own reset, so no job starts when the core
+       leaves reset.
    * - PLL lock low
      - The same as ``rst_n`` low, but PLL_CTRL keeps its value.
    * - ``hresetn`` low
@@ -367,8 +370,8 @@ Concurrent requests
    * - AHB write to IRQ_STATUS and the core setting the same bit in one cycle
      - The bit is set: the core's event wins over the clear.
    * - START and ``rst_n`` asserted together
-     - The write gets ERROR if CORE_RESET is already seen; otherwise the request is raised and dropped by the
-       register side once CORE_RESET is seen, and no job starts.
+     - The write gets ERROR if CORE_RESET is already seen. Otherwise the write is accepted, the register side
+       drops the request as soon as the reset reaches it, and no job starts.
    * - START and ``hresetn``
      - ``hresetn`` wins, no request is raised.
    * - DONE of a job and a read of STATUS

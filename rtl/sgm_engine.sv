@@ -93,6 +93,7 @@ module sgm_engine (
     .hclk          (hclk),
     .hresetn       (hresetn),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .ahb_hsel      (ahb_hsel),
     .ahb_hready    (ahb_hready),
     .ahb_haddr     (ahb_haddr),

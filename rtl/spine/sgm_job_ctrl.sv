@@ -38,6 +38,7 @@ module sgm_job_ctrl (
 );
 
   logic request_seen;
+  logic request_low_seen;
   logic fabric_seen;
   logic take;
   logic job_end;
@@ -56,7 +57,9 @@ module sgm_job_ctrl (
     .q     (fabric_seen)
   );
 
-  assign take = request_seen & fabric_seen & ~ack & ~busy;
+  // A request is taken only once it has been seen low since the core's reset, because one raised before
+  // a short rst_n pulse can still be high here when the core leaves reset, until the clear arrives.
+  assign take = request_seen & request_low_seen & fabric_seen & ~ack & ~busy;
 
   // The start pulse cycle is left out, because the masters still show the previous job's idle state.
   assign job_end = busy & ~job_start & all_written;
@@ -68,8 +71,12 @@ module sgm_job_ctrl (
       done <= 1'b0;
       error <= 1'b0;
       job_start <= 1'b0;
+      request_low_seen <= 1'b0;
     end else begin
       job_start <= take;
+      if (!request_seen) begin
+        request_low_seen <= 1'b1;
+      end
       if (!fabric_seen || !request_seen) begin
         ack <= 1'b0;
       end else if (take) begin

@@ -6,6 +6,7 @@ module sgm_regs (
   input  logic        hclk,
   input  logic        hresetn,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        ahb_hsel,
   input  logic        ahb_hready,
   input  logic [7:0]  ahb_haddr,
@@ -121,6 +122,21 @@ module sgm_regs (
     .rst_n (1'b1),
     .d     (rst_n),
     .q     (rst_n_sync)
+  );
+
+  // Core reset flag, low at once with rst_n or lock and released two hclk edges after both are high.
+  // The synchronizer of core_rst_n above can miss a pulse shorter than an hclk cycle, and this flag
+  // never does, so it is the one that drops a pending request.
+  logic core_reset_request_n;
+  logic core_reset_released;
+
+  assign core_reset_request_n = rst_n & pll_lock;
+
+  sgm_reset_sync u_core_reset_flag (
+    .clk       (hclk),
+    .arst_n    (core_reset_request_n),
+    .test_mode (test_mode),
+    .rst_n     (core_reset_released)
   );
 
   // Core flags are masked while the core is seen in reset, which also keeps them known before
@@ -355,11 +371,12 @@ module sgm_regs (
     end
   end
 
-  // start handshake, dropped once the core answers or is seen in reset
+  // Start handshake, dropped once the core answers or is seen in reset. The flag falls at any time, so
+  // the request can settle late in that cycle, and the flag stays low for the next edge, which clears it.
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       start_request <= 1'b0;
-    end else if (ack_sync || core_reset_sync) begin
+    end else if (ack_sync || core_reset_sync || !core_reset_released) begin
       start_request <= 1'b0;
     end else if (commit && write_word == ADDR_CTRL && ahb_hwdata[0]) begin
       start_request <= 1'b1;
