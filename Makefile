@@ -154,16 +154,18 @@ check-floorplan: $(PART_BUILD)/5_scan_stitch.odb
 	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) --report $(PART_BUILD)/reports/floorplan.txt
 
 early-part: $(PART_BUILD)/5_scan_stitch.odb
-	signoff run signoff/$(PART).toml --early $(PART_BUILD)/5_scan_stitch.def
+	signoff run signoff/$(PART).toml --early $(PART_BUILD)/5_scan_stitch.def -j $(THREADS)
 
 early-top: $(TOP_BUILD)/synth/$(TOP).v
-	signoff run signoff/$(TOP).toml --early $(or $(TOP_PLACED_DEF),$(TOP_BUILD)/synth/$(TOP).v)
+	signoff run signoff/$(TOP).toml --early $(or $(TOP_PLACED_DEF),$(TOP_BUILD)/synth/$(TOP).v) -j $(THREADS)
 
 lint-signoff: lint-part lint-top
+# The benches pass, so their mutants run too; each run has a folder of its own, since runs side
+# by side must not empty each other's.
 lint-part:
-	signoff run signoff/$(PART).toml --only lock,design,bench
+	signoff run signoff/$(PART).toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/$(PART).source
 lint-top:
-	signoff run signoff/$(TOP).toml --only lock,design,bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/$(TOP).source
 
 test-model:
 	$(PYTHON) -m pytest -q tests
