@@ -17,7 +17,7 @@
       "tests/cases/part_flat_cfg.hex", "tests/cases/part_flat_vec.hex", "tests/cases/part_flat_disp.hex",
       "tests/cases/part_reset_cfg.hex", "tests/cases/part_reset_vec.hex", "tests/cases/part_reset_disp.hex"
     ],
-    "seconds": 20,
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

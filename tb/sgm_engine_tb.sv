@@ -947,6 +947,9 @@ module sgm_engine_tb;
     last = steady_beats * 5 / 6;
     rate = real'(4 * (last - first)) * 1000.0 / real'(steady_cycle[last] - steady_cycle[first]);
     $display("FIGURE engine_mpx_per_s %0.1f", rate);
+    if (rate < 4.0 * 48.0 * 1000.0 / 751.0) begin
+      fail($sformatf("%0.1f Mpx/s is under the row budget of 751 cycles", rate));
+    end
     $display("FIGURE cycles %0d", last_response_cycle - first_read_cycle);
   endtask
 

@@ -424,6 +424,7 @@ module sgm_part_tb;
 
   initial begin
     int reset_word;
+    real rate;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
@@ -534,10 +535,14 @@ module sgm_part_tb;
       end
     end
 
+    // The row budget of 751 cycles at 1 GHz is the floor for the partition's rate.
     if (test_name == "workload") begin
-      $display("FIGURE tile_mpx_per_s %0.1f",
-               real'(word_end - 2 * WORDS_PER_ROW) * 1000.0 / real'(window_end_cycle - window_start_cycle));
+      rate = real'(word_end - 2 * WORDS_PER_ROW) * 1000.0 / real'(window_end_cycle - window_start_cycle);
+      $display("FIGURE tile_mpx_per_s %0.1f", rate);
       $display("FIGURE cycles %0d", final_cycle - first_cycle);
+      if (rate < 64000.0 / 751.0) begin
+        fail($sformatf("%0.1f Mpx/s is under the row budget of 751 cycles", rate));
+      end
     end
     $display("sgm_part_tb: %0d results checked", words_checked);
     if (errors == 0) begin
