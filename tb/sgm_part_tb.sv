@@ -14,6 +14,10 @@ module sgm_part_tb;
   localparam int RUN_LIMIT = 300000;
   localparam int QUIET_LIMIT = 20000;
 
+  // random streams
+  localparam int SENDER = 0;
+  localparam int BACK_PRESSURE = 1;
+
   // run options
   string test_name;
   string case_name;
@@ -87,7 +91,7 @@ module sgm_part_tb;
   int errors;
   longint cycle;
   longint last_progress;
-  logic [31:0] random_state;
+  logic [31:0] random_state [0:1];
 
   // Control state, written by the main process on falling edges only, so the
   // processes on the rising edge never race with it.
@@ -125,16 +129,17 @@ module sgm_part_tb;
   longint first_cycle;
   longint final_cycle;
 
-  // xorshift, the same sequence in every simulator
-  function automatic int unsigned next_random();
-    random_state = random_state ^ (random_state << 13);
-    random_state = random_state ^ (random_state >> 17);
-    random_state = random_state ^ (random_state << 5);
-    return random_state;
+  // Xorshift, one sequence for each process, so every simulator draws the same numbers
+  // whatever order it runs the processes of one clock edge in.
+  function automatic int unsigned next_random(int stream);
+    random_state[stream] = random_state[stream] ^ (random_state[stream] << 13);
+    random_state[stream] = random_state[stream] ^ (random_state[stream] >> 17);
+    random_state[stream] = random_state[stream] ^ (random_state[stream] << 5);
+    return random_state[stream];
   endfunction
 
-  function automatic bit chance(int unsigned percent);
-    return (next_random() % 100) < percent;
+  function automatic bit chance(int stream, int unsigned percent);
+    return (next_random(stream) % 100) < percent;
   endfunction
 
   function automatic void fail(string message);
@@ -220,9 +225,9 @@ module sgm_part_tb;
     // Between pulses the strip fields carry noise in the stall runs, since they are
     // defined only while cfg_valid is high.
     if (stalls) begin
-      vec_data <= {next_random(), next_random()};
-      cfg_x0 <= next_random();
-      cfg_last <= next_random();
+      vec_data <= {next_random(SENDER), next_random(SENDER)};
+      cfg_x0 <= next_random(SENDER);
+      cfg_last <= next_random(SENDER);
     end
 
     if (in_reset) begin
@@ -259,11 +264,11 @@ module sgm_part_tb;
           cfg_last <= job_last[job][desc_next];
           cfg_credits = cfg_credits - 1;
           desc_next = desc_next + 1;
-          desc_gap = stalls ? next_random() % 40 : 0;
+          desc_gap = stalls ? next_random(SENDER) % 40 : 0;
         end
 
         // beats of a strip whose descriptor went out in an earlier cycle, rows against credits
-        if (send_strip < descs_before && send_allowed && !(stalls && chance(30))) begin
+        if (send_strip < descs_before && send_allowed && !(stalls && chance(SENDER, 30))) begin
           if (!row_open && row_credits > 0) begin
             row_open = 1'b1;
             row_credits = row_credits - 1;
@@ -297,13 +302,13 @@ module sgm_part_tb;
     end else if (long_stall > 0) begin
       long_stall = long_stall - 1;
       disp_ready <= 1'b0;
-    end else if (disp_ready && chance(1)) begin
-      long_stall = 100 + next_random() % 500;
+    end else if (disp_ready && chance(BACK_PRESSURE, 1)) begin
+      long_stall = 100 + next_random(BACK_PRESSURE) % 500;
       disp_ready <= 1'b0;
     end else if (disp_ready) begin
-      disp_ready <= !chance(12);
+      disp_ready <= !chance(BACK_PRESSURE, 12);
     end else begin
-      disp_ready <= chance(25);
+      disp_ready <= chance(BACK_PRESSURE, 25);
     end
   end
 
@@ -378,7 +383,7 @@ module sgm_part_tb;
     cfg_p2 = job_p2[number];
     cfg_uniq = job_uniq[number];
     desc_next = 0;
-    desc_gap = stalls ? next_random() % 20 : 0;
+    desc_gap = stalls ? next_random(SENDER) % 20 : 0;
     send_strip = 0;
     send_row = 0;
     send_beat = 0;
@@ -438,9 +443,8 @@ module sgm_part_tb;
     errors = 0;
     cycle = 0;
     last_progress = 0;
-    random_state = 32'h2545f491 ^ (seed * 32'h9e3779b1);
-    if (random_state == 0) begin
-      random_state = 32'h1;
+    for (int stream = 0; stream < 2; stream++) begin
+      random_state[stream] = 32'h2545f491 ^ ((seed + 7 * stream) * 32'h9e3779b1);
     end
     stalls = 1'b0;
     job_active = 1'b0;
@@ -515,7 +519,7 @@ module sgm_part_tb;
     if (test_name == "reset") begin
       // Cut job 0 short in mid-strip with beats and results in flight. Job 1's
       // descriptor goes out in the first cycle after rst_n rises.
-      reset_word = 2 * WORDS_PER_ROW + 17 + next_random() % 200;
+      reset_word = 2 * WORDS_PER_ROW + 17 + next_random(SENDER) % 200;
       arm_job(0);
       while (word_pointer < job_word_base[0] + reset_word) begin
         @(negedge clk);
@@ -544,7 +548,7 @@ module sgm_part_tb;
         fail($sformatf("%0.1f Mpx/s is under the row budget of 751 cycles", rate));
       end
     end
-    $display("sgm_part_tb: %0d results checked", words_checked);
+    $display("sgm_part_tb: %0d results checked, the last at cycle %0d", words_checked, final_cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
