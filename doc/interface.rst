@@ -187,7 +187,8 @@ whose columns lie wholly outside 0 to ``WIDTH - 1`` is never issued. Its eight s
 its place, so every row slot in a partition receives exactly 16 words. Bursts go to the four partitions in round
 robin, and a partition's bursts are issued only for a row slot that it has freed (a row-slot credit). Up to 32
 bursts may be outstanding at once, to cover a read latency of up to 256 cycles. The rate is met at a latency of 200
-cycles (:doc:`plan`, section Throughput). Data returns in order, since every burst uses ID 0. When the stream FIFO
+cycles (:doc:`plan`, section Throughput). An address is issued at most every second cycle, against the one every 6.6 cycles that the rate
+needs. Data returns in order, since every burst uses ID 0. When the stream FIFO
 of the partition that owns the next beat is full, ``rd_axi_rready`` is held low.
 
 A read response of SLVERR or DECERR sets ``STATUS.AXI_ERR`` and ``IRQ_STATUS.ERR``. The data beat is used as it
