@@ -127,6 +127,43 @@ $(PART_BUILD)/8_route_trial.odb: $(PART_BUILD)/7_cts.odb flow/part/8_route_trial
 	ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) $(call stage_env,$<,$@) \
 	  $(call layout,flow/part/8_route_trial.tcl,$(PART_BUILD)/8_route_trial.log)
 
+# Routed partition: repair behind the tree at SS and FF, global and detailed routing, fill and
+# the final database, netlist, DEF and GDS. Each stage saves its database, and the router runs
+# on 8 threads.
+FAST_LIBS     := $(call corner_libs,FF)
+ROUTE_THREADS := 8
+PART_FINAL    := $(PART_BUILD)/final
+ROUTE_COMMON  := $(FLOW_COMMON) flow/part/route_settings.tcl flow/part/route_timing.tcl $(PART_SDCS)
+CELL_GDS      := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export FAST_LIBS
+
+.PHONY: repair global-route detail-route finish
+repair: $(PART_BUILD)/9_repair.odb
+global-route: $(PART_BUILD)/10_global_route.odb
+detail-route: $(PART_BUILD)/11_detail_route.odb
+finish: $(PART_FINAL)/$(PART).gds
+
+$(PART_BUILD)/9_repair.odb: $(PART_BUILD)/7_cts.odb flow/part/9_repair.tcl $(ROUTE_COMMON)
+	$(call stage_env,$<,$@) $(call layout,flow/part/9_repair.tcl,$(PART_BUILD)/9_repair.log)
+
+$(PART_BUILD)/10_global_route.odb: $(PART_BUILD)/9_repair.odb flow/part/10_global_route.tcl $(ROUTE_COMMON)
+	$(call stage_env,$<,$@) $(call layout,flow/part/10_global_route.tcl,$(PART_BUILD)/10_global_route.log)
+
+$(PART_BUILD)/11_detail_route.odb: private THREADS := $(ROUTE_THREADS)
+$(PART_BUILD)/11_detail_route.odb: $(PART_BUILD)/10_global_route.odb flow/part/11_detail_route.tcl $(ROUTE_COMMON)
+	$(call stage_env,$<,$@) $(call layout,flow/part/11_detail_route.tcl,$(PART_BUILD)/11_detail_route.log)
+
+$(PART_FINAL)/$(PART).odb: $(PART_BUILD)/11_detail_route.odb flow/part/12_finish.tcl $(ROUTE_COMMON)
+	mkdir -p $(PART_FINAL)
+	$(call stage_env,$<,$@) $(call layout,flow/part/12_finish.tcl,$(PART_BUILD)/12_finish.log)
+
+# The GDS is streamed by KLayout from the final DEF, with the cells' layouts merged in and the
+# platform's layer map. The SRAMs have no layout in the kit and stay as empty cells.
+$(PART_FINAL)/$(PART).gds: $(PART_FINAL)/$(PART).odb flow/part/stream_gds.py
+	LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" CELL_GDS="$(CELL_GDS)" \
+	LAYER_PROPERTIES=$(PLATFORM_DIR)/KLayout/asap7.lyt DEF_FILE=$(PART_FINAL)/$(PART).def GDS_FILE=$@ \
+	  klayout -zz -r flow/part/stream_gds.py > $(PART_BUILD)/stream_gds.log 2>&1 || (tail -20 $(PART_BUILD)/stream_gds.log; exit 1)
+
 # Pictures of the placed partition and of its congestion, drawn by OpenROAD from the DEF. The
 # heat map is filled only in the viewer's own mode, so openroad runs with -gui, offscreen. The
 # PNGs are written again with a palette of 32 colours, which keeps them under 400 KB.

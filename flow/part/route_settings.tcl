@@ -1,0 +1,19 @@
+# sgm_part settings of the stages behind the clock tree
+
+# Repair
+# The SDC's hold uncertainty is repeated here, since the SRAM margin is added to it on the
+# macros' clock pins.
+set hold_margin            10
+set hold_setup_margin      40
+set clock_hold_uncertainty 10
+set sram_hold_margin       50
+
+# Routing
+set route_adjustment 0.25
+set route_iterations 100
+set route_setup_floor -20
+set route_hold_floor  -5
+set route_time_limit 2400
+
+# Finish
+set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
