@@ -858,7 +858,7 @@ The trial synthesis counts the cells of the partition and the spine at 16 lanes,
 estimates from which the floorplan and the power figures are derived. A count off the estimate resizes the
 partition by the rule of section Floorplan, and the figures here are then replaced by the counts.
 
-.. list-table:: Trial synthesis against the estimates (runs ``part_m1`` at 8d1664b and ``top_m1`` at 7d079d0)
+.. list-table:: Trial synthesis against the estimates (runs ``part_m1`` at 8d1664b and ``top_m1`` at 4b8e13b)
    :header-rows: 1
 
    * - Figure
@@ -869,10 +869,10 @@ partition by the rule of section Floorplan, and the figures here are then replac
      - 42,383 (11,300 registers, 16 clock gates)
    * - Spine cells
      - 16,000
-     - 28,206 (7,527 registers, 25 clock gates)
+     - 28,386 (7,684 registers, 25 clock gates)
    * - Engine cells (four partitions and the spine)
      - 112,000
-     - 197,738
+     - 197,918
    * - Skew-register flops in a partition
      - about 2,900
      - 2,598 (top 864, top-left 1,632, top-right hold 96, boundary 6)

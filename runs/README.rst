@@ -69,3 +69,13 @@ Overflow is the global router's, and a dash means the stage was not reached.
      - --
      - --
      - die 408.1 x 408.9 um
+   * - :doc:`top_m1`
+     - 4b8e13b
+     - ``sgm_engine``
+     - detailed placement with scan flops, spine fixes
+     - +33.0
+     - 0
+     - -6.3
+     - --
+     - --
+     - die 408.1 x 408.9 um
