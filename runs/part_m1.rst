@@ -11,7 +11,9 @@ neither function was cut nor anything added.
 
 The floorplan came to a core of 161.73 x 194.13 um (aspect 1.20) at 53.5% utilization, with all 148 pins on
 the east edge between 81.6 and 114.9 um, and four scan chains of 2,825 flops. The floorplan check passed.
-Equivalence of the stitched netlist with the RTL passed, with ``scan_en`` held at 0.
+Equivalence of the stitched netlist with the RTL passed, with ``scan_en`` held at 0. The floorplan check
+(``scripts/check_floorplan.py``) was seen to fail once, on a copy of the placed DEF with one 256x128 macro
+turned to R0, where it reported the macro's pins facing west and exited with 1.
 
 .. code-block:: text
 
