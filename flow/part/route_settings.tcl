@@ -16,4 +16,6 @@ set route_hold_floor  -5
 set route_time_limit 2400
 
 # Finish
-set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+# Fillers in every threshold flavour, since each row piece takes the implant of its neighbours
+set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+                  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
