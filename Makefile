@@ -96,13 +96,15 @@ $(PART_BUILD)/6_place_detail.odb: $(PART_BUILD)/5_scan_stitch.odb flow/part/6_pl
 $(PART_BUILD)/7_cts.odb: $(PART_BUILD)/6_place_detail.odb flow/part/7_cts.tcl $(FLOW_COMMON) $(PART_SDCS)
 	$(call stage_env,$<,$@) $(call layout,flow/part/7_cts.tcl,$(PART_BUILD)/7_cts.log)
 
-# Views for the top, from the trial tree: one corner a session, since a session with several
-# corners gives every view the slow corner's clock-to-output.
+# Views for the top, from the routed partition (VIEW_DB=$(PART_BUILD)/7_cts.odb for the trial
+# tree's): one corner a session, since a session with several corners gives every view the slow
+# corner's clock-to-output.
+VIEW_DB    ?= $(PART_BUILD)/final/$(PART).odb
 PART_VIEWS := $(PART_BUILD)/views
 VIEW_CORNER_slow    := SS
 VIEW_CORNER_typical := TT
 VIEW_CORNER_fast    := FF
-$(PART_VIEWS)/$(PART)_%.lib: $(PART_BUILD)/7_cts.odb flow/part/8_views.tcl $(FLOW_COMMON) $(PART_SDCS)
+$(PART_VIEWS)/$(PART)_%.lib: $(VIEW_DB) flow/part/8_views.tcl $(FLOW_COMMON) $(PART_SDCS)
 	mkdir -p $(PART_VIEWS)
 	VIEW=$* VIEW_LIBS="$(call corner_libs,$(VIEW_CORNER_$*))" $(call stage_env,$<,$(PART_VIEWS)/$(PART).odb) \
 	  $(call layout,flow/part/8_views.tcl,$(PART_VIEWS)/$*.log)

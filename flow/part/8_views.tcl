@@ -13,12 +13,30 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source flow/common/parasitics.tcl
-estimate_parasitics -placement
+
+# A routed database is timed on its extracted wires, a placed one on estimates.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
 
 set views [file dirname $::env(OUT_DB)]
 file mkdir $views
 write_timing_model -library_name $::env(DESIGN)_$::env(VIEW) -cell_name $::env(DESIGN) \
     $views/$::env(DESIGN)_$::env(VIEW).lib
+
+# The abstract keeps the wires as drawn within 2 um of the edge and closes the rest, so the
+# top router reaches each M4 pin between its neighbours' wires. Grown or whole-layer blockages
+# covered the pin band and left the pins out of its reach.
+set edge_detail 2.0
 if {$::env(VIEW) eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN).lef
+    write_abstract_lef -bloat_factor 0 -edge_detail $edge_detail $views/$::env(DESIGN).lef
 }
