@@ -11,6 +11,11 @@ module sgm_engine_tb;
   localparam real HCLK_NS = 4.0;
   localparam longint RUN_LIMIT_NS = 400000;
 
+  // random streams
+  localparam int READ_SLAVE = 0;
+  localparam int WRITE_SLAVE = 1;
+  localparam int MASTER = 2;
+
   // registers
   localparam logic [7:0] CTRL = 8'h00;
   localparam logic [7:0] STATUS = 8'h04;
@@ -147,18 +152,19 @@ module sgm_engine_tb;
   assign ahb_hready = ahb_hreadyout;
 
   int errors;
-  logic [31:0] random_state;
+  logic [31:0] random_state [0:2];
 
-  // xorshift, the same sequence in every simulator
-  function automatic int unsigned next_random();
-    random_state = random_state ^ (random_state << 13);
-    random_state = random_state ^ (random_state >> 17);
-    random_state = random_state ^ (random_state << 5);
-    return random_state;
+  // Xorshift, one sequence for each process, so every simulator draws the same numbers
+  // whatever order it runs the processes of one clock edge in.
+  function automatic int unsigned next_random(int stream);
+    random_state[stream] = random_state[stream] ^ (random_state[stream] << 13);
+    random_state[stream] = random_state[stream] ^ (random_state[stream] >> 17);
+    random_state[stream] = random_state[stream] ^ (random_state[stream] << 5);
+    return random_state[stream];
   endfunction
 
-  function automatic bit chance(int unsigned percent);
-    return (next_random() % 100) < percent;
+  function automatic bit chance(int stream, int unsigned percent);
+    return (next_random(stream) % 100) < percent;
   endfunction
 
   function automatic void fail(string message);
@@ -172,7 +178,6 @@ module sgm_engine_tb;
     $display("%0.1f ns: %s", $realtime, message);
   endfunction
 
-  // ---------------------------------------------------------------------------------
   // Clocks. hclk is offset by 1.3 ns, so its edges never meet those of ref_clk or core_clk.
 
   initial begin
@@ -202,7 +207,6 @@ module sgm_engine_tb;
     $finish;
   end
 
-  // ---------------------------------------------------------------------------------
   // Job data: images in memory, the expected map and the geometry of the running job
 
   logic [255:0] left_mem [0:MAX_LINES-1];
@@ -320,7 +324,6 @@ module sgm_engine_tb;
     return 1'b0;
   endfunction
 
-  // ---------------------------------------------------------------------------------
   // Slave settings, changed by the main process only while no job runs
 
   bit job_open;
@@ -334,7 +337,6 @@ module sgm_engine_tb;
   logic [1:0] write_error_resp [0:1];
   bit checks_on;
 
-  // ---------------------------------------------------------------------------------
   // AXI read slave, reset by bridge_rst_n as the SoC's bridge is
 
   bit read_queue_right [0:QUEUE-1];
@@ -389,7 +391,7 @@ module sgm_engine_tb;
         end
         latency = read_latency_min;
         if (read_latency_max > read_latency_min) begin
-          latency = read_latency_min + next_random() % (read_latency_max - read_latency_min + 1);
+          latency = read_latency_min + next_random(READ_SLAVE) % (read_latency_max - read_latency_min + 1);
         end
         read_queue_right[read_tail] = right;
         read_queue_row[read_tail] = row;
@@ -411,7 +413,7 @@ module sgm_engine_tb;
           fail($sformatf("%0d read bursts outstanding", read_outstanding));
         end
       end
-      rd_axi_arready <= axi_stalls ? !chance(30) : 1'b1;
+      rd_axi_arready <= axi_stalls ? !chance(READ_SLAVE, 30) : 1'b1;
 
       // data, in order, four beats a burst
       if (rd_axi_rvalid && rd_axi_rready) begin
@@ -423,7 +425,7 @@ module sgm_engine_tb;
         end
       end
       if (!rd_axi_rvalid || rd_axi_rready) begin
-        if (read_head != read_tail && core_cycle >= read_queue_due[read_head] && !(axi_stalls && chance(20))) begin
+        if (read_head != read_tail && core_cycle >= read_queue_due[read_head] && !(axi_stalls && chance(READ_SLAVE, 20))) begin
           line = read_queue_row[read_head] * (width / 4) + read_queue_group[read_head] * 4 + read_beat;
           rd_axi_rvalid <= 1'b1;
           rd_axi_rdata <= !read_queue_known[read_head] ? '0 :
@@ -432,14 +434,13 @@ module sgm_engine_tb;
           rd_axi_rlast <= (read_beat == 3);
         end else begin
           rd_axi_rvalid <= 1'b0;
-          rd_axi_rdata <= {8{next_random()}};
+          rd_axi_rdata <= {8{next_random(READ_SLAVE)}};
           rd_axi_rlast <= 1'b0;
         end
       end
     end
   end
 
-  // ---------------------------------------------------------------------------------
   // AXI write slave, reset by bridge_rst_n
 
   int write_queue_row [0:QUEUE-1];
@@ -558,8 +559,8 @@ module sgm_engine_tb;
           end
         end
       end
-      wr_axi_awready <= axi_stalls ? !chance(30) : 1'b1;
-      wr_axi_wready <= axi_stalls ? !chance(30) : 1'b1;
+      wr_axi_awready <= axi_stalls ? !chance(WRITE_SLAVE, 30) : 1'b1;
+      wr_axi_wready <= axi_stalls ? !chance(WRITE_SLAVE, 30) : 1'b1;
 
       // responses
       if (wr_axi_bvalid && wr_axi_bready) begin
@@ -570,7 +571,7 @@ module sgm_engine_tb;
       end
       if (!wr_axi_bvalid || wr_axi_bready) begin
         if (response_head != response_tail && core_cycle >= response_due[response_head]
-            && !(axi_stalls && chance(30))) begin
+            && !(axi_stalls && chance(WRITE_SLAVE, 30))) begin
           wr_axi_bvalid <= 1'b1;
           wr_axi_bresp <= response_resp[response_head];
         end else begin
@@ -581,7 +582,6 @@ module sgm_engine_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------------
   // AXI rules at the engine's outputs
 
   bit arvalid_held;
@@ -655,7 +655,6 @@ module sgm_engine_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------------
   // AHB-Lite master, one transfer at a time. The main process drives inputs on falling
   // edges of hclk and samples outputs on rising ones, so it never races the design. A
   // transfer's address phase is the cycle of the falling edge at which it is called.
@@ -677,7 +676,7 @@ module sgm_engine_tb;
     @(negedge hclk);
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
-    ahb_hwdata = write ? wdata : next_random();
+    ahb_hwdata = write ? wdata : next_random(MASTER);
     cycles = 0;
     error_seen = 1'b0;
     error = 1'b0;
@@ -747,11 +746,7 @@ module sgm_engine_tb;
     repeat (count) @(negedge hclk);
   endtask
 
-  // ---------------------------------------------------------------------------------
   // Jobs
-
-  longint job_start_cycle;
-  longint job_done_cycle;
 
   task automatic slaves_idle_settings();
     axi_stalls = 1'b0;
@@ -800,7 +795,6 @@ module sgm_engine_tb;
     reg_write(IRQ_STATUS, 32'h3);
     job_open = 1'b1;
     reg_write(CTRL, 32'h1);
-    job_start_cycle = core_cycle;
   endtask
 
   // DONE through the interrupt line, then a cleared IRQ_STATUS
@@ -817,7 +811,6 @@ module sgm_engine_tb;
                      read_bursts, write_bursts));
       return;
     end
-    job_done_cycle = core_cycle;
     reg_expect(IRQ_STATUS, 32'h1, 32'h1);
     reg_read(STATUS, data);
     if (data[BUSY] || !data[DONE] || data[PENDING]) begin
@@ -888,7 +881,6 @@ module sgm_engine_tb;
     check_job(label);
   endtask
 
-  // ---------------------------------------------------------------------------------
   // Resets
 
   task automatic wait_core_ready();
@@ -927,7 +919,6 @@ module sgm_engine_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------------
   // Runs
 
   // Eight strips run in two rounds over the four partitions. The figure counts the
@@ -953,8 +944,8 @@ module sgm_engine_tb;
     $display("FIGURE cycles %0d", last_response_cycle - first_read_cycle);
   endtask
 
-  // R3 and R4: a width of 176 is not a whole number of strips, the normalizer extremes lie
-  // at the image edges, and every AXI address is checked under random stalls
+  // A width of 176 is not a whole number of strips, the normalizer's extreme stacks lie at
+  // the image edges, and every AXI address is checked under random stalls.
   task automatic test_edges();
     load_case("edge");
     place_job(32'h0000_1000, 32'h0010_0000, 32'h0020_0020);
@@ -968,7 +959,7 @@ module sgm_engine_tb;
     run_job("edges, 128 columns", 100);
   endtask
 
-  // R15: a flat region of one disparity and a block with no texture. Write responses
+  // A flat region of one disparity and a block with no texture. Write responses
   // come late enough that 16 bursts wait for them and the write master must hold.
   task automatic test_flat();
     load_case("flat");
@@ -1131,12 +1122,35 @@ module sgm_engine_tb;
     wait_core_ready();
     expect_no_job(500);
 
+    // START committed, then an rst_n pulse of 0.5 or 20 ns early or late in the next hclk
+    // cycle: the request is dropped whatever the width, and no job starts
+    for (int pulse = 0; pulse < 4; pulse++) begin
+      fork
+        begin
+          ahb_transfer(1'b1, CTRL, 3'd2, 32'h1, data, error);
+        end
+        begin
+          repeat (2) @(posedge hclk);
+          #(pulse % 2 == 0 ? 0.3 : 2.9);
+          rst_n = 1'b0;
+          #(pulse < 2 ? 0.5 : 20.0);
+          rst_n = 1'b1;
+        end
+      join
+      if (error) begin
+        fail($sformatf("START refused before the rst_n pulse %0d", pulse));
+      end
+      hclk_cycles(10);
+      wait_core_ready();
+      expect_no_job(200);
+    end
+
     load_case("next");
     place_job(32'h0011_0000, 32'h0013_0000, 32'h0015_0000);
     run_job("job after START with rst_n");
   endtask
 
-  // R6: rst_n in the middle of a write burst, with the slaves reset by bridge_rst_n
+  // rst_n in the middle of a write burst, with the slaves reset by bridge_rst_n
   task automatic test_burst_reset();
     load_case("small");
     place_job(32'h0001_0000, 32'h0003_0000, 32'h0005_0000);
@@ -1160,7 +1174,7 @@ module sgm_engine_tb;
     run_job("job after a burst cut by rst_n");
   endtask
 
-  // R7: lock lost in mid-job; PLL_CTRL keeps its value, and the next job is right
+  // lock lost in mid-job: PLL_CTRL keeps its value, and the next job is right
   task automatic test_lock_loss();
     logic [31:0] data;
     load_case("small");
@@ -1191,8 +1205,8 @@ module sgm_engine_tb;
     check_job("job after lock loss");
   endtask
 
-  // R8: a write and a read in the first cycle after hresetn rises, and START as soon as
-  // the register side sees the core out of reset
+  // A write and a read in the first cycle after hresetn rises, and START as soon as the
+  // register side sees the core out of reset.
   task automatic test_first_access();
     logic [31:0] data;
     bit error;
@@ -1269,7 +1283,7 @@ module sgm_engine_tb;
     check_job("job started right after core reset");
   endtask
 
-  // R14 and the other refused transfers
+  // reset values, reserved bits and refused transfers
   task automatic test_registers();
     logic [31:0] data;
     bit error;
@@ -1308,7 +1322,7 @@ module sgm_engine_tb;
     reg_write(PLL_CTRL, 32'hffff_0a00);
     reg_expect(PLL_CTRL, 32'h0000_0a00);
 
-    // R14: P2 above 32, and sizes out of range
+    // P2 above 32, and sizes out of range
     reg_write(PARAM, 32'h0008_2104, 1'b1);
     reg_write(PARAM, 32'h0000_3f00, 1'b1);
     reg_expect(PARAM, 32'h00ff_201f);
@@ -1594,9 +1608,8 @@ module sgm_engine_tb;
     end
 
     errors = 0;
-    random_state = 32'h2545f491 ^ (seed * 32'h9e3779b1);
-    if (random_state == 0) begin
-      random_state = 32'h1;
+    for (int stream = 0; stream < 3; stream++) begin
+      random_state[stream] = 32'h2545f491 ^ ((seed + 7 * stream) * 32'h9e3779b1);
     end
     core_cycle = 0;
     job_open = 1'b0;
