@@ -10,24 +10,30 @@ constrain_behind_tree
 set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
 
-# Overflow from the router's final table
+# Overflow from the router's final table, and the gcell edges that are short of real tracks
+# (beyond the reserve that the adjustment holds back) from its last pass
 proc route_overflow {log} {
     if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log -> overflow]} {
         error "Global route: no congestion table in the router's output"
     }
-    return $overflow
+    set short 0
+    foreach line [split $log \n] {
+        regexp {GRT-9038\].*, (\d+) edges short of tracks} $line -> short
+    }
+    list $overflow $short
 }
 
 # Route
-# The router accepts a few gcell edges over the adjusted capacity where real tracks are free,
-# so the stage counts the overflow itself.
+# The router ends with a few gcell edges over the adjusted capacity where real tracks are still
+# free, so the stage counts both itself.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 tee -variable route_log "
     global_route -verbose -congestion_iterations $route_iterations \
         -congestion_report_file $reports/10_global_route.overflow.rpt
 "
-puts "Global route: overflow [route_overflow $route_log]"
+lassign [route_overflow $route_log] overflow short
+puts "Global route: overflow $overflow over the reserve, $short gcell edges short of tracks"
 estimate_parasitics -global_routing
 report_corners "Global route"
 
@@ -41,8 +47,8 @@ check_placement -verbose
 tee -variable route_log "
     global_route -end_incremental -verbose -congestion_report_file $reports/10_global_route.overflow.rpt
 "
-set overflow [route_overflow $route_log]
-puts "Global route: overflow $overflow after repair"
+lassign [route_overflow $route_log] overflow short
+puts "Global route: overflow $overflow over the reserve, $short gcell edges short of tracks after repair"
 
 estimate_parasitics -global_routing
 report_corners "Repaired"
@@ -52,15 +58,17 @@ report_design_area
 check_supplies
 
 # Gate to detailed routing
-# The detailed route costs most of the flow's time, so it starts only where timing on the
-# global routes is close enough for a routed repair to finish it.
+# The detailed route costs most of the flow's time, so it starts only where no gcell edge is
+# short of tracks and timing on the global routes is close enough for a routed repair to finish
+# it. An edge over the reserve by a track or two is left to the detailed router, whose own
+# markers are counted at the finish.
 set slow [sta::find_scene ss]
 set fast [sta::find_scene ff]
 set setup_slack [expr {min([sta::worst_slack_scene $slow max], [sta::worst_slack_scene $fast max]) * 1e12}]
 set hold_slack  [expr {min([sta::worst_slack_scene $slow min], [sta::worst_slack_scene $fast min]) * 1e12}]
-if {$overflow > 0 || $setup_slack < $route_setup_floor || $hold_slack < $route_hold_floor} {
-    error [format "Global route: overflow %d, setup %.1f ps, hold %.1f ps, against 0 and floors of %.0f and %.0f ps" \
-        $overflow $setup_slack $hold_slack $route_setup_floor $route_hold_floor]
+if {$short > 0 || $overflow > $route_overflow_limit || $setup_slack < $route_setup_floor || $hold_slack < $route_hold_floor} {
+    error [format "Global route: %d edges short of tracks, overflow %d (limit %d), setup %.1f ps, hold %.1f ps (floors %.0f and %.0f ps)" \
+        $short $overflow $route_overflow_limit $setup_slack $hold_slack $route_setup_floor $route_hold_floor]
 }
 
 write_db $::env(OUT_DB)

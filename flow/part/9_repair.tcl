@@ -8,6 +8,30 @@ read_db $::env(IN_DB)
 constrain_behind_tree
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
+# Port buffers
+# An input that meets logic, rather than one register or buffer, gets a buffer of its own beside
+# the pin, so the top sees one known load at each port. Clock and scan_en have their trees.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set buffered 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net  [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $name in {clk scan_en} || $net eq "NULL"} continue
+    set loads  [$net getITerms]
+    if {![llength $loads]} continue
+    set master [[[lindex $loads 0] getInst] getMaster]
+    if {[llength $loads] == 1 && ([$master isSequential] || [string match BUF* [$master getName]])} continue
+    set base [regsub -all {[][]} $name _]
+    set box  [[lindex [$bterm getBPins] 0] getBBox]
+    set location [list [expr {[$box xMin] / double($dbu) - $port_buffer_inset}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    insert_buffer -buffer_cell $port_buffer_cell -location $location \
+        -load_pins [lmap iterm $loads { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }] \
+        -buffer_name ${base}port_buffer -net_name ${base}port
+    incr buffered
+}
+puts "Repair: $buffered input ports buffered"
+
 estimate_parasitics -placement
 report_corners "Tree"
 
@@ -19,6 +43,30 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
+
+# Crossing west of the vector store
+# The store's pin nets, the lanes and the nets from the pin band all cross the area west of the
+# store column and between its two macros, which the global route fills to the last track. Its
+# cells get a site of room on each side, which spreads their pins.
+set store_boxes [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] eq "fakeram7_64x256" ? [$inst getBBox] : [continue]}
+}]
+set store_x [tcl::mathfunc::min {*}[lmap box $store_boxes { $box xMin }]]
+set gap_low  [tcl::mathfunc::min {*}[lmap box $store_boxes { $box yMax }]]
+set gap_high [tcl::mathfunc::max {*}[lmap box $store_boxes { $box yMin }]]
+set crossing_x [expr {$store_x - round($crossing_width * $dbu)}]
+set crowded {}
+foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$x >= $crossing_x && $x <= $store_x && $y >= $gap_low && $y <= $gap_high} {
+        lappend crowded [get_cells [$inst getName]]
+    }
+}
+puts "Repair: [llength $crowded] cells spread west of the vector store"
+set_placement_padding -instances $crowded -left 1 -right 1
 detailed_placement
 check_placement -verbose
 

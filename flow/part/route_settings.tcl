@@ -1,6 +1,9 @@
 # sgm_part settings of the stages behind the clock tree
 
 # Repair
+set port_buffer_cell  BUFx2_ASAP7_75t_R
+set port_buffer_inset 2.0
+
 # The SDC's hold uncertainty is repeated here, since the SRAM margin is added to it on the
 # macros' clock pins.
 set hold_margin            10
@@ -9,8 +12,10 @@ set clock_hold_uncertainty 10
 set sram_hold_margin       50
 
 # Routing
+set crossing_width   12.0
 set route_adjustment 0.25
 set route_iterations 100
+set route_overflow_limit 4
 set route_setup_floor -20
 set route_hold_floor  -5
 set route_time_limit 2400
