@@ -33,6 +33,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode has no load inside the partition, which has no reset synchronizer to release; the top holds it in each mode"
+
 # Port budgets against the partition's mean clock arrival (the plan, section Floorplan, partition ports)
 [[timing.port]]
 name = "clk"
