@@ -1452,6 +1452,7 @@ module sgm_engine_tb;
     logic [31:0] data;
     realtime first_edge;
     realtime period;
+    int beats;
 
     reg_write(PLL_CTRL, 32'h0000_0a01);
     hclk_cycles(4);
@@ -1486,8 +1487,28 @@ module sgm_engine_tb;
     program_job();
     start_job();
     reg_write(PLL_CTRL, 32'h0000_0801, 1'b1);
+
+    // hresetn alone under this job: PLL_CTRL is reset by rst_n only, so the setup pins and
+    // the core clock keep their non-default values and the job runs on
+    beats = write_beats_total;
+    wait (write_beats_total > beats + 20);
+    @(negedge hclk);
+    hresetn = 1'b0;
+    note("hresetn low in mid-job at FBDIV 8");
+    hclk_cycles(4);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    reg_expect(PLL_CTRL, 32'h0000_0800);
+    @(posedge core_clk_out);
+    first_edge = $realtime;
+    repeat (16) @(posedge core_clk_out);
+    period = ($realtime - first_edge) / 16.0;
+    if (period < 1.24 || period > 1.26) begin
+      fail($sformatf("core clock period %0.3f ns after hresetn at FBDIV 8, expected 1.250", period));
+    end
+    @(negedge hclk);
     wait_done(60);
-    check_job("job at FBDIV 8");
+    check_job("job at FBDIV 8 across hresetn");
 
     // rst_n returns PLL_CTRL to its default
     #0.3;
