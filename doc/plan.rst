@@ -901,55 +901,71 @@ Verification
 ------------
 
 The reference model computes the sections Arithmetic and Strip paths bit for bit, and both benches check the RTL
-against it. The engine bench (``sgm_engine_tb``) drives the AXI and AHB ports with slave and master models, and
-the partition bench (``sgm_part_tb``) drives one partition's ports. A run is chosen with ``+test=``. Both are
-self-checking and are written from this specification and :doc:`interface`. None of the runs below has a result
-yet.
+against it through case files that ``tests/cases/gen_cases.py`` writes from the model. The engine bench
+(``sgm_engine_tb``) drives the AXI and AHB ports with slave and master models, and the partition bench
+(``sgm_part_tb``) drives one partition's ports. Both are self-checking, are written from this specification and
+:doc:`interface`, and choose a run with ``+test=``. Every engine run checks each AXI address against the image
+and the map, the count of reads and writes of every 16-pixel group, the write order of each strip, the limits of
+32 reads and 16 writes outstanding, and that no AXI valid or ready is high in core reset or in the two cycles
+after it. Every partition run checks each result word, the credits and the beat counts, with the macro wrappers'
+one-access assertions on.
 
-.. list-table:: What each bench run or check covers
+.. list-table:: Bench runs
    :header-rows: 1
-   :widths: 30 70
+   :widths: 22 78
 
    * - Run
      - Covers
-   * - Engine bench, sustained workload
-     - a full-width image at a read latency of 200 cycles, with up to 32 bursts in flight and ``rd_axi_rready``
-       held by full FIFOs, measuring ``FIGURE engine_mpx_per_s`` over a steady window (at least 251) and giving
-       the activity for power
-   * - Engine bench, image runs
-     - maps equal to the model's, on an image whose width is not a whole number of strips, with every AXI address
-       checked against the image, the first and last strips, a flat region, and the normalizer pixels
-       ``(255, 0, 0, 0, 0, 0, 0, 0)`` and ``(200, 20, 20, 20, 20, 20, 20, 20)``
-   * - Engine bench, reset runs
-     - ``rst_n`` alone in mid-job and in mid-burst with the slave models reset by ``bridge_rst_n``, ``hresetn``
-       alone in mid-job with PLL_CTRL unchanged, lock dropped in mid-job, and an access in the first cycle after
-       each reset ends
-   * - Engine bench, PLL runs
-     - power-down, new FBDIV and power-up written while the core is in reset, and PLL_CTRL writes refused while
-       a job runs or a handshake is pending
-   * - Engine bench, register runs
-     - refused writes (P2 of 33, SIZE out of range, job registers while busy), AXI error responses, and the
-       concurrent requests of :doc:`interface`
-   * - Partition bench, sustained run
-     - several strips with no stalls, measuring ``FIGURE tile_mpx_per_s`` over a steady window (at least 84)
-   * - Partition bench, stall runs
-     - random gaps on ``vec_valid`` and random ``vec_ready`` and ``disp_ready`` stalls, with every beat's order
-       and count checked and the macro wrappers' assertions on
-   * - Partition bench, edge runs
-     - first row, tile columns 0 and 63, ``cfg_last`` below 63, candidates with ``x - d < 0``, P2 of 32 and group
-       boundaries, against the model
-   * - Scan shift simulation
-     - every chain of both levels, with ``test_mode`` holding the PLL in bypass
-   * - Four-state simulation
-     - no control output unknown after reset
-   * - Placed timing of the partition
-     - the left-path loop at the slow corner
-   * - Partition floorplan and placement
-     - macro columns and orientations, pin side, utilization and the congestion map
-   * - Flat timing across both levels
-     - insertion delay, skew, hold at the partition ports in all four placements, and the AXI ports against the
-       bridge clock
-   * - First IR run
-     - the top's share of the core rail and the PLL rail
-   * - Model against a full-width run
-     - the figures of section Strip approximation
+   * - engine ``workload``
+     - a 400 x 12 image in eight strips on all four partitions at a read latency of 200 cycles, measuring
+       ``FIGURE engine_mpx_per_s`` over the second round's steady rows (fails under 255.7) and giving the
+       activity for power
+   * - engine ``edges``
+     - a width of 176 (not a whole number of strips), the normalizer pixels ``(255, 0, 0, 0, 0, 0, 0, 0)`` and
+       ``(200, 20, 20, 20, 20, 20, 20, 20)`` at the edges and strip joins, random stalls, and a second image at
+       high addresses
+   * - engine ``flat``
+     - a flat region and a block with no texture, with slow write responses that reach the 16-burst limit
+   * - engine ``hreset``
+     - ``hresetn`` alone in mid-job (the job finishes, defaults return, nothing starts unasked), START together
+       with ``hresetn``, and ``hresetn`` while a START is pending
+   * - engine ``reset``
+     - ``rst_n`` alone in mid-job, START together with ``rst_n``, and pulses of 0.5 and 20 ns right after START,
+       after which no job may start
+   * - engine ``burst``
+     - ``rst_n`` after two of four write beats with reads in flight, the slave models reset by ``bridge_rst_n``,
+       and a correct next job
+   * - engine ``lock``
+     - lock lost in mid-job, PLL_CTRL kept, relock and a rerun
+   * - engine ``first``
+     - an AHB write and read in the first cycle after ``hresetn`` rises, and a START from the first cycle after
+       ``bridge_rst_n`` rises
+   * - engine ``registers``
+     - reset values, reserved bits, P2 of 33 and 63, SIZE limits, sizes other than a word, unaligned and unmapped
+       addresses, refusals during a job, IRQ_STATUS and ``irq``
+   * - engine ``pll``
+     - power-down, a new FBDIV and power-up while the core is in reset, a job at FBDIV 8 with ``hresetn`` alone
+       in its middle (PLL_CTRL and the 1.25 ns clock kept), ``rst_n`` restoring PLL_CTRL, and test-mode bypass
+   * - engine ``errors``
+     - SLVERR and DECERR on reads and writes, with AXI_ERR, the ERR interrupt and a complete map
+   * - partition ``workload``
+     - three strips back to back at full rate, measuring ``FIGURE tile_mpx_per_s`` (fails under 85.2, the rate
+       that the busiest partition needs)
+   * - partition ``stalls``, three seeds
+     - random input gaps, late descriptors, noise on unused fields, and short and long ``disp_ready`` stalls
+   * - partition ``edges``, ``last``
+     - strip 0 with candidates at ``x - d < 0``, ``cfg_last`` of 47 and 31, and random vectors past the last
+       column, which only the top-right flag keeps out
+   * - partition ``extremes``
+     - P1, P2 and UNIQ at 31, 32 and 255, at 0, and mixed, with path costs reaching 63
+   * - partition ``flat``
+     - one disparity everywhere, and a strip with no texture, where every sum ties and disparity 0 must win
+   * - partition ``reset``
+     - ``rst_n`` in mid-strip and a descriptor in the first cycle after it
+
+The design review's case of a capture overwriting the stacks during a job (:doc:`design_review`, S6) binds the
+SoC and has no bench run. The normalizer's clamp cannot act with the table of section Normalizer, so the second
+review pixel gives exactly 7 and the clamp itself is not exercised.
+
+Still to be built are a scan shift simulation through every chain, a short four-state simulation in which no
+control output is unknown after reset, flat timing across both levels, and the measured IR drop.

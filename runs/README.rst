@@ -19,6 +19,16 @@ Overflow is the global router's, and a dash means the stage was not reached.
      - Overflow
      - DRC
      - Area
+   * - :doc:`bench_m1`
+     - ed8644a
+     - both
+     - benches, mutants, CI
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
    * - :doc:`top_m1_first`
      - c082008
      - ``sgm_engine``
