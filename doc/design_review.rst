@@ -128,18 +128,19 @@ its budgets. Findings R1 to R20 come from the first review and S1 to S6 from the
      - serious
      - PLL_CTRL writes are accepted in core reset and refused only while a job runs or a handshake is pending,
        and FBDIV changes only while the PLL is powered down.
-     - engine bench, PLL runs
+     - engine bench, ``pll`` run
    * - S2. With one read burst in flight per partition, a 112-cycle burst round trip gives about 21 maps a
        second.
      - serious
      - Bursts are issued against reserved row slots with up to 32 in flight, and ``rd_axi_rready`` is held when
        the owning FIFO is full. The workload runs at a read latency of 200 cycles.
-     - engine bench, sustained workload
+     - engine bench, ``workload`` run (300 Mpx/s at a read latency of 200 cycles)
    * - S3. ``hresetn`` alone returned PLL_CTRL to its default and so changed the PLL setup pins under a running
        job.
      - serious
      - PLL_CTRL is reset only by ``rst_n``, synchronized to ``hclk``.
-     - engine bench, reset runs (``hresetn`` alone in mid-job, PLL_CTRL unchanged)
+     - engine bench, ``pll`` run (``hresetn`` alone in mid-job at FBDIV 8, PLL_CTRL and the 1.25 ns clock
+       kept) and ``hreset`` run
    * - S4. The AXI clock alignment left out the exported clock's delay, so the bridge's edge is up to 120 ps
        later than modelled and hold failures at the bridge stay hidden.
      - serious
@@ -149,7 +150,8 @@ its budgets. Findings R1 to R20 come from the first review and S1 to S6 from the
        the top-right path.
      - serious
      - The top-right path has no history at the image's last column, in the RTL and in the model.
-     - partition bench, edge runs (``cfg_last`` below 63), and engine bench, image runs (last strip)
+     - partition bench, ``last`` and ``edges`` runs (``cfg_last`` of 31 and 47, random vectors past the last
+       column), and engine bench, ``edges`` run (width 176)
    * - S6. Capture overwrote the pixel stacks while the engine read them, so a job could compare different
        patterns in one position.
      - serious
