@@ -89,3 +89,13 @@ Overflow is the global router's, and a dash means the stage was not reached.
      - --
      - --
      - die 408.1 x 408.9 um
+   * - :doc:`part_route`
+     - 78d6f61
+     - ``sgm_part``
+     - routed, filled, GDS and views; whole sign-off
+     - +106.3 routed (+427.7 at FF)
+     - 0
+     - +37.3 (+13.7 at FF)
+     - 2 over the reserve, none short of tracks
+     - 3 router markers (M4 spacing at stacked macros), deck clean
+     - die 163.89 x 196.29 um, 55% utilization
