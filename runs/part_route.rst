@@ -2,11 +2,11 @@ Partition routing and first whole sign-off
 ==========================================
 
 Run ``part_route`` at commit 78d6f61 for the flow and 74cf9e4 for the sign-off configuration, ``make
-finish views`` on the clock tree database of :doc:`part_m1`, then ``signoff run signoff/sgm_part.toml -j 8``.
+finish views`` on the clock tree database of :doc:`part_m1`, then ``signoff run signoff/sgm_part.toml -j 8 --record``.
 The new stages are ``repair`` (timing repair behind the tree), ``global-route``, ``detail-route`` (the router
 on 8 threads) and ``finish`` (fill, the final database, DEF, netlist and GDS). Each saves its database. The
 stages from the repair to the GDS took about 5 minutes, of which the detailed route took 31 s and the repair
-on extracted wires after it 51 s. The whole sign-off took 34 minutes.
+on extracted wires after it 51 s. A whole sign-off took 23 to 34 minutes.
 
 Every stage behind the tree times SS and FF in one session. The SDC is read again after the tree, so the port
 budgets count from the mean leaf arrival. Two things are added for the session only. ``scan_en`` is freed, so
@@ -69,36 +69,59 @@ west of the store now get one site of padding on each side.
 Sign-off
 --------
 
+The first whole run, on the layout of commit ed8644a (without port buffers), failed four checks. The second,
+with ``--record`` on the layout of 78d6f61, failed one:
+
+.. list-table:: Whole sign-off runs
+   :header-rows: 1
+
+   * - Check
+     - ed8644a (33 min 44 s)
+     - 78d6f61 (22 min 35 s)
+   * - ``structure``
+     - FAIL, ``test_mode`` an unread input
+     - pass
+   * - ``electrical``
+     - FAIL, ``cfg_valid`` and ``disp_ready`` meet logic with no buffer
+     - pass
+   * - ``routing``
+     - FAIL, 3 markers of ``rules/Metal_Spacing/M4``
+     - FAIL, the same 3 markers
+   * - ``record``
+     - ERROR, ``runs/signoff.csv`` has no row for ``sgm_part``
+     - not applicable, the 14 figures were written
+   * - the other 25 checks
+     - pass
+     - pass
+
 .. code-block:: text
 
-   FAIL  structure    5 of 6 items passed
-           fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": test_mode
-   FAIL  electrical   12 of 13 items passed
-           fail port_buffers: 2 ports meet logic with no buffer or pad between: cfg_valid, disp_ready
-   PASS  slack        36 of 36 items passed
-   FAIL  routing      5 of 6 items passed
-           fail rules/Metal_Spacing/M4: 3 in routing/violations.txt
-   PASS  drc          3 of 3 items passed
-   ERROR record       0 of 1 items passed
-           error run: runs/signoff.csv has no row for sgm_part: run once with --record, and commit it
-   figures: ... setup_slack_ns=0.11945 hold_slack_ns=0.012849 power_mw=82.04 wire_length_um=3.3086e+05
-   SIGNOFF FAIL sgm_part (not signed off): 25 passed; failed: structure, routing, electrical, record
+   FAIL  routing      5 of 6 items passed, 930 s
+           fail rules/Metal_Spacing/M4: 3 in .../routing/violations.txt: _011301_ and
+           inst:u_row_buffer.g_bank[0].g_wide[1].u_wide.u_macro at 17.788 98.136 um, _011429_ and
+           inst:u_row_buffer.g_bank[1].u_narrow.u_macro at 58.892 98.136 um, _011589_ and ...
+   PASS  drc          3 of 3 items passed, 1316 s
+           note: 31274 markers lie in 12 rules that stock blocks break too, and are not judged
+   figures: ... cell_area_um2=7870.9 wire_length_um=3.3117e+05 power_mw=82.042 period_ns=1
+            setup_slack_ns=0.11127 hold_slack_ns=0.012618 timed_endpoints=47576
+   SIGNOFF FAIL sgm_part (not signed off): 27 passed; failed: routing
 
-The first whole run was on the layout of commit ed8644a, which had no port buffers. Slack passed in both modes
-at every corner, with 119 ps of setup and 12.8 ps of hold left. LVS, DRC, IR drop, the grid, power and every
-source check passed too. Four checks failed:
+Sign-off's own extraction gives setup slack of 111 ps at SS, 339 ps at TT and 430 ps at FF, and hold slack of
+36.8, 22.0 and 12.6 ps, the same in the functional and the shift mode. That is within 5 ps of the flow's
+final figures. LVS, the KLayout deck, IR drop, the grid, power (82 mW) and every source check passed.
 
-* ``structure``: ``test_mode`` has no load in the partition. It is now listed under ``[[allow]]`` with its
-  reason (74cf9e4).
-* ``electrical``: ``cfg_valid`` and ``disp_ready`` reached logic gates straight from their pins. The repair
-  stage now puts a buffer beside each input pin that meets logic rather than one register or buffer (8 ports).
-* ``routing``: three M4 spacing markers, one at ``rd_out[0]`` of the upper macro in each stacked pair of the
-  row buffer (x 17.8, 42.5 and 58.9 um, y 98.14 um). The pin lies 48 nm above the macro's lower edge, and the
-  floorplan stacks the pairs with no gap, so the lower macro's obstruction stands within the wide-metal spacing
-  of the pin. The router could not clear them, and no routing can. They need a gap between the macros of a
-  pair in the floorplan.
-* ``record``: this is the partition's first whole run, so ``runs/signoff.csv`` has no row for it yet.
+The fixes between the runs were these:
 
-A second whole run with ``--record`` on the layout of 78d6f61 follows below.
+* ``test_mode`` has no load in the partition. It is listed under ``[[allow]]`` with its reason (74cf9e4).
+* ``cfg_valid`` and ``disp_ready`` reached logic gates straight from their pins. The repair stage now puts a
+  buffer beside each input pin that meets logic rather than one register or buffer (8 ports).
+* The figures were recorded into ``runs/signoff.csv``.
 
-Not checked here: the top with the routed partition's views, and hold at the top across the partition's pins.
+The three routing markers remain. Each lies at ``rd_out[0]`` of the upper macro in a stacked pair of the row
+buffer (x 17.8, 42.5 and 58.9 um, y 98.14 um). That pin lies 48 nm above the macro's lower edge, and the
+floorplan stacks the pairs with no gap, so the lower macro's obstruction stands within the wide-metal spacing
+of the pin. The router warned of these pins (DRT-9934) and could not clear them, and no routing can. They need
+a gap between the two macros of each pair in the floorplan, which is a stage that CI runs.
+
+Not checked here: the top with the routed partition's views, and hold across the partition's pins in flat
+timing.
