@@ -55,6 +55,6 @@ passed on the RTL (``signoff --only design,bench``, 15 of 15, 313 s). On a copy 
 ``hresetn``, the same run failed in the simulator with ``BENCH FAIL 2368.0 ns: core clock period 1.000 ns after
 hresetn at FBDIV 8, expected 1.250``.
 
-Coverage was also run once on each level (``signoff --only coverage``): the partition (RTL of a24021c, bench of 4b8e13b) reached 100%
-of lines and 99.2% of branches, and the engine at 959122d 100% and 99.6%, against the 90% that RTL freeze asks
-for.
+Coverage was also run once on each level (``signoff --only coverage``): the partition (RTL of a24021c, bench
+of 4b8e13b) reached 100% of lines and 99.2% of branches, and the engine at 959122d 100% and 99.6%, against the
+90% that RTL freeze asks for.
