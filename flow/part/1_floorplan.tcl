@@ -106,7 +106,7 @@ proc snap {value pitch {direction down}} {
 # One pass of core, rows, macros and taps; returns the tap area.
 proc lay_out_core {core_area} {
     global core_aspect core_margin site_width row_height macro_pitch_x macro_pitch_y
-    global macro_halo_x macro_halo_y bank_a bank_b column_macros window_macros block dbu
+    global macro_halo_x macro_halo_y macro_stack_gap bank_a bank_b column_macros window_macros block dbu
     global core
 
     foreach inst [concat $bank_a $bank_b $column_macros $window_macros] {
@@ -124,22 +124,25 @@ proc lay_out_core {core_area} {
     # Row buffer: bank A's pair stacked at the west edge, bank B's pair one pin channel east of
     # it, and the 256x32 pair in a third column with bank A's on top. All are mirrored so that
     # their pins face east. In each column the word of lanes 0 to 7 is the north one.
+    # The two macros of each pair stand apart by macro_stack_gap, because rd_out[0] of the
+    # upper one lies 48 nm above its lower edge, within M4 spacing of a lower macro that abuts it.
     set master_a [[lindex $bank_a 0] getMaster]
     set column_w [expr {double([$master_a getWidth]) / $dbu}]
     set column_h [expr {double([$master_a getHeight]) / $dbu}]
     set channel  [expr {2 * $macro_halo_x}]
     set lowest   [snap [expr {$ly + $macro_halo_y}] $macro_pitch_y up]
-    set highest  [snap [expr {$uy - $macro_halo_y - 2 * $column_h}] $macro_pitch_y]
+    set stack_h  [expr {2 * $column_h + $macro_stack_gap}]
+    set highest  [snap [expr {$uy - $macro_halo_y - $stack_h}] $macro_pitch_y]
     if {$lowest > $highest} {
         error "Floorplan: the core ([format %.1f [expr {$uy - $ly}]] um) is too short for the stacked row buffer"
     }
-    set stack_y  [expr {min(max([snap [expr {($ly + $uy) / 2 - $column_h}] $macro_pitch_y], $lowest), $highest)}]
+    set stack_y  [expr {min(max([snap [expr {($ly + $uy - $stack_h) / 2}] $macro_pitch_y], $lowest), $highest)}]
     set x [snap $lx $macro_pitch_x up]
     foreach bank [list $bank_a $bank_b] {
-        set y [expr {$stack_y + $column_h}]
+        set y [expr {$stack_y + $column_h + $macro_stack_gap}]
         foreach inst $bank {
             place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
-            set y [expr {$y - $column_h}]
+            set y [expr {$y - $column_h - $macro_stack_gap}]
         }
         set x [snap [expr {$x + $column_w + $channel}] $macro_pitch_x up]
     }
@@ -147,7 +150,7 @@ proc lay_out_core {core_area} {
     set y [snap [expr {($ly + $uy) / 2}] $macro_pitch_y]
     foreach inst $column_macros {
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
-        set y [expr {$y - $short_h}]
+        set y [expr {$y - $short_h - $macro_stack_gap}]
     }
 
     # Vector store: the NE and SE corners, pins facing the lanes to the west

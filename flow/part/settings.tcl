@@ -6,6 +6,9 @@ set core_aspect      1.2
 set core_margin      1.08
 set macro_halo_x     4.0
 set macro_halo_y     2.16
+# Gap in each stacked pair of row-buffer macros: 8 M4 tracks, well over the 72 nm wide-metal
+# spacing plus a track, and a multiple of the 48 nm grid the macros are placed on
+set macro_stack_gap  0.384
 set pin_layer        M4
 set pin_pitch        0.192
 set pin_group_gap    1.0
