@@ -99,3 +99,13 @@ Overflow is the global router's, and a dash means the stage was not reached.
      - 2 over the reserve, none short of tracks
      - 3 router markers (M4 spacing at stacked macros), deck clean
      - die 163.89 x 196.29 um, 55% utilization
+   * - :doc:`part_route`
+     - 737245e
+     - ``sgm_part``
+     - gap in the stacked macro pairs; whole sign-off
+     - +113.4 sign-off
+     - 0
+     - +12.3 sign-off (FF)
+     - 1 over the reserve, none short of tracks
+     - no router markers; fails only on the stale pending row
+     - die 163.89 x 196.29 um, 55% utilization

@@ -123,5 +123,44 @@ floorplan stacks the pairs with no gap, so the lower macro's obstruction stands 
 of the pin. The router warned of these pins (DRT-9934) and could not clear them, and no routing can. They need
 a gap between the two macros of each pair in the floorplan, which is a stage that CI runs.
 
+Gap in the stacked pairs
+------------------------
+
+Commit 737245e leaves 0.384 um (8 M4 tracks) between the two macros of each stacked pair, the two
+256x128 pairs and the 256x32 pair alike, since the marker at x 58.9 um lay at the 256x32 pair. The kit's
+M4 table asks 72 nm from wide metal, so a gap must be at least that plus a 48 nm track. The core is sized
+from the utilization as before, so the die stays 163.89 x 196.29 um, at 53.5% in the floorplan check and
+55% after routing. The floorplan check, equivalence and the early sign-off passed, and the stages were run
+again from the floorplan.
+
+.. list-table:: Stacked pairs (lower edge of the upper macro and upper edge of the lower one, um)
+   :header-rows: 1
+
+   * - Pair
+     - 78d6f61
+     - 737245e
+   * - 256x128, both banks
+     - 98.088, 98.088
+     - 98.304, 97.920
+   * - 256x32
+     - 98.112, 98.112
+     - 98.112, 97.728
+
+The three M4 markers are gone. The whole sign-off still failed on ``routing``, only because the row that
+lists those markers as pending has nothing left under it and must be removed:
+
+.. code-block:: text
+
+   FAIL  routing      6 of 7 items passed, 1148 s
+           fail pending/rules/Metal_Spacing/M4: nothing fails under the pending row
+           sgm_part:routing:rules/Metal_Spacing/M4: remove the row
+   figures: ... cell_area_um2=7815.2 wire_length_um=3.2673e+05 power_mw=81.702 period_ns=1
+            setup_slack_ns=0.11338 hold_slack_ns=0.012319 timed_endpoints=47576
+   SIGNOFF FAIL sgm_part (not signed off): 27 passed; failed: routing; not applicable: frozen,
+   antenna, rebuilt, levels, faults, record
+
+The run took 28 min 27 s, and every other check passed. The partition is not signed off until the
+pending row is removed and the whole sign-off is run again.
+
 Not checked here: the top with the routed partition's views, and hold across the partition's pins in flat
 timing.
