@@ -109,3 +109,13 @@ Overflow is the global router's, and a dash means the stage was not reached.
      - 1 over the reserve, none short of tracks
      - no router markers; fails only on the stale pending row
      - die 163.89 x 196.29 um, 55% utilization
+   * - :doc:`part_route` (``part_signoff``)
+     - 66ec421
+     - ``sgm_part``
+     - whole sign-off, SIGNOFF PASS
+     - +113.4
+     - 0
+     - +12.3 (FF)
+     - --
+     - 0
+     - die 163.89 x 196.29 um, 55.2% utilization

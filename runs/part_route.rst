@@ -164,3 +164,19 @@ pending row is removed and the whole sign-off is run again.
 
 Not checked here: the top with the routed partition's views, and hold across the partition's pins in flat
 timing.
+
+Whole sign-off after the pending row went
+-----------------------------------------
+
+Run ``part_signoff`` at commit 66ec421, ``signoff run signoff/sgm_part.toml -j 12 --record`` on the layout of
+737245e, 17 min 40 s, after the stale row was removed from the pending list.
+
+.. code-block:: text
+
+   figures: bench_tile_mpx_per_s=100 bench_cycles=15566 synth_cells=42383 die_area_um2=32170 core_area_um2=31397
+            cell_area_um2=7815.2 wire_length_um=3.2673e+05 power_mw=81.702 period_ns=1 setup_slack_ns=0.11338
+            hold_slack_ns=0.012319 timed_endpoints=47576 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS sgm_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The drop on the partition's rail is 0.96% against its 1% share, the clock latency 165.2 ps and the skew 20.2 ps
+at SS. The recorded figures in ``runs/signoff.csv`` did not change.
