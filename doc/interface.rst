@@ -320,11 +320,12 @@ Resets
    * - ``rst_n`` low
      - Resets the core at once (asynchronously): the job is aborted, the partitions and the spine's data path are
        cleared, every AXI valid output is low, ``bridge_rst_n`` is low. The registers keep their values, except
-       PLL_CTRL, which returns to its default through a synchronizer on ``hclk``. A pending start handshake is
-       dropped by the register side, which sees the reset through a flag of its own that falls at once and
-       rises two ``hclk`` edges after ``rst_n`` and lock are high, so a pulse of any width drops it. The core
-       takes a request only after it has seen it low since its own reset, so no job starts when the core
-       leaves reset.
+       PLL_CTRL, which returns to its default through a reset synchronizer on ``hclk``. A pending start
+       handshake is dropped by the register side, which sees the reset through a flag of its own. Both fall at
+       once and rise two ``hclk`` edges after ``rst_n`` (and, for the flag, lock) is high, so a pulse of any
+       width resets PLL_CTRL and drops the handshake, and STATUS.RST_N and STATUS.CORE_RESET show it for at
+       least two ``hclk`` cycles. The core takes a request only after it has seen it low since its own reset,
+       so no job starts when the core leaves reset.
    * - PLL lock low
      - The same as ``rst_n`` low, but PLL_CTRL keeps its value.
    * - ``hresetn`` low

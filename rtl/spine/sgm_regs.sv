@@ -70,6 +70,7 @@ module sgm_regs (
   logic core_reset_sync;
   logic lock_sync;
   logic rst_n_sync;
+  logic core_reset_released;
 
   sgm_sync u_busy_sync (
     .clk   (hclk),
@@ -108,7 +109,9 @@ module sgm_regs (
     .q     (core_up_sync)
   );
 
-  assign core_reset_sync = ~core_up_sync;
+  // A core reset shorter than an hclk cycle can slip between the synchronizer's samples, so the
+  // register side's own reset flag below is folded in.
+  assign core_reset_sync = ~core_up_sync | ~core_reset_released;
 
   sgm_sync u_lock_sync (
     .clk   (hclk),
@@ -117,18 +120,18 @@ module sgm_regs (
     .q     (lock_sync)
   );
 
-  sgm_sync u_rst_n_sync (
-    .clk   (hclk),
-    .rst_n (1'b1),
-    .d     (rst_n),
-    .q     (rst_n_sync)
+  // rst_n is caught asynchronously, so PLL_CTRL returns to its default after a pulse of any width.
+  sgm_reset_sync u_rst_n_sync (
+    .clk       (hclk),
+    .arst_n    (rst_n),
+    .test_mode (test_mode),
+    .rst_n     (rst_n_sync)
   );
 
   // Core reset flag, low at once with rst_n or lock and released two hclk edges after both are high.
   // The synchronizer of core_rst_n above can miss a pulse shorter than an hclk cycle, and this flag
   // never does, so it is the one that drops a pending request.
   logic core_reset_request_n;
-  logic core_reset_released;
 
   assign core_reset_request_n = rst_n & pll_lock;
 
