@@ -89,7 +89,7 @@ check-ir-split:
 # Netlist and estimated SPEF of the placed top, for a run of the checks ahead of its routing:
 #   make placed-top-views, then checks with CHECK_TOP_NETLIST, CHECK_TOP_SPEF and CHECK_TOP_DEF
 #   pointing at $(CHECKS_BUILD)/placed and the placed DEF
-PLACED_TOP_DB ?= $(TOP_BUILD)/5_place_detail.odb
+PLACED_TOP_DB ?= $(TOP_BUILD)/6_place_detail.odb
 placed-top-views:
 	mkdir -p $(CHECKS_BUILD)/placed
 	IN_DB=$(PLACED_TOP_DB) OUT_NETLIST=$(CHECKS_BUILD)/placed/$(TOP).v OUT_SPEF=$(CHECKS_BUILD)/placed/$(TOP).spef \
