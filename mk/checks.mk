@@ -1,5 +1,4 @@
-# Checks of the engine across both levels: flat timing, clock insertion, the partition floorplan,
-# the SLVT share and the split of the static drop. Run with make -k to see every verdict.
+# Checks of the engine across both levels, one session at a time (make -k shows every verdict)
 
 ifndef CHECKS_MK
 CHECKS_MK := 1
@@ -57,7 +56,7 @@ $(FLAT_SESSIONS): flat-%:
 	PART_NETLIST=$(CHECK_PART_NETLIST) PART_SPEF=$(CHECK_PART_SPEF) \
 	SDC_FILE=constraints/$(TOP)/$(firstword $(subst -, ,$*)).sdc \
 	CHECK_LIBS="$(CHECK_LIBS_$(lastword $(subst -, ,$*)))" CHECK_DIR=$(FLAT_DIR)/$* \
-	CHECK_CLOCK=core_clk CHECK_EXPORTED_PORT=core_clk_out CHECK_SRAMS="$(MACROS)" \
+	CHECK_CLOCK=core_clk CHECK_EXPORTED_PORT=core_clk_out CHECK_PART_CLOCK_PIN=clk CHECK_SRAMS="$(MACROS)" \
 	  $(call layout,flow/check/flat_timing.tcl,$(FLAT_DIR)/$*.log)
 
 check-flat-timing: flat-sessions
@@ -66,8 +65,8 @@ check-flat-timing: flat-sessions
 
 check-insertion: flat-sessions
 	$(PYTHON) scripts/check_insertion.py --sessions $(FLAT_DIR) --modes $(CHECK_MODES) --slow ss --corners $(CHECK_CORNERS) \
-	  --parts $(CHECK_PARTS) --clock core_clk --exported-port core_clk_out --bridge-mode func --limit-ps $(INSERTION_LIMIT_PS) --skew-ps $(SKEW_LIMIT_PS) \
-	  --exported-ps $(EXPORTED_LIMIT_PS) --bridge-tree-ps $(BRIDGE_TREE_PS) --report $(CHECKS_BUILD)/insertion.txt
+	  --parts $(CHECK_PARTS) --clock core_clk --exported-port core_clk_out --bridge-mode func \
+	  --limit-ps $(INSERTION_LIMIT_PS) --skew-ps $(SKEW_LIMIT_PS) --exported-ps $(EXPORTED_LIMIT_PS) --bridge-tree-ps $(BRIDGE_TREE_PS) --report $(CHECKS_BUILD)/insertion.txt
 
 check-partition-floorplan:
 	mkdir -p $(CHECKS_BUILD)

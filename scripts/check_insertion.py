@@ -16,7 +16,7 @@ def _time(value):
 
 
 def parse_arrivals(text, source="arrivals.rpt"):
-    """Sinks as {pin: (kind, {clock: (early, late)})} and ports as {port: {clock: (early, late)}}.
+    """Sinks as {pin: (kind, {clock: (early, late)})}, and ports and block pins as {name: {clock: (early, late)}}.
 
     Each time is the pin's rising arrival from the clock's rising edge, as report_arrival prints it.
     """
@@ -30,7 +30,7 @@ def parse_arrivals(text, source="arrivals.rpt"):
                 raise ReportError(f"{source}:{number}: bad sink line")
             rows = {}
             sinks[fields[1]] = (fields[2], rows)
-        elif line.startswith("port "):
+        elif line.startswith(("port ", "pin ")):
             rows = {}
             ports[line.split()[1]] = rows
         elif line.startswith("("):
@@ -106,6 +106,10 @@ def insertion(folder, clock, port, parts, limit, skew_limit, exported_limit):
         low, high, mean = stats(values)
         registers = sum(1 for kind, late, pin in members if kind == "register")
         lines.append(f"  {group:10s} {registers:9d} {len(members) - registers:6d} {low:8.1f} {high:8.1f} {mean:8.1f} {high - low:8.1f}")
+        pins = [pin for pin in ports if pin.startswith(group + "/")]
+        if pins and clock in ports[pins[0]]:
+            arrival = ports[pins[0]][clock][1] * scale
+            lines.append(f"  {'':10s} {pins[0]} at {arrival:.1f}, leaves {low - arrival:.1f} to {high - arrival:.1f} behind it")
         if group == "all":
             latest = max(members, key=lambda member: member[1])
             earliest = min(members, key=lambda member: member[1])

@@ -206,6 +206,7 @@ def test_insertion_passes(sessions):
     assert code == 0, text
     assert "insertion: PASS" in text
     assert "bridge edge 521.2 late" in text
+    assert "u_part_ne/clk at 310.2, leaves 222.3 to 230.6 behind it" in text
 
 
 def test_insertion_over_limit(sessions):

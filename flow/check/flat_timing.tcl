@@ -109,8 +109,8 @@ if {[llength [get_clocks -quiet bridge_clk]]} {
 }
 
 # Clock arrivals
-# Every register and SRAM clock pin on the PLL's clock, the partitions' and the spine's, and the
-# exported clock's port. Clock gates are points of the tree, not sinks.
+# Every register and SRAM clock pin on the PLL's clock, the partitions' and the spine's, the
+# exported clock's port and each partition's clock pin. Clock gates are points of the tree, not sinks.
 set clock $::env(CHECK_CLOCK)
 set text ""
 foreach pin [all_registers -clock $clock -clock_pins] {
@@ -123,6 +123,13 @@ foreach port [get_ports -quiet $::env(CHECK_EXPORTED_PORT)] {
     append text "port [get_full_name $port]\n"
     with_output_to_variable arrival { report_arrival -digits 2 $port }
     append text $arrival
+}
+foreach part $parts {
+    foreach pin [get_pins -quiet $part/$::env(CHECK_PART_CLOCK_PIN)] {
+        append text "pin [get_full_name $pin]\n"
+        with_output_to_variable arrival { report_arrival -digits 2 $pin }
+        append text $arrival
+    }
 }
 write_report $out/arrivals.rpt $text
 puts "Flat timing: reports in $out"
