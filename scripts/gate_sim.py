@@ -45,15 +45,15 @@ LEVELS = {
             {"port": "rst_n", "clock": "ref_clk", "cycles": 20},
             {"port": "hresetn", "clock": "hclk", "cycles": 50},
         ],
-        # The core clock runs once PLL_CTRL has been reset on hclk and the model has seen two reference
-        # edges, so the core outputs are checked from 200 ns on, still well inside the core reset,
+        # The core clock runs from 25 ns, once PLL_CTRL has been reset on hclk and the model has timed
+        # a reference period, so the core outputs are checked from 40 ns on, inside the core reset,
         # which lasts until lock at about 500 ns. The forwarded clock is checked from 600 ns on.
         "checks": [
             {"outputs": ["ahb_hreadyout", "ahb_hresp", "irq"], "clock": "hclk", "from_cycle": 4,
              "after_cycles": 200},
             {"outputs": ["bridge_rst_n"], "clock": "ref_clk", "from_cycle": 2, "after_cycles": 80},
             {"outputs": ["rd_axi_arvalid", "rd_axi_rready", "wr_axi_awvalid", "wr_axi_wvalid",
-                         "wr_axi_bready"], "clock": "ref_clk", "from_cycle": 20, "after_cycles": 80},
+                         "wr_axi_bready"], "clock": "ref_clk", "from_cycle": 4, "after_cycles": 80},
             {"outputs": ["core_clk_out"], "clock": "ref_clk", "from_cycle": 60, "after_cycles": 80},
         ],
         "rise": "bridge_rst_n",
