@@ -85,13 +85,31 @@ report_checks -path_delay max -group_path_count 10 -format full_clock -digits 1 
 report_checks -path_delay min -group_path_count 10 -format full_clock -digits 1 > $out/hold.rpt
 
 # Paths across each partition's edge, into it and out of it
+# A path through a pin is any path on that pin's net, so the clock pin is left out, since every
+# launch passes it, and paths out must end outside, since an output's net also feeds the inside.
+set endpoints {}
+foreach pin [concat [all_registers -data_pins] [all_outputs]] {
+    lappend endpoints [list [get_full_name $pin] $pin]
+}
 foreach part $parts {
     set name [lindex [split $part /] end]
-    foreach {side direction} {in input out output} {
-        set pins [get_pins $part/* -filter "direction == $direction"]
-        report_checks -path_delay max -through $pins -group_path_count 5 -format full_clock -digits 1 \
+    set inputs {}
+    foreach pin [get_pins $part/* -filter "direction == input"] {
+        if {[get_full_name $pin] ne "$part/$::env(CHECK_PART_CLOCK_PIN)"} {
+            lappend inputs $pin
+        }
+    }
+    set outputs [get_pins $part/* -filter "direction == output"]
+    set outside {}
+    foreach endpoint $endpoints {
+        if {![string match $part/* [lindex $endpoint 0]]} {
+            lappend outside [lindex $endpoint 1]
+        }
+    }
+    foreach {side path} [list in [list -through $inputs] out [list -through $outputs -to $outside]] {
+        report_checks -path_delay max {*}$path -group_path_count 5 -format full_clock -digits 1 \
             > $out/boundary_${name}_${side}_setup.rpt
-        report_checks -path_delay min -through $pins -group_path_count 5 -format full_clock -digits 1 \
+        report_checks -path_delay min {*}$path -group_path_count 5 -format full_clock -digits 1 \
             > $out/boundary_${name}_${side}_hold.rpt
     }
 }
