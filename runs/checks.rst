@@ -63,16 +63,17 @@ sign-off run, which extracts afresh.
 Runs
 ----
 
-The top's final database did not exist yet when these runs were made. The checks ran at commit 4e89cc8 on
-the partition's final layout of commit 737245e and on the top's detailed placement
-(``build/top/6_place_detail.odb``), which has its scan chains but no clock tree and no wires. For the flat
-sessions ``make placed-top-views`` wrote that database's netlist and its placement estimate as SPEF, and
-``make -k checks CHECK_TOP_NETLIST=build/checks/placed/sgm_engine.v
-CHECK_TOP_SPEF=build/checks/placed/sgm_engine.spef CHECK_TOP_DEF=build/top/6_place_detail.def`` ran the rest.
+The top's final database did not exist yet when these runs were made. The checks ran at commit 5cd8fe5 on the
+partition's final layout of commit 737245e and on the top's clock tree stage (``build/top/7_cts.odb``), which
+has the top's tree but no wires. ``make placed-top-views PLACED_TOP_DB=build/top/7_cts.odb`` wrote that
+database's netlist and its placement estimate as SPEF, and ``make -k checks
+CHECK_TOP_NETLIST=build/checks/placed/sgm_engine.v CHECK_TOP_SPEF=build/checks/placed/sgm_engine.spef
+CHECK_TOP_DEF=build/top/7_cts.def`` ran the rest. The top's wires are estimated, so the flat figures will move
+on the routed top, but the clock arrivals already show where the two trees meet.
 
-.. list-table:: Results on the placed top
+.. list-table:: Results on the top's clock tree stage
    :header-rows: 1
-   :widths: 28 16 56
+   :widths: 28 12 60
 
    * - Check
      - Verdict
@@ -80,31 +81,121 @@ CHECK_TOP_SPEF=build/checks/placed/sgm_engine.spef CHECK_TOP_DEF=build/top/6_pla
    * - ``check-partition-floorplan``
      - pass
      - 55.17% (cells, taps and macros over a core of 161.73 x 194.13 um), aspect 1.198, both channels
-       12.000 um, the spine 76 um
+       between north and south 12.000 um, the spine 76 um with cells in it
    * - ``check-slvt``
      - pass
-     - 2,989 SLVT of 237,285 cells (1.26%), the partition 1.16% and the spine 1.95%
+     - 3,311 SLVT of 237,595 cells (1.39%), the partition 1.16% and the spine 2.97%
    * - ``check-ir-split``
      - fail
      - partition ``VDD`` 0.955%, the top's run has no ``ir`` check yet
    * - ``check-flat-timing``
      - fail
-     - setup WNS -4,328 ps and hold WNS -4,819 ps at SS, since the top has no clock tree
+     - hold at SS -76.1 ps (AXI inputs) and at FF -181.9 ps (AXI outputs against ``bridge_clk``), shift
+       mode at FF -6.0 ps, and 67 tie cells of the spine without parasitics
    * - ``check-insertion``
      - fail
-     - latest leaf 5,139 ps, ``core_clk_out`` at 3,133 ps, both on the placed top's unbuffered clock net
+     - latest leaf 737.0 ps, spread 142.4 ps, ``core_clk_out`` 102.8 ps, AXI hold as above
 
-The last three fail as they must. The flat figures only show that the sessions read both levels and report
-every group: the top's clock is one estimated net of 52,673 pins, so the spine's leaves spread over 4.6 ns.
-Each partition's leaves lie within 25 ps of each other, as in its own run. The placement estimate also leaves
-out the nets of 66 tie cells of the spine, which the session counts as loaded nets without parasitics.
+.. list-table:: Flat slack by session (ps)
+   :header-rows: 1
+
+   * - Session
+     - Setup WNS
+     - Hold WNS
+     - Worst hold path
+   * - ``func`` SS
+     - +31.3
+     - -76.1
+     - ``wr_axi_bvalid`` to ``u_write_master.response_valid``
+   * - ``func`` FF
+     - +137.7
+     - -181.9
+     - ``u_write_master.address[12]`` to ``wr_axi_awaddr[17]``
+   * - ``shift`` SS
+     - +608.8
+     - +8.0
+     - ``scan_in[7]`` to a write-master flop
+   * - ``shift`` FF
+     - +792.3
+     - -6.0
+     - ``u_read_master.beat_data[66]`` to a normalizer flop
+
+Every path across a partition's edge meets setup and hold in all four sessions. The closest is hold into
+``u_part_nw`` at FF, 1.9 ps from ``u_read_master.cfg_p2[1]`` to ``u_part_nw/u_ctrl.p2[1]``.
+
+.. list-table:: Late arrival of ``core_clk`` at SS (ps from the PLL's ``clk_out``)
+   :header-rows: 1
+
+   * - Group
+     - Sinks
+     - Min
+     - Max
+     - Mean
+     - Partition ``clk`` pin
+   * - Spine
+     - 7,441
+     - 594.6
+     - 614.0
+     - 606.8
+     - --
+   * - ``u_part_nw``
+     - 11,308
+     - 713.1
+     - 737.0
+     - 727.7
+     - 537.1
+   * - ``u_part_sw``
+     - 11,308
+     - 671.7
+     - 695.6
+     - 686.3
+     - 494.0
+   * - ``u_part_ne``
+     - 11,308
+     - 686.3
+     - 710.2
+     - 700.9
+     - 512.9
+   * - ``u_part_se``
+     - 11,308
+     - 639.3
+     - 663.2
+     - 653.9
+     - 468.0
+   * - All
+     - 52,673
+     - 594.6
+     - 737.0
+     - 680.1
+     - --
+
+The top's tree brings the partitions' ``clk`` pins to 468 to 537 ps, where the plan budgets 310 ps, and each
+partition's leaves follow 171 to 202 ps later, inside their 230 ps. So all but a few spine leaves are over
+the 595 ps limit, and the partitions' mean arrivals lie 47 to 121 ps behind the spine's, which makes the
+142 ps of skew. Each
+partition's own leaves lie within 24 ps of each other, as in its own run.
+
+The AXI port registers (388 of them, those that ``bridge_clk`` paths start or end at) see the clock at 600 to
+613 ps at SS and 335 to 349 ps at FF. The bridge's edge is the exported clock's arrival plus a fixed 460 ps,
+so it falls 37 to 51 ps before those registers at SS and 186 to 200 ps after them at FF. That is why every AXI
+output fails hold at FF. The constraints hold the bridge's own tree at 460 ps at every corner, while ours
+shrinks by 44% from SS to FF.
 
 .. code-block:: text
 
-   func-ss: setup WNS -4327.6 ps, TNS -11017610.5 ps; hold WNS -4819.1 ps, TNS -9820514.1 ps
-   func-ss: 244 drivers without parasitics, 66 of them loaded; 0 partly annotated
-     u_part_nw in hold            -6.8 ps  u_read_master.cfg_p2[1]$_DFF_P_ -> u_part_nw/u_ctrl.p2[1]$_DFF_P_
-     u_part_sw out setup         190.6 ps  u_part_sw/u_output.disp_valid$_SDFF_PP0_ -> u_write_master.word_seen[1]$_DFF_P_
+   func-ff: AXI port registers against the bridge's edge (core_clk_out + 460 ps), in ps
+     out hold  worst slack   -181.9  u_write_master.address[12]$_DFFE_PP_ -> wr_axi_awaddr[17]
+     388 registers, late arrival 335.1 to 349.1 (mean 340.9), early 295.8 to 304.0
+     bridge edge 534.8 late, 526.2 early; late edge after the registers by 185.6 to 199.7
+
+The functional SDC gained a setup multicycle of 2 from ``core_clk`` to ``bridge_clk`` while these runs were
+made. Before it, the timer paired each AXI output's launch with the bridge's copy of the same edge, 460 ps
+later in ideal time, and all 122 outputs failed setup at SS by up to 943.3 ps. With it they pass by 56.7 ps
+at SS and 503.9 ps at FF.
+
+The placement estimate leaves out the nets of 67 tie cells of the spine, which the sessions count as loaded
+nets without parasitics. An earlier run on the detailed placement (``build/top/6_place_detail.odb``), before
+the top had a tree, gave the same floorplan figures and an SLVT share of 1.26%.
 
 Not yet run
 -----------
