@@ -104,7 +104,7 @@ PART_VIEWS := $(PART_BUILD)/views
 VIEW_CORNER_slow    := SS
 VIEW_CORNER_typical := TT
 VIEW_CORNER_fast    := FF
-$(PART_VIEWS)/$(PART)_%.lib: $(VIEW_DB) flow/part/8_views.tcl $(FLOW_COMMON) $(PART_SDCS)
+$(PART_VIEWS)/$(PART)_%.lib: $(VIEW_DB) flow/part/8_views.tcl tools/route_hooks.tcl $(FLOW_COMMON) $(PART_SDCS)
 	mkdir -p $(PART_VIEWS)
 	VIEW=$* VIEW_LIBS="$(call corner_libs,$(VIEW_CORNER_$*))" $(call stage_env,$<,$(PART_VIEWS)/$(PART).odb) \
 	  $(call layout,flow/part/8_views.tcl,$(PART_VIEWS)/$*.log)
@@ -135,7 +135,7 @@ $(PART_BUILD)/8_route_trial.odb: $(PART_BUILD)/7_cts.odb flow/part/8_route_trial
 FAST_LIBS     := $(call corner_libs,FF)
 ROUTE_THREADS := 8
 PART_FINAL    := $(PART_BUILD)/final
-ROUTE_COMMON  := $(FLOW_COMMON) flow/part/route_settings.tcl flow/part/route_timing.tcl $(PART_SDCS)
+ROUTE_COMMON  := $(FLOW_COMMON) flow/part/route_settings.tcl flow/part/route_timing.tcl tools/route_hooks.tcl $(PART_SDCS)
 CELL_GDS      := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 export FAST_LIBS
 
@@ -165,6 +165,10 @@ $(PART_FINAL)/$(PART).gds: $(PART_FINAL)/$(PART).odb flow/part/stream_gds.py
 	LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" CELL_GDS="$(CELL_GDS)" \
 	LAYER_PROPERTIES=$(PLATFORM_DIR)/KLayout/asap7.lyt DEF_FILE=$(PART_FINAL)/$(PART).def GDS_FILE=$@ \
 	  klayout -zz -r flow/part/stream_gds.py > $(PART_BUILD)/stream_gds.log 2>&1 || (tail -20 $(PART_BUILD)/stream_gds.log; exit 1)
+
+# Extracted parasitics of the final partition, for the hand-off and flat timing
+$(PART_FINAL)/$(PART).spef: $(PART_FINAL)/$(PART).odb flow/views/write_spef.tcl
+	OUT_SPEF=$@ $(call stage_env,$<,$<) $(call layout,flow/views/write_spef.tcl,$(PART_BUILD)/write_spef.log)
 
 # Pictures of the placed partition and of its congestion, drawn by OpenROAD from the DEF. The
 # heat map is filled only in the viewer's own mode, so openroad runs with -gui, offscreen. The
@@ -224,3 +228,4 @@ clean-part:
 	rm -rf $(PART_BUILD)
 
 -include flow/top/top.mk
+-include $(sort $(wildcard mk/*.mk))

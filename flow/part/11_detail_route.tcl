@@ -4,6 +4,7 @@ source flow/part/settings.tcl
 source flow/part/route_settings.tcl
 source flow/common/checks.tcl
 source flow/part/route_timing.tcl
+source tools/route_hooks.tcl
 read_db $::env(IN_DB)
 constrain_behind_tree
 
@@ -40,12 +41,11 @@ puts "Detailed route: [expr {[clock seconds] - $started}] s"
 # the global routes fails once routed. The routed repair mends it and routes its changes, and
 # the markers that it leaves are mended after.
 set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+extract_for_timing $extraction_rules
 report_corners "Routed"
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $extraction_rules]
-puts "Detailed route: [finish_route] markers left after the routed repair"
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+repair_on_routes $setup_margin $hold_margin $extraction_rules
+puts "Detailed route: [mend_route_markers] markers left after the routed repair"
+extract_for_timing $extraction_rules
 report_corners "Repaired"
 write_timing_reports 11_detail_route
 puts "Detailed route: [expr {[clock seconds] - $started}] s with the repair"

@@ -4,6 +4,7 @@ source flow/part/settings.tcl
 source flow/part/route_settings.tcl
 source flow/common/checks.tcl
 source flow/part/route_timing.tcl
+source tools/route_hooks.tcl
 read_db $::env(IN_DB)
 constrain_behind_tree
 
@@ -19,7 +20,7 @@ check_macros
 
 # Checks of the wiring
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-puts "Finish: [check_wiring] wiring faults"
+puts "Finish: [wiring_faults] wiring faults"
 detailed_route -check_only -output_drc $reports/12_finish.drc.rpt
 
 # Final views
@@ -30,7 +31,7 @@ write_def $final.def
 write_verilog $final.v
 
 # Timing on extracted wires
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_corners "Routed"
 write_timing_reports 12_finish
 report_design_area

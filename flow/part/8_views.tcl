@@ -2,6 +2,7 @@
 
 source flow/part/settings.tcl
 source flow/common/checks.tcl
+source tools/route_hooks.tcl
 foreach lib [concat $::env(VIEW_LIBS) $::env(MACRO_LIBS)] {
     read_liberty $lib
 }
@@ -23,7 +24,7 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 if {$routed} {
-    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
 } else {
     estimate_parasitics -placement
 }
