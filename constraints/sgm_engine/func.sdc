@@ -70,6 +70,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_input_delay -clock bridge_clk -min 0 -add_delay $axi_inputs
   set_output_delay -clock bridge_clk -max 400 -add_delay $axi_outputs
   set_output_delay -clock bridge_clk -min 0 -add_delay $axi_outputs
+  # Our flops and the bridge's are clocked within tens of ps of each other, so data that we launch on one edge
+  # is taken by the bridge on the next. bridge_clk's ideal edges lie 460 ps after core_clk's, though, and the timer
+  # pairs a launch with the first bridge edge after it, which is the bridge's copy of the launching edge itself.
+  # One more cycle restores the real pairing for setup, and hold stays on that same edge, where it belongs.
+  set_multicycle_path -setup 2 -end -from [get_clocks core_clk] -to [get_clocks bridge_clk]
 }
 
 # Clock crossings

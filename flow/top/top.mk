@@ -4,6 +4,7 @@ TOP_NETLIST ?= $(TOP_BUILD)/synth/$(TOP).v
 PART_VIEWS  ?= $(PART_BUILD)/views
 PART_LEF    ?= $(PART_VIEWS)/$(PART).lef
 PART_LIB    ?= $(PART_VIEWS)/$(PART)_slow.lib
+PART_FAST_LIB ?= $(PART_VIEWS)/$(PART)_fast.lib
 PLL_VIEWS   := views/sgm_pll.lef views/sgm_pll_slow.lib views/sgm_pll_typical.lib views/sgm_pll_fast.lib
 TOP_SDCS    := $(wildcard constraints/$(TOP)/*.sdc)
 TOP_FLOW    := $(wildcard flow/common/*.tcl) flow/top/settings.tcl flow/top/libraries.tcl tools/tools.mk
@@ -12,10 +13,11 @@ TOP_SMALL_IMAGE := doc/images/$(TOP)_small.png
 
 define top_env
 DESIGN=$(TOP) BUILD_DIR=$(TOP_BUILD) SDC_FILE=$(TOP_SDC) IN_DB=$(1) OUT_DB=$(2) \
-BLOCK_LEFS="$(PART_LEF) views/sgm_pll.lef" BLOCK_LIBS="$(PART_LIB) views/sgm_pll_slow.lib"
+BLOCK_LEFS="$(PART_LEF) views/sgm_pll.lef" BLOCK_LIBS="$(PART_LIB) views/sgm_pll_slow.lib" \
+FAST_BLOCK_LIBS="$(PART_FAST_LIB) views/sgm_pll_fast.lib"
 endef
 
-.PHONY: pll-views top-floorplan top-scan top-pdn top-place-global top-place-detail top top-image top-ir-estimate early-top-placed
+.PHONY: pll-views top-floorplan top-scan top-pdn top-place-global top-scan-stitch top-place-detail top-cts top-repair top-global-route top-detail-route top-finish top top-image top-ir-estimate early-top-placed
 
 # PLL views, written from the analog figures
 pll-views: $(PLL_VIEWS)
@@ -35,30 +37,72 @@ $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_scan.odb flow/top/3_pdn.tcl $(TOP_FLOW)
 $(TOP_BUILD)/4_place_global.odb: $(TOP_BUILD)/3_pdn.odb flow/top/4_place_global.tcl $(TOP_FLOW) $(TOP_SDCS)
 	$(call top_env,$<,$@) $(call layout,flow/top/4_place_global.tcl,$(TOP_BUILD)/4_place_global.log)
 
-$(TOP_BUILD)/5_place_detail.odb: $(TOP_BUILD)/4_place_global.odb flow/top/5_place_detail.tcl $(TOP_FLOW) $(TOP_SDCS)
-	$(call top_env,$<,$@) $(call layout,flow/top/5_place_detail.tcl,$(TOP_BUILD)/5_place_detail.log)
+$(TOP_BUILD)/5_scan_stitch.odb: $(TOP_BUILD)/4_place_global.odb flow/top/5_scan_stitch.tcl $(TOP_FLOW) $(TOP_SDCS)
+	$(call top_env,$<,$@) $(call layout,flow/top/5_scan_stitch.tcl,$(TOP_BUILD)/5_scan_stitch.log)
+
+$(TOP_BUILD)/6_place_detail.odb: $(TOP_BUILD)/5_scan_stitch.odb flow/top/6_place_detail.tcl $(TOP_FLOW) $(TOP_SDCS)
+	$(call top_env,$<,$@) $(call layout,flow/top/6_place_detail.tcl,$(TOP_BUILD)/6_place_detail.log)
 
 top-floorplan: $(TOP_BUILD)/1_floorplan.odb
 top-scan: $(TOP_BUILD)/2_scan.odb
 top-pdn: $(TOP_BUILD)/3_pdn.odb
 top-place-global: $(TOP_BUILD)/4_place_global.odb
-top-place-detail: $(TOP_BUILD)/5_place_detail.odb
+$(TOP_BUILD)/7_cts.odb: $(TOP_BUILD)/6_place_detail.odb flow/top/7_cts.tcl flow/top/tree_settings.tcl $(TOP_FLOW) $(TOP_SDCS)
+	$(call top_env,$<,$@) $(call layout,flow/top/7_cts.tcl,$(TOP_BUILD)/7_cts.log)
+
+# Behind the tree: repair at SS and FF, global and detailed route, fill, the final database and GDS
+TOP_ROUTE := $(TOP_FLOW) flow/top/route_settings.tcl flow/top/route_timing.tcl tools/route_hooks.tcl $(TOP_SDCS) $(PART_FAST_LIB) views/sgm_pll_fast.lib
+TOP_FINAL := $(TOP_BUILD)/final
+
+$(TOP_BUILD)/8_repair.odb: $(TOP_BUILD)/7_cts.odb flow/top/8_repair.tcl $(TOP_ROUTE)
+	$(call top_env,$<,$@) $(call layout,flow/top/8_repair.tcl,$(TOP_BUILD)/8_repair.log)
+
+$(TOP_BUILD)/9_global_route.odb: $(TOP_BUILD)/8_repair.odb flow/top/9_global_route.tcl $(TOP_ROUTE)
+	$(call top_env,$<,$@) $(call layout,flow/top/9_global_route.tcl,$(TOP_BUILD)/9_global_route.log)
+
+$(TOP_BUILD)/10_detail_route.odb: private THREADS := $(ROUTE_THREADS)
+$(TOP_BUILD)/10_detail_route.odb: $(TOP_BUILD)/9_global_route.odb flow/top/10_detail_route.tcl $(TOP_ROUTE)
+	$(call top_env,$<,$@) $(call layout,flow/top/10_detail_route.tcl,$(TOP_BUILD)/10_detail_route.log)
+
+$(TOP_FINAL)/$(TOP).odb: $(TOP_BUILD)/10_detail_route.odb flow/top/11_finish.tcl $(TOP_ROUTE)
+	mkdir -p $(TOP_FINAL)
+	$(call top_env,$<,$@) $(call layout,flow/top/11_finish.tcl,$(TOP_BUILD)/11_finish.log)
+
+# The GDS merges the partition's own GDS and the kit's cells into the top's DEF. The PLL is a
+# black box without a layout, and stays an empty cell like the SRAMs inside the partitions.
+$(TOP_FINAL)/$(TOP).gds: $(TOP_FINAL)/$(TOP).odb $(PART_FINAL)/$(PART).gds flow/part/stream_gds.py
+	LEFS="$(TECH_LEF) $(CELL_LEFS) $(PART_LEF) views/sgm_pll.lef" CELL_GDS="$(CELL_GDS) $(PART_FINAL)/$(PART).gds" \
+	EMPTY_CELLS="fakeram sgm_pll" LAYER_PROPERTIES=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	DEF_FILE=$(TOP_FINAL)/$(TOP).def GDS_FILE=$@ \
+	  klayout -zz -r flow/part/stream_gds.py > $(TOP_BUILD)/stream_gds.log 2>&1 || (tail -20 $(TOP_BUILD)/stream_gds.log; exit 1)
+
+$(TOP_FINAL)/$(TOP).spef: $(TOP_FINAL)/$(TOP).odb flow/views/write_spef.tcl
+	OUT_SPEF=$@ $(call top_env,$<,$<) $(call layout,flow/views/write_spef.tcl,$(TOP_BUILD)/write_spef.log)
+
+top-repair: $(TOP_BUILD)/8_repair.odb
+top-global-route: $(TOP_BUILD)/9_global_route.odb
+top-detail-route: $(TOP_BUILD)/10_detail_route.odb
+top-finish: $(TOP_FINAL)/$(TOP).gds $(TOP_FINAL)/$(TOP).spef
+
+top-scan-stitch: $(TOP_BUILD)/5_scan_stitch.odb
+top-place-detail: $(TOP_BUILD)/6_place_detail.odb
+top-cts: $(TOP_BUILD)/7_cts.odb
 top: top-place-detail
 
 # Picture of the placed top, drawn by OpenROAD from the DEF
 top-image: $(TOP_IMAGE)
-$(TOP_IMAGE): $(TOP_BUILD)/5_place_detail.odb flow/top/image.tcl
+$(TOP_IMAGE): $(TOP_BUILD)/6_place_detail.odb flow/top/image.tcl
 	mkdir -p $(dir $@)
-	DEF_FILE=$(TOP_BUILD)/5_place_detail.def IMAGE=$@ LEFS="$(TECH_LEF) $(CELL_LEFS) $(PART_LEF) views/sgm_pll.lef" \
+	DEF_FILE=$(TOP_BUILD)/6_place_detail.def IMAGE=$@ LEFS="$(TECH_LEF) $(CELL_LEFS) $(PART_LEF) views/sgm_pll.lef" \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit flow/top/image.tcl \
 	  > $(TOP_BUILD)/image.log 2>&1 || (tail -20 $(TOP_BUILD)/image.log; exit 1)
 	convert $@ -resize 640x640 -colors 64 PNG8:$(TOP_SMALL_IMAGE)
 
 # Static drop of the placed top from the assumed bumps, an estimate ahead of sign-off
-top-ir-estimate: $(TOP_BUILD)/5_place_detail.odb flow/top/ir_estimate.tcl
+top-ir-estimate: $(TOP_BUILD)/6_place_detail.odb flow/top/ir_estimate.tcl
 	$(call top_env,$<,$<) $(call layout,flow/top/ir_estimate.tcl,$(TOP_BUILD)/ir_estimate.log)
 	grep -A9 "IR report" $(TOP_BUILD)/ir_estimate.log
 
 # Early sign-off of the placed top
-early-top-placed: $(TOP_BUILD)/5_place_detail.odb
-	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/5_place_detail.def
+early-top-placed: $(TOP_BUILD)/6_place_detail.odb
+	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/6_place_detail.def

@@ -19,9 +19,9 @@ file mkdir $reports
 estimate_parasitics -placement
 # The scan ports are cut in the functional mode, so their first and last pins are listed here and
 # timed in the shift mode.
-check_setup -unconstrained_endpoints -no_clock -verbose > $reports/5_check_setup.rpt
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/5_setup.rpt
-report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/5_hold.rpt
+check_setup -unconstrained_endpoints -no_clock -verbose > $reports/6_check_setup.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/6_setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/6_hold.rpt
 report_worst_slack -max
 report_worst_slack -min
 report_tns

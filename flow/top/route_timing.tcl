@@ -1,0 +1,44 @@
+# Timing of the top's stages behind the tree, at SS and FF, with the partitions' and PLL's views
+# of each corner
+
+define_corners ss ff
+foreach lib [concat $::env(SLOW_LIBS) $::env(BLOCK_LIBS)] {
+    read_liberty -corner ss $lib
+}
+foreach lib [concat $::env(FAST_LIBS) $::env(FAST_BLOCK_LIBS)] {
+    read_liberty -corner ff $lib
+}
+
+# Constraints, once the database is read
+# Port budgets count from the tree's mean arrival, so the SDC is read behind it. The functional
+# SDC holds scan_en at 0, which hides the chains' flop-to-flop hold paths, so we free it here
+# and hold repair sees them as the shift mode will.
+proc constrain_behind_tree {} {
+    set ::clock_tree_built 1
+    read_constraints $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+    source flow/common/parasitics.tcl
+    set_dont_use $::env(DONT_USE)
+    unset_case_analysis [get_ports scan_en]
+}
+
+proc report_corners {stage} {
+    foreach corner {ss ff} {
+        set scene [sta::find_scene $corner]
+        puts [format "%s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $stage [string toupper $corner] \
+            [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+            [expr {[sta::worst_slack_scene $scene min] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+    }
+}
+
+proc write_timing_reports {stage} {
+    set reports $::env(BUILD_DIR)/reports
+    file mkdir $reports
+    foreach corner {ss ff} {
+        report_checks -path_delay max -scene $corner -group_path_count 10 -format full_clock_expanded -digits 1 \
+            > $reports/$stage.setup_$corner.rpt
+        report_checks -path_delay min -scene $corner -group_path_count 10 -format full_clock_expanded -digits 1 \
+            > $reports/$stage.hold_$corner.rpt
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$stage.limits.rpt
+}
