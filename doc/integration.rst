@@ -17,8 +17,12 @@ Clocks
 
 ``core_clk`` is made by the PLL from the 100 MHz ``ref_clk`` and forwarded on ``core_clk_out``, which reaches its
 port within 120 ps of the PLL output. The bridge must clock its AXI flops from ``core_clk_out``. Our AXI port
-registers are timed against the bridge's flops taken 460 ps down the bridge's tree from that port, so a bridge
-whose tree differs by more than a few tens of picoseconds needs the AXI budgets redone. ``hclk`` is the fabric's
+registers are timed against the bridge's flops taken 460 ps down the bridge's tree from that port at the slow
+corner, and 330 ps and 260 ps at the typical and fast corners, which is how our own tree scales (0.72 and 0.56 of
+its slow-corner delay). A bridge whose tree differs from these by more than a few tens of picoseconds at any
+corner needs the AXI budgets redone. In particular a tree that kept 460 ps at the fast corner would fail hold on
+our AXI outputs there by up to about 200 ps, and the delay that would mend it does not fit the outputs' setup
+budget at the slow corner. ``hclk`` is the fabric's
 250 MHz clock and is asynchronous to ``core_clk``.
 
 Resets

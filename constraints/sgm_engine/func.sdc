@@ -60,9 +60,19 @@ set_output_delay {*}$fabric -min 0 $ahb_outputs
 # The bridge's AXI flops sit 460 ps down its own tree, which starts at core_clk_out. We model them by a copy of
 # the exported clock shifted 460 ps and time both AXI ports against it too, on top of the budgets above. Before
 # the tree the port's arrival is unknown, and the tree builder refuses two generated clocks on one pin.
+#
+# The 460 ps stand for the slow corner, where our own insertion cap stands too. The bridge's tree is built of the
+# same die and corner as ours, so at the other corners it is taken to shrink as ours does: our spine's mean clock
+# arrival at typical and fast is 0.72 and 0.56 of that at slow. Sign-off names the corner of each session, and a
+# session that names none takes the slow one.
+set bridge_role slow
+if {[info exists ::env(SIGNOFF_ROLE)]} {
+  set bridge_role $::env(SIGNOFF_ROLE)
+}
+set bridge_delay [dict get {slow 460 typical 330 fast 260} $bridge_role]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   create_generated_clock -name bridge_clk -add -master_clock core_clk -source [get_pins $pll/clk_out] \
-    -edges {1 2 3} -edge_shift {460 460 460} [get_ports core_clk_out]
+    -edges {1 2 3} -edge_shift [list $bridge_delay $bridge_delay $bridge_delay] [get_ports core_clk_out]
   set_propagated_clock [get_clocks bridge_clk]
   set_clock_uncertainty -setup 30 [get_clocks bridge_clk]
   set_clock_uncertainty -hold 10 [get_clocks bridge_clk]

@@ -42,7 +42,7 @@ repair_design
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose
 

@@ -39,7 +39,7 @@ report_corners "Global route"
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose
 tee -variable route_log "

@@ -6,6 +6,8 @@ set port_buffer_inset 2.0
 set setup_margin      10
 set hold_margin       10
 set hold_setup_margin 40
+# Hold repair may add buffers up to this share of the cells, above the default of 20%.
+set hold_buffer_percent 40
 
 # Routing
 set route_adjustment     0.25

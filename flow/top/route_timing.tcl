@@ -1,25 +1,36 @@
 # Timing of the top's stages behind the tree, at SS and FF, with the partitions' and PLL's views
 # of each corner
 
-define_corners ss ff
-foreach lib [concat $::env(SLOW_LIBS) $::env(BLOCK_LIBS)] {
-    read_liberty -corner ss $lib
-}
-foreach lib [concat $::env(FAST_LIBS) $::env(FAST_BLOCK_LIBS)] {
-    read_liberty -corner ff $lib
+set slow_libs [concat $::env(SLOW_LIBS) $::env(BLOCK_LIBS)]
+set fast_libs [concat $::env(FAST_LIBS) $::env(FAST_BLOCK_LIBS)]
+foreach lib [concat $slow_libs $fast_libs] {
+    read_liberty $lib
 }
 
 # Constraints, once the database is read
 # Port budgets count from the tree's mean arrival, so the SDC is read behind it. The functional
-# SDC holds scan_en at 0, which hides the chains' flop-to-flop hold paths, so we free it here
-# and hold repair sees them as the shift mode will.
+# SDC gives the bridge's tree the delay of the corner that a session names, so each corner gets
+# a mode of its own, read with that corner named, and a scene of that mode. The SDC holds
+# scan_en at 0, which hides the chains' flop-to-flop hold paths, so we free it here and hold
+# repair sees them as the shift mode will.
 proc constrain_behind_tree {} {
+    global slow_libs fast_libs
     set ::clock_tree_built 1
-    read_constraints $::env(SDC_FILE)
-    set_propagated_clock [all_clocks]
+    foreach {scene role libs} [list ss slow $slow_libs ff fast $fast_libs] {
+        set ::env(SIGNOFF_ROLE) $role
+        set_mode $scene
+        read_constraints $::env(SDC_FILE)
+        set_propagated_clock [all_clocks]
+        unset_case_analysis [get_ports scan_en]
+        define_scene $scene -mode $scene -liberty $libs
+    }
+    unset ::env(SIGNOFF_ROLE)
     source flow/common/parasitics.tcl
     set_dont_use $::env(DONT_USE)
-    unset_case_analysis [get_ports scan_en]
+
+    # The kit's delay cells are barred with its other small cells, but one of them stands for
+    # several hold buffers.
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 }
 
 proc report_corners {stage} {
