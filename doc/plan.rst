@@ -717,11 +717,28 @@ flops are swapped to scan flops after the floorplan and stitched by location aft
 Shift runs at 100 MHz, ``core_clk`` through the PLL bypass and ``hclk`` from the tester.
 
 A partition has four chains, ``scan_in[3:0]`` to ``scan_out[3:0]``. The top has nine. Chains 0 to 7 run on
-``core_clk`` and each passes through two partition chains and a share of the spine's core flops. Chains 0 to 3
-pass through chain k of ``u_part_nw`` and of ``u_part_sw``, and chains 4 to 7 through chain ``k - 4`` of
-``u_part_ne`` and of ``u_part_se``, so a chain stays on one side of the spine. Chain 8 holds the
-``hclk`` flops, which shift on their own clock. No chain ends on a synchronizer's first stage. The chains are
-balanced once the trial synthesis gives the flop counts.
+``core_clk``. Chain c first takes a share of the spine's core flops and then passes through chains 2(c mod 2)
+and 2(c mod 2) + 1 of partition c/2, in the order ``u_part_nw``, ``u_part_sw``, ``u_part_ne``, ``u_part_se``, as
+the RTL connects them. The spine's 7,439 core flops are cut into eight bands from north to south, and the four
+north bands go to the chains of the north partitions, so each chain runs from its port to its band and on to
+the partition beside it. Chain 8 holds the 239 ``hclk`` flops, which shift on their own clock. No chain changes
+clock, so none needs a lock-up latch, and no chain ends on a synchronizer's first stage.
+
+.. list-table:: Top chains (run top_m2)
+   :header-rows: 1
+
+   * - Chains
+     - Spine flops
+     - Partition flops
+     - Length
+   * - 0 to 7
+     - 929 or 930 each
+     - two partition chains of 2,825 each
+     - 6,579 or 6,580
+   * - 8
+     - 239 (``hclk``)
+     - none
+     - 239
 
 Floorplan
 ---------
