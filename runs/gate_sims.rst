@@ -4,9 +4,9 @@ Gate-level simulations
 Run ``gate_sims`` at commit 28cbddd, ``make scan-sim-part xcheck-part`` on the final partition netlist and
 ``make scan-sim-top xcheck-top GATE_TOP_NETLIST=build/top/5_scan_stitch.v GATE_BUILD=build/gate/placed`` on
 the top's scan-stitched placement, with the final partition netlist as the definition of ``sgm_part``. The
-partition netlist comes from the layout of commit 737245e (sha256 79983aeb69a1). The top netlist was written
-by the top's scan stitching stage before that stage was committed, so it is known only by its sha256,
-db33c2aeec6a, which the stage's log also prints. Both runs took 4 threads.
+partition netlist comes from the layout of commit 737245e (sha256 79983aeb69a1), and the top netlist from the
+top flow of commit b5192cf (sha256 cb01d3f08115, as the stitching stage's log prints it). Both runs took 4
+threads.
 
 The simulator runs the netlists in four states on the kit's Verilog cell models with their specify blocks
 off, since the netlists carry no delays. The kit has models of its regular threshold cells only, so the
@@ -76,52 +76,51 @@ lock-up latches. Their other cells are hold buffers and a few inverters.
    * - 0
      - 929 spine flops, then chains 0 and 1 of ``u_part_nw``
      - 6579
-     - 8516
+     - 8518
      - inverted
      - pass
    * - 1
      - 930 spine flops, then chains 2 and 3 of ``u_part_nw``
      - 6580
-     - 8740
+     - 8741
      - true
      - pass
    * - 2, 3
      - 930 spine flops each, then chains 0 and 1, and 2 and 3, of ``u_part_sw``
      - 6580
-     - 8514, 8747
+     - 8517, 8759
      - true
      - pass
    * - 4, 5
      - the same through ``u_part_ne``
      - 6580
-     - 8515, 8739
+     - 8525, 8751
      - true
      - pass
    * - 6, 7
      - the same through ``u_part_se``
      - 6580
-     - 8536, 8726
+     - 8545, 8726
      - true
      - pass
    * - 8
      - 239 ``hclk`` flops of the register side
      - 239
-     - 241
+     - 240
      - inverted
      - pass
 
 The trace finds chains 0 to 7 clocked by ``ref_clk`` alone (through the PLL in bypass) and chain 8 by
 ``hclk`` alone. All 52,878 scan flops are on a chain (4 x 11,300 in the partitions and 7,678 in the spine).
 The six flops outside scan are the two stages of each reset synchronizer (``u_clock_reset.u_core_reset``,
-``u_regs.u_core_reset_flag`` and ``u_regs.u_rst_n_sync``, all DFFASRHQNx1). The plan (section Scan) says that
-chain k of the top passes through chain k of two partitions on one side. The netlist instead takes chain c
-through two chains of one partition, which still keeps every chain on one side of the spine.
+``u_regs.u_core_reset_flag`` and ``u_regs.u_rst_n_sync``, all DFFASRHQNx1). The paths agree with the plan
+(section Scan).
 
 The stages of ``sgm_sync`` keep their names through synthesis and the scan swap, for example
 ``u_regs.u_busy_sync.stage1$_DFF_P_``, and they are ordinary scan flops. The check matches a first stage by
 an instance ``u_*sync*`` followed by ``stage1``, or by a DFFASRHQNx1 named ``u_stage1``. No chain ends on one.
-The partitions end chains 0 to 7, and chain 8 ends on ``u_regs.ahb_hrdata[2]``. Chain 8 starts with
-``u_regs.u_lock_sync.stage1``, and the spine's share of chain 6 ends on ``u_job_ctrl.u_fabric_sync.stage2``.
+The partitions end chains 0 to 7, and chain 8 ends on ``u_regs.ahb_hrdata[3]``. The core-side stages sit near
+the end of the spine's share of chain 6, and chain 8 starts with ``u_regs.u_lock_sync.stage1``.
 
 Control outputs after reset
 ---------------------------
@@ -214,8 +213,8 @@ Run times
      - 22 s together
      - 1.7 s and 1.5 s
    * - ``scan-sim-top`` and ``xcheck-top``
-     - 43 s together
-     - 6.7 s and 3.6 s
+     - 32 s together
+     - 5.3 s and 2.8 s
 
 Most of the time goes into reading the netlists for the trace (about 11 s for the partition's 21 MB).
 
