@@ -25,6 +25,10 @@ CHECK_CORNERS       ?= ss ff
 CHECK_LIBS_ss        = $(SLOW_LIBS) $(MACRO_LIBS) $(CHECK_PLL_LIB_ss)
 CHECK_LIBS_ff        = $(FAST_LIBS) $(MACRO_LIBS) $(CHECK_PLL_LIB_ff)
 
+# The functional SDC scales the bridge's tree by the corner that sign-off names, so the sessions name it too.
+CHECK_ROLE_ss       := slow
+CHECK_ROLE_ff       := fast
+
 # Targets of the requirements and the plan
 INSERTION_LIMIT_PS  := 595
 SKEW_LIMIT_PS       := 100
@@ -55,7 +59,8 @@ $(FLAT_SESSIONS): flat-%:
 	DESIGN=$(TOP) PART=$(PART) TOP_NETLIST=$(CHECK_TOP_NETLIST) TOP_SPEF=$(CHECK_TOP_SPEF) \
 	PART_NETLIST=$(CHECK_PART_NETLIST) PART_SPEF=$(CHECK_PART_SPEF) \
 	SDC_FILE=constraints/$(TOP)/$(firstword $(subst -, ,$*)).sdc \
-	CHECK_LIBS="$(CHECK_LIBS_$(lastword $(subst -, ,$*)))" CHECK_DIR=$(FLAT_DIR)/$* \
+	CHECK_LIBS="$(CHECK_LIBS_$(lastword $(subst -, ,$*)))" SIGNOFF_ROLE=$(CHECK_ROLE_$(lastword $(subst -, ,$*))) \
+	CHECK_DIR=$(FLAT_DIR)/$* \
 	CHECK_CLOCK=core_clk CHECK_EXPORTED_PORT=core_clk_out CHECK_PART_CLOCK_PIN=clk CHECK_SRAMS="$(MACROS)" \
 	  $(call layout,flow/check/flat_timing.tcl,$(FLAT_DIR)/$*.log)
 
@@ -65,7 +70,7 @@ check-flat-timing: flat-sessions
 
 check-insertion: flat-sessions
 	$(PYTHON) scripts/check_insertion.py --sessions $(FLAT_DIR) --modes $(CHECK_MODES) --slow ss --corners $(CHECK_CORNERS) \
-	  --parts $(CHECK_PARTS) --clock core_clk --exported-port core_clk_out --bridge-mode func \
+	  --parts $(CHECK_PARTS) --clock core_clk --exported-port core_clk_out --bridge-mode func --bridge-clock bridge_clk \
 	  --limit-ps $(INSERTION_LIMIT_PS) --skew-ps $(SKEW_LIMIT_PS) --exported-ps $(EXPORTED_LIMIT_PS) --bridge-tree-ps $(BRIDGE_TREE_PS) --report $(CHECKS_BUILD)/insertion.txt
 
 check-partition-floorplan:

@@ -126,8 +126,12 @@ def insertion(folder, clock, port, parts, limit, skew_limit, exported_limit):
     return lines, failures
 
 
-def axi_edges(folder, clock, port, bridge_tree):
-    """AXI port registers' clock arrivals against the bridge's edge, and the AXI paths' worst slack."""
+def axi_edges(folder, clock, port, bridge_clock, bridge_tree):
+    """AXI port registers' clock arrivals against the bridge's edge, and the AXI paths' worst slack.
+
+    The bridge's edge is the arrival of the bridge's clock at the exported clock's port, as the constraints of
+    the session model it. Where bridge_tree is given, that model must put the edge so far behind the port.
+    """
     name = os.path.basename(folder.rstrip("/"))
     source = f"{name}/arrivals.rpt"
     scale = parse_slack(read(os.path.join(folder, "slack.rpt")), f"{name}/slack.rpt")["scale"]
@@ -135,9 +139,15 @@ def axi_edges(folder, clock, port, bridge_tree):
     times = sink_times(sinks, clock, source)
     by_instance = {pin.rsplit("/", 1)[0]: arrival for pin, (kind, arrival) in times.items()}
     exported = port_time(ports, port, clock, source)
+    if bridge_clock not in ports.get(port, {}):
+        raise ReportError(f"{source}: port {port} has no arrival of {bridge_clock}")
+    bridge = ports[port][bridge_clock]
+    delay = (bridge[1] - exported[1]) * scale
 
-    lines = [f"{name}: AXI port registers against the bridge's edge ({port} + {bridge_tree:g} ps), in ps"]
+    lines = [f"{name}: AXI port registers against the bridge's edge ({port} + {delay:.1f} ps), in ps"]
     failures = []
+    if bridge_tree is not None and abs(delay - bridge_tree) > 0.5:
+        failures.append(f"{name}: {bridge_clock} lies {delay:.1f} ps behind {port}, not {bridge_tree:g} ps")
     registers = set()
     for side, point in (("in", "end"), ("out", "start")):
         for check in ("setup", "hold"):
@@ -156,8 +166,8 @@ def axi_edges(folder, clock, port, bridge_tree):
         raise ReportError(f"{name}: the AXI reports name no register")
     early = [by_instance[register][0] * scale for register in registers]
     late = [by_instance[register][1] * scale for register in registers]
-    edge_early = exported[0] * scale + bridge_tree
-    edge_late = exported[1] * scale + bridge_tree
+    edge_early = bridge[0] * scale
+    edge_late = bridge[1] * scale
     low, high, mean = stats(late)
     lines.append(f"  {len(registers)} registers, late arrival {low:.1f} to {high:.1f} (mean {mean:.1f}), "
                  f"early {min(early):.1f} to {max(early):.1f}")
@@ -176,10 +186,11 @@ def main(argv=None):
     parser.add_argument("--clock", required=True)
     parser.add_argument("--exported-port", required=True)
     parser.add_argument("--bridge-mode", required=True)
+    parser.add_argument("--bridge-clock", required=True)
     parser.add_argument("--limit-ps", type=float, required=True)
     parser.add_argument("--skew-ps", type=float, required=True)
     parser.add_argument("--exported-ps", type=float, required=True)
-    parser.add_argument("--bridge-tree-ps", type=float, required=True)
+    parser.add_argument("--bridge-tree-ps", type=float, required=True, help="the bridge's tree at the slow corner")
     parser.add_argument("--report")
     args = parser.parse_args(argv)
 
@@ -197,7 +208,8 @@ def main(argv=None):
     for corner in args.corners:
         folder = os.path.join(args.sessions, f"{args.bridge_mode}-{corner}")
         try:
-            found, failed = axi_edges(folder, args.clock, args.exported_port, args.bridge_tree_ps)
+            found, failed = axi_edges(folder, args.clock, args.exported_port, args.bridge_clock,
+                                      args.bridge_tree_ps if corner == args.slow else None)
         except ReportError as error:
             found, failed = [], [str(error)]
         lines += found

@@ -72,6 +72,7 @@ def flat_timing(folder):
 def clock_insertion(folder):
     return run("check_insertion.py", "--sessions", folder, "--modes", *MODES, "--slow", "ss", "--corners", *CORNERS,
                "--parts", *PARTS, "--clock", "core_clk", "--exported-port", "core_clk_out", "--bridge-mode", "func",
+               "--bridge-clock", "bridge_clk",
                "--limit-ps", 595, "--skew-ps", 100, "--exported-ps", 120, "--bridge-tree-ps", 460)
 
 
@@ -235,6 +236,16 @@ def test_insertion_axi_hold(sessions):
     code, text = clock_insertion(sessions)
     assert code == 1
     assert "func-ff: 1 AXI input paths fail hold, worst -11.0 ps from rd_axi_rvalid" in text
+
+
+def test_insertion_bridge_tree_at_slow_corner(sessions):
+    edit(sessions / "func-ss" / "arrivals.rpt", "(bridge_clk ^) r 516.03:521.20", "(bridge_clk ^) r 356.03:361.20")
+    edit(sessions / "func-ff" / "arrivals.rpt", "(bridge_clk ^) r 516.03:521.20", "(bridge_clk ^) r 316.03:321.20")
+    code, text = clock_insertion(sessions)
+    assert code == 1
+    assert "func-ss: bridge_clk lies 300.0 ps behind core_clk_out, not 460 ps" in text
+    assert "func-ff: bridge_clk lies" not in text
+    assert "func-ff: AXI port registers against the bridge's edge (core_clk_out + 260.0 ps)" in text
 
 
 def test_insertion_missing_partition_sinks(sessions):
