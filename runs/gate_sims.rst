@@ -1,12 +1,26 @@
 Gate-level simulations
 ======================
 
-Run ``gate_sims`` at commit 28cbddd, ``make scan-sim-part xcheck-part`` on the final partition netlist and
-``make scan-sim-top xcheck-top GATE_TOP_NETLIST=build/top/5_scan_stitch.v GATE_BUILD=build/gate/placed`` on
-the top's scan-stitched placement, with the final partition netlist as the definition of ``sgm_part``. The
-partition netlist comes from the layout of commit 737245e (sha256 79983aeb69a1), and the top netlist from the
-top flow of commit b5192cf (sha256 cb01d3f08115, as the stitching stage's log prints it). Both runs took 4
+Run ``gate_sims`` at commit 28cbddd, ``make gate-sims`` on the final netlists of both levels, with the final
+partition netlist as the definition of ``sgm_part`` in the top. The top was also run on its scan-stitched
+placement, with ``GATE_TOP_NETLIST=build/top/5_scan_stitch.v GATE_BUILD=build/gate/placed``. Every run took 4
 threads.
+
+.. list-table:: Netlists
+   :header-rows: 1
+
+   * - Netlist
+     - Built by
+     - sha256 (as the writing stage's log prints it)
+   * - ``build/part/final/sgm_part.v``
+     - the partition's layout of commit 737245e
+     - 79983aeb69a1
+   * - ``build/top/5_scan_stitch.v``
+     - the top flow of commit b5192cf, scan stitching
+     - cb01d3f08115
+   * - ``build/top/final/sgm_engine.v``
+     - the top flow's finishing stage, after commit 415ddee
+     - 9fb6168531a0
 
 The simulator runs the netlists in four states on the kit's Verilog cell models with their specify blocks
 off, since the netlists carry no delays. The kit has models of its regular threshold cells only, so the
@@ -64,51 +78,61 @@ full.
 All 11,300 scan flops of the partition are on its chains, and it has no other flops. The chains contain no
 lock-up latches. Their other cells are hold buffers and a few inverters.
 
-.. list-table:: Top chains (placed netlist)
+.. list-table:: Top chains
    :header-rows: 1
 
    * - Chain
      - Path
      - Flops
-     - Cells on the path
+     - Cells on the path, placed and routed
      - Polarity
-     - Result
+     - Result, placed and routed
    * - 0
      - 929 spine flops, then chains 0 and 1 of ``u_part_nw``
      - 6579
-     - 8518
+     - 8518, 8825
      - inverted
-     - pass
+     - pass, pass
    * - 1
      - 930 spine flops, then chains 2 and 3 of ``u_part_nw``
      - 6580
-     - 8741
+     - 8741, 9223
      - true
-     - pass
-   * - 2, 3
-     - 930 spine flops each, then chains 0 and 1, and 2 and 3, of ``u_part_sw``
+     - pass, pass
+   * - 2
+     - 930 spine flops, then chains 0 and 1 of ``u_part_sw``
      - 6580
-     - 8517, 8759
+     - 8517, 8868
      - true
-     - pass
+     - pass, pass
+   * - 3
+     - 930 spine flops, then chains 2 and 3 of ``u_part_sw``
+     - 6580
+     - 8759, 8909
+     - true
+     - pass, pass
    * - 4, 5
      - the same through ``u_part_ne``
      - 6580
-     - 8525, 8751
+     - 8525 and 8751, 9048 and 9092
      - true
-     - pass
+     - pass, pass
    * - 6, 7
      - the same through ``u_part_se``
      - 6580
-     - 8545, 8726
+     - 8545 and 8726, 8705 and 8963
      - true
-     - pass
+     - pass, pass
    * - 8
      - 239 ``hclk`` flops of the register side
      - 239
-     - 240
+     - 240, 241
      - inverted
-     - pass
+     - pass, pass
+
+Between placement and the final netlist, repair put 187 to 543 buffers on the spine's share of each of chains
+0 to 7, nearly all of them hold buffers, where the placed netlist had 4 to 40. The flop order and polarity did
+not change.
 
 The trace finds chains 0 to 7 clocked by ``ref_clk`` alone (through the PLL in bypass) and chain 8 by
 ``hclk`` alone. All 52,878 scan flops are on a chain (4 x 11,300 in the partitions and 7,678 in the spine).
@@ -196,7 +220,7 @@ of the final netlist made under ``build/`` at test time, and the others use the 
      - the reader stops with the file and line
    * - A missing netlist
      - ``no netlist ...`` and a failing target
-   * - Final partition, and the placed top, with the resets never asserted
+   * - Final partition, and the placed and routed top, with the resets never asserted
      - partition: all four outputs unknown in 608 of 608 samples. Top: ``irq`` unknown in all 1968 samples,
        and ``bridge_rst_n never rose``
 
@@ -212,18 +236,25 @@ Run times
    * - ``scan-sim-part`` and ``xcheck-part``
      - 22 s together
      - 1.7 s and 1.5 s
-   * - ``scan-sim-top`` and ``xcheck-top``
+   * - ``scan-sim-top`` and ``xcheck-top``, placed top
      - 32 s together
      - 5.3 s and 2.8 s
+   * - ``scan-sim-top`` and ``xcheck-top``, routed top
+     - 60 s together
+     - 9.0 s and 4.6 s
+   * - ``gate-sims``, all four on the final netlists
+     - 58 s
+     - as above
 
-Most of the time goes into reading the netlists for the trace (about 11 s for the partition's 21 MB).
+Most of the time goes into reading the netlists for the trace (about 11 s for the partition's 21 MB and
+about 30 s for the routed top's 33 MB with it).
 
 Not checked
 -----------
 
-The top's routed netlist did not exist yet and was not simulated. The simulations have no delays, so the
-shift's hold margins and the lock-up behaviour between clocks rest on timing analysis. A race between flops
-on clock branches of different depth would have shortened a chain, and none did. Only shift was simulated,
+The simulations have no delays, so the shift's hold margins rest on timing analysis. A race between flops on
+clock branches of different depth would have shortened a chain, and none did. Only shift was simulated,
 never a capture cycle with ``scan_en`` low. The reset runs keep every input idle, so they show that the
 control outputs are known after reset, not that they stay known under traffic. The PLL is the behavioural
-model, so lock time and the bypass are the model's.
+model, so lock time and the bypass are the model's. The low and super-low threshold cells ran on the regular
+cells' models.
