@@ -8,24 +8,29 @@ foreach lib [concat $slow_libs $fast_libs] {
 }
 
 # Constraints, once the database is read
-# Port budgets count from the tree's mean arrival, so the SDC is read behind it. The functional
-# SDC gives the bridge's tree the delay of the corner that a session names, so each corner gets
-# a mode of its own, read with that corner named, and a scene of that mode. The SDC holds
-# scan_en at 0, which hides the chains' flop-to-flop hold paths, so we free it here and hold
-# repair sees them as the shift mode will.
+# Port budgets count from the tree's mean arrival, so the SDC is read behind it, and on wire
+# estimates, since each budget refers to the register pin nearest that mean when it is read. The
+# functional SDC gives the bridge's tree the delay of the corner that a session names, so each
+# corner gets a mode of its own, read with that corner named, and a scene of that mode. The SDC
+# holds scan_en at 0, which hides the chains' flop-to-flop hold paths, so we free it here and
+# hold repair sees them as the shift mode will.
 proc constrain_behind_tree {} {
     global slow_libs fast_libs
     set ::clock_tree_built 1
-    foreach {scene role libs} [list ss slow $slow_libs ff fast $fast_libs] {
+    foreach {scene libs} [list ss $slow_libs ff $fast_libs] {
+        set_mode $scene
+        define_scene $scene -mode $scene -liberty $libs
+    }
+    source flow/common/parasitics.tcl
+    estimate_parasitics -placement
+    foreach {scene role} {ss slow ff fast} {
         set ::env(SIGNOFF_ROLE) $role
         set_mode $scene
         read_constraints $::env(SDC_FILE)
         set_propagated_clock [all_clocks]
         unset_case_analysis [get_ports scan_en]
-        define_scene $scene -mode $scene -liberty $libs
     }
     unset ::env(SIGNOFF_ROLE)
-    source flow/common/parasitics.tcl
     set_dont_use $::env(DONT_USE)
 
     # The kit's delay cells are barred with its other small cells, but one of them stands for
