@@ -22,8 +22,9 @@ same final files that sign-off reads. ``make -k checks`` runs them all. Each tar
    * - ``check-insertion``
      - the clock arrivals of the same sessions
      - a register or SRAM clock pin sees ``core_clk`` later than 595 ps after the PLL's ``clk_out`` at SS,
-       two of them differ by more than 100 ps, ``core_clk_out`` is reached later than 120 ps, or an AXI path
-       against ``bridge_clk`` fails at SS or FF
+       two of them differ by more than 100 ps, ``core_clk_out`` is reached later than 120 ps, the SDC puts
+       ``bridge_clk`` other than 460 ps behind ``core_clk_out`` at SS, or an AXI path against
+       ``bridge_clk`` fails at SS or FF
    * - ``check-partition-floorplan``
      - the partition's final DEF, the top's DEF and the LEFs
      - the partition's utilization is outside 50 to 56%, its height over width outside 1.1 to 1.3, or a
@@ -45,7 +46,9 @@ Flat sessions
 There is one session for each mode (``func``, ``shift``) and corner (SS, FF), with one corner's Liberty loaded.
 The partition's netlist defines the module ``sgm_part``, so all four instances are timed cell by cell, and
 ``read_spef -path`` puts the partition's parasitics on each of them. The SDC is read with
-``::clock_tree_built`` set and every clock propagated, as in the flow behind the tree. A session writes
+``::clock_tree_built`` set and every clock propagated, as in the flow behind the tree, and with
+``SIGNOFF_ROLE`` naming the corner as sign-off does, since the functional SDC scales the bridge's tree by
+it. A session writes
 the worst paths of each group, the paths into and out of each partition instance, the AXI paths launched
 or captured by ``bridge_clk`` (functional mode only, since shift mode cuts the bus ports), and the arrival of
 ``core_clk`` at every register and SRAM clock pin, at ``core_clk_out`` and at each partition's ``clk`` pin.
@@ -53,8 +56,13 @@ or captured by ``bridge_clk`` (functional mode only, since shift mode cuts the b
 Drivers that have no parasitics are counted with their loads. Adder outputs that drive nothing and unread
 input ports have no net to extract, so only the loaded ones fail the check. The AXI port registers are the
 endpoints of the paths that ``bridge_clk`` launches and the startpoints of those it captures. Their clock
-arrival is set against the bridge's edge, which is the arrival at ``core_clk_out`` plus the 460 ps of the
-bridge's tree.
+arrival is set against the bridge's edge, which is the arrival of ``bridge_clk`` at ``core_clk_out``: the
+exported clock's arrival plus the bridge's tree, 460 ps at SS and 260 ps at FF in the SDC.
+
+The SDC's port budgets count from the register nearest the mean clock arrival. In a flat session that mean
+takes in the partitions' registers too, so it lies about 30 ps earlier than in the top's own sign-off run,
+which sees only the spine's. Paths between a port and a spine register therefore get a little less hold
+slack here, and a little more setup slack.
 
 As a test of the method, the partition alone with its final netlist, its SPEF and its functional SDC gave
 115.0 ps of setup and 45.8 ps of hold slack at SS in such a session, against 113.4 and 44.8 ps in its
@@ -63,15 +71,11 @@ sign-off run, which extracts afresh.
 Runs
 ----
 
-The top's final database did not exist yet when these runs were made. The checks ran at commit 5cd8fe5 on the
-partition's final layout of commit 737245e and on the top's clock tree stage (``build/top/7_cts.odb``), which
-has the top's tree but no wires. ``make placed-top-views PLACED_TOP_DB=build/top/7_cts.odb`` wrote that
-database's netlist and its placement estimate as SPEF, and ``make -k checks
-CHECK_TOP_NETLIST=build/checks/placed/sgm_engine.v CHECK_TOP_SPEF=build/checks/placed/sgm_engine.spef
-CHECK_TOP_DEF=build/top/7_cts.def`` ran the rest. The top's wires are estimated, so the flat figures will move
-on the routed top, but the clock arrivals already show where the two trees meet.
+The last run was made at commit 8493489 on the partition's final layout of commit 737245e and on the top's
+final netlist, DEF and SPEF as the top's flow wrote them after commit 415ddee (``build/top/final``), with
+``make -k checks``. The inputs were the same before and after the run.
 
-.. list-table:: Results on the top's clock tree stage
+.. list-table:: Results on the final top
    :header-rows: 1
    :widths: 28 12 60
 
@@ -81,20 +85,20 @@ on the routed top, but the clock arrivals already show where the two trees meet.
    * - ``check-partition-floorplan``
      - pass
      - 55.17% (cells, taps and macros over a core of 161.73 x 194.13 um), aspect 1.198, both channels
-       between north and south 12.000 um, the spine 76 um with cells in it
+       between north and south 11.982 um, the spine 76 um with cells in it
    * - ``check-slvt``
      - pass
-     - 3,311 SLVT of 237,595 cells (1.39%), the partition 1.16% and the spine 2.97%
+     - 3,880 SLVT of 241,787 cells (1.60%), the partition 1.16% and the spine 4.24%
    * - ``check-ir-split``
      - fail
      - partition ``VDD`` 0.955%, the top's run has no ``ir`` check yet
    * - ``check-flat-timing``
      - fail
-     - hold at SS -76.1 ps (AXI inputs) and at FF -181.9 ps (AXI outputs against ``bridge_clk``), shift
-       mode at FF -6.0 ps, and 67 tie cells of the spine without parasitics
+     - the PLL's output net has no parasitics, and three scan inputs miss hold in shift mode by up to
+       95.9 ps at SS and 47.6 ps at FF
    * - ``check-insertion``
-     - fail
-     - latest leaf 737.0 ps, spread 142.4 ps, ``core_clk_out`` 102.8 ps, AXI hold as above
+     - pass
+     - latest leaf 526.6 ps, spread 67.0 ps, ``core_clk_out`` 76.8 ps, every AXI path met at SS and FF
 
 .. list-table:: Flat slack by session (ps)
    :header-rows: 1
@@ -104,24 +108,43 @@ on the routed top, but the clock arrivals already show where the two trees meet.
      - Hold WNS
      - Worst hold path
    * - ``func`` SS
-     - +31.3
-     - -76.1
-     - ``wr_axi_bvalid`` to ``u_write_master.response_valid``
+     - +96.6
+     - +12.5
+     - ``rd_axi_rdata[229]`` to ``u_read_master.beat_data[229]``
    * - ``func`` FF
-     - +137.7
-     - -181.9
-     - ``u_write_master.address[12]`` to ``wr_axi_awaddr[17]``
+     - +336.1
+     - +13.3
+     - ``u_job_ctrl.job_in_stride[0]`` to ``u_read_master.row_offset[76]``
    * - ``shift`` SS
-     - +608.8
-     - +8.0
-     - ``scan_in[7]`` to a write-master flop
+     - +661.5
+     - -95.9
+     - ``scan_in[7]`` to ``u_write_master.g_part[1].buffer_bits[54]``
    * - ``shift`` FF
-     - +792.3
-     - -6.0
-     - ``u_read_master.beat_data[66]`` to a normalizer flop
+     - +818.6
+     - -47.6
+     - the same
 
-Every path across a partition's edge meets setup and hold in all four sessions. The closest is hold into
-``u_part_nw`` at FF, 1.9 ps from ``u_read_master.cfg_p2[1]`` to ``u_part_nw/u_ctrl.p2[1]``.
+Every path across a partition's edge meets setup and hold in all four sessions. The closest is hold out of
+``u_part_se`` at FF, 57.4 ps from ``u_part_se/u_output.disp_data[14]`` to
+``u_write_master.g_part[3].word_data[14]``. TNS is 0 in the functional mode at both corners.
+
+The three failing paths run from ``scan_in[3]``, ``scan_in[6]`` and ``scan_in[7]`` straight into a spine
+flop's scan input. None of them touches a partition. They fail partly because of the mean described above,
+since their input delay is taken from a register of ``u_part_se`` at 420.4 ps. With the spine's mean they
+would have about 30 ps more, which still leaves ``scan_in[7]`` short.
+
+.. code-block:: text
+
+   shift-ss: setup WNS 661.5 ps, TNS 0.0 ps; hold WNS -95.9 ps, TNS -184.2 ps
+   FAIL func-ss: 1 loaded nets have no parasitics, such as u_clock_reset.u_pll/clk_out
+
+The net without parasitics is the PLL's output, which drives the spine's delay line and the exported clock's
+chain. The top's SPEF names that net ``core_clk_out`` and the exported clock's port net
+``core_clk_out_chain_1_net``, while the netlist names them ``net_core_clk_out`` and ``core_clk_out``, because
+the netlist writer gives the port's net the port's name. So the PLL's net gets no parasitics, and the port's
+net is annotated with the PLL net's wires, against pins that it does not have (the reader warns of them).
+The arrival at ``core_clk_out`` below is therefore a few ps off. The SPEF and the netlist must name these
+nets alike, which is a matter for the top's flow. Sign-off extracts afresh and does not see it.
 
 .. list-table:: Late arrival of ``core_clk`` at SS (ps from the PLL's ``clk_out``)
    :header-rows: 1
@@ -134,78 +157,91 @@ Every path across a partition's edge meets setup and hold in all four sessions. 
      - Partition ``clk`` pin
    * - Spine
      - 7,441
-     - 594.6
-     - 614.0
-     - 606.8
+     - 508.4
+     - 526.6
+     - 517.9
      - --
    * - ``u_part_nw``
      - 11,308
-     - 713.1
-     - 737.0
-     - 727.7
-     - 537.1
+     - 459.6
+     - 483.5
+     - 474.3
+     - 295.3
    * - ``u_part_sw``
      - 11,308
-     - 671.7
-     - 695.6
-     - 686.3
-     - 494.0
+     - 472.9
+     - 496.8
+     - 487.5
+     - 309.2
    * - ``u_part_ne``
      - 11,308
-     - 686.3
-     - 710.2
-     - 700.9
-     - 512.9
+     - 461.5
+     - 485.4
+     - 476.1
+     - 297.4
    * - ``u_part_se``
      - 11,308
-     - 639.3
-     - 663.2
-     - 653.9
-     - 468.0
+     - 471.5
+     - 495.4
+     - 486.2
+     - 308.6
    * - All
      - 52,673
-     - 594.6
-     - 737.0
-     - 680.1
+     - 459.6
+     - 526.6
+     - 486.2
      - --
 
-The top's tree brings the partitions' ``clk`` pins to 468 to 537 ps, where the plan budgets 310 ps, and each
-partition's leaves follow 171 to 202 ps later, inside their 230 ps. So all but 10 of the 52,673 leaves are over
-the 595 ps limit, and the partitions' mean arrivals lie 47 to 121 ps behind the spine's, which makes the
-142 ps of skew. Each
-partition's own leaves lie within 24 ps of each other, as in its own run.
+The partitions' ``clk`` pins see the clock at 295 to 309 ps, on the plan's budget of 310 ps, and each
+partition's leaves follow 163 to 188 ps later. The latest leaf is a spine flop at 526.6 ps, 68 ps inside the
+limit, and the earliest an SRAM clock pin of ``u_part_nw`` at 459.6 ps. The spine's mean lies 31 to 44 ps
+behind the partitions' means.
 
-The AXI port registers (388 of them, those that ``bridge_clk`` paths start or end at) see the clock at 600 to
-613 ps at SS and 335 to 349 ps at FF. The bridge's edge is the exported clock's arrival plus a fixed 460 ps,
-so it falls 37 to 51 ps before those registers at SS and 186 to 200 ps after them at FF. That is why every AXI
-output fails hold at FF. The constraints hold the bridge's own tree at 460 ps at every corner, while ours
-shrinks by 44% from SS to FF.
+.. list-table:: AXI port registers against the bridge's edge (ps)
+   :header-rows: 1
 
-.. code-block:: text
+   * - Corner
+     - Registers' late arrival
+     - Bridge's edge (late)
+     - Worst AXI setup
+     - Worst AXI hold
+   * - SS
+     - 512.5 to 521.2
+     - 536.9 (``core_clk_out`` + 460)
+     - +146.6 (input)
+     - +106.2 (output)
+   * - FF
+     - 283.6 to 294.6
+     - 319.3 (``core_clk_out`` + 260)
+     - +338.4 (input)
+     - +25.6 (output)
 
-   func-ff: AXI port registers against the bridge's edge (core_clk_out + 460 ps), in ps
-     out hold  worst slack   -181.9  u_write_master.address[12]$_DFFE_PP_ -> wr_axi_awaddr[17]
-     388 registers, late arrival 335.1 to 349.1 (mean 340.9), early 295.8 to 304.0
-     bridge edge 534.8 late, 526.2 early; late edge after the registers by 185.6 to 199.7
+All 388 AXI port registers see the clock 16 to 36 ps before the bridge does, at both corners.
 
-The functional SDC gained a setup multicycle of 2 from ``core_clk`` to ``bridge_clk`` while these runs were
-made. Before it, the timer paired each AXI output's launch with the bridge's copy of the same edge, 460 ps
-later in ideal time, and all 122 outputs failed setup at SS by up to 943.3 ps. With it they pass by 56.7 ps
-at SS and 503.9 ps at FF.
+Earlier runs
+------------
 
-The placement estimate leaves out the nets of 67 tie cells of the spine, which the sessions count as loaded
-nets without parasitics. An earlier run on the detailed placement (``build/top/6_place_detail.odb``), before
-the top had a tree, gave the same floorplan figures and an SLVT share of 1.26%.
+The first runs used the top's detailed placement and its clock tree stage (``build/top/7_cts.odb``), with a
+netlist and a placement estimate as SPEF written by ``make placed-top-views``. On the tree stage the
+partitions' pins saw the clock at 468 to 537 ps, so all but 10 of the 52,673 leaves were over 595 ps and the
+spread was 142.4 ps. That run also showed two things in the constraints as they then stood. The timer paired
+each AXI output's launch with the bridge's copy of the same edge, 460 ps later in ideal time, and all 122
+outputs failed setup at SS by up to 943.3 ps. With a setup multicycle of 2 to ``bridge_clk`` they passed, but
+the bridge's tree was still 460 ps at FF, where ours was 44% shorter than at SS, and every AXI output then
+failed hold at FF by up to 181.9 ps. The functional SDC now has both the multicycle and the bridge's tree
+scaled by corner (commits b5192cf and 415ddee), and the final run above meets both.
 
 Not yet run
 -----------
 
-The flat timing and insertion checks have not run on the routed top, since its final netlist, DEF and SPEF
-did not exist yet, and the drop split waits for the top's whole sign-off run. These checks still fail until
-those files exist.
+The drop split has not run on figures of the top, since the top's whole sign-off had not run yet, so it fails.
+The two flat failures above stand until the top's SPEF names its nets as the netlist does and the three scan
+inputs get their hold. Neither the TT corner nor the typical views are timed flat, since the requirements
+bind only SS and FF.
 
 Each check has been seen to fail on bad input in ``tests/test_checks.py``: negative slack in a session or on
 a partition's edge, a missing or cut report, a loaded net without parasitics, a missing partition instance,
-a late leaf, too much skew, a late exported clock, a failing AXI hold path, a channel of 14 um, low
-utilization, a square partition, an unknown cell, an SLVT share of 46%, a drop over its share, a missing
-``VDDPLL`` figure, a run without the ``ir`` check and a DEF changed since the run.
+a late leaf, too much skew, a late exported clock, a bridge clock other than 460 ps behind the port at SS, a
+failing AXI hold path, a channel of 14 um, low utilization, a square partition, an unknown cell, an SLVT share
+of 46%, a drop over its share, a missing ``VDDPLL`` figure, a run without the ``ir`` check and a DEF changed
+since the run.
