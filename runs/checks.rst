@@ -40,6 +40,13 @@ same final files that sign-off reads. ``make -k checks`` runs them all. Each tar
 Every input is a make variable (``CHECK_TOP_NETLIST``, ``CHECK_PART_SPEF`` and so on in ``mk/checks.mk``), and
 the limits stand there once. The sessions run one after the other on 4 threads.
 
+Utilization counts cells, taps and macros over the core, as the plan sizes the partition, and leaves fill and
+decap out. The standard cells alone fill about a quarter of the core. A gap between two neighbouring
+partitions is a plain channel when no block and no cell other than a tap, fill or decap stands in it. The
+spine between the west and east partitions holds logic and the PLL, so only the gaps between north and south
+count. The SLVT share leaves out fill, decap, taps and the macros, and counts each partition's cells four
+times.
+
 Flat sessions
 -------------
 
