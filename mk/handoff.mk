@@ -18,9 +18,15 @@ MODES         := func shift
 # partition's and the PLL's views of that corner
 part_corner_libs = $(call corner_libs,$(VIEW_CORNER_$(1))) $(MACRO_LIBS)
 top_corner_libs  = $(call part_corner_libs,$(1)) $(PART_VIEWS)/$(PART)_$(1).lib views/$(PLL)_$(1).lib
-corner_env       = $(foreach corner,$(VIEW_CORNERS),VIEW_LIBS_$(corner)="$(call $(1),$(corner))")
 
-level_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .spef $(VIEW_CORNERS:%=_%.lib) $(MODES:%=_%.sdc))
+# One SDC for each mode and corner, named LEVEL_MODE_CORNER.sdc, since sign-off reads each mode once
+# a corner with the corner named, and the top's functional mode gives the bridge's tree a delay for
+# each corner
+MODE_CORNERS := $(foreach mode,$(MODES),$(VIEW_CORNERS:%=$(mode)_%))
+sdc_mode      = $(word 1,$(subst _, ,$(1)))
+sdc_corner    = $(word 2,$(subst _, ,$(1)))
+
+level_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .spef $(VIEW_CORNERS:%=_%.lib) $(MODE_CORNERS:%=_%.sdc))
 PART_FILES  := $(call level_files,$(PART))
 TOP_FILES   := $(call level_files,$(TOP))
 PLL_FILES   := $(addprefix $(PLL_HANDOFF)/,$(PLL).lef $(VIEW_CORNERS:%=$(PLL)_%.lib) $(PLL).v README.txt)
@@ -29,16 +35,22 @@ PLL_FILES   := $(addprefix $(PLL_HANDOFF)/,$(PLL).lef $(VIEW_CORNERS:%=$(PLL)_%.
 
 handoff: handoff-part handoff-pll handoff-top
 
-# Each folder's Liberty views must shrink from the slow corner to the fast one, which they do only
-# when every corner had a session of its own.
+# The hand-off takes each level's layout as it stands and never rebuilds it: a folder is refused
+# while that layout is older than its sources (make finish views, top-finish or signoff first).
+# Each folder's Liberty views must then shrink from the slow corner to the fast one, which they do
+# only when every corner had a session of its own.
+handoff_level_part  := $(PART)
+handoff_level_top   := $(TOP)
+handoff_level_pll   := $(PLL)
+handoff_layout_part := $(addprefix $(PART_FINAL)/$(PART),.odb .gds .v .spef) $(PART_VIEWS)/$(PART).lef \
+                       $(VIEW_CORNERS:%=$(PART_VIEWS)/$(PART)_%.lib)
+handoff_layout_top  := $(addprefix $(TOP_FINAL)/$(TOP),.odb .gds .v .spef)
+handoff_layout_pll  := views/$(PLL).lef $(VIEW_CORNERS:%=views/$(PLL)_%.lib)
+
 handoff-part handoff-top handoff-pll: handoff-%:
+	@$(MAKE) -q $(handoff_layout_$*) || { echo "handoff-$*: $(handoff_layout_$*) must be built first"; exit 1; }
+	$(MAKE) $(HANDOFF)/$(handoff_level_$*)/MANIFEST
 	HANDOFF_VIEWS=$(HANDOFF)/$(handoff_level_$*) $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_handoff.py -k handoff_views
-handoff_level_part := $(PART)
-handoff_level_top  := $(TOP)
-handoff_level_pll  := $(PLL)
-handoff-part: $(PART_HANDOFF)/MANIFEST
-handoff-top: $(TOP_HANDOFF)/MANIFEST
-handoff-pll: $(PLL_HANDOFF)/MANIFEST
 
 # Partition
 # Layout, netlist and parasitics of the final database, and the views that the top was built with
@@ -52,8 +64,9 @@ $(addprefix $(PART_HANDOFF)/$(PART),.lef $(VIEW_CORNERS:%=_%.lib)): $(PART_HANDO
 
 $(PART_HANDOFF)/$(PART)_%.sdc: $(PART_FINAL)/$(PART).odb $(PART_FINAL)/$(PART).spef flow/handoff/sdc.tcl
 	mkdir -p $(@D) $(HANDOFF_LOGS)
-	$(call corner_env,part_corner_libs) IN_DB=$< SPEF_FILE=$(PART_FINAL)/$(PART).spef \
-	SDC_FILE=constraints/$(PART)/$*.sdc OUT_SDC=$@ $(call layout,flow/handoff/sdc.tcl,$(HANDOFF_LOGS)/$(PART)_$*_sdc.log)
+	VIEW_LIBS="$(call part_corner_libs,$(call sdc_corner,$*))" SIGNOFF_ROLE=$(call sdc_corner,$*) \
+	IN_DB=$< SPEF_FILE=$(PART_FINAL)/$(PART).spef SDC_FILE=constraints/$(PART)/$(call sdc_mode,$*).sdc OUT_SDC=$@ \
+	  $(call layout,flow/handoff/sdc.tcl,$(HANDOFF_LOGS)/$(PART)_$*_sdc.log)
 
 $(PART_HANDOFF)/MANIFEST: $(PART_FILES) scripts/handoff_manifest.py
 	$(PYTHON) scripts/handoff_manifest.py $(@D) --title "$(PART) hand-off views" \
@@ -61,7 +74,8 @@ $(PART_HANDOFF)/MANIFEST: $(PART_FILES) scripts/handoff_manifest.py
 	  --origin $(PART).lef "$(PART_VIEWS)/$(PART).lef, written by flow/part/8_views.tcl" \
 	  $(foreach corner,$(VIEW_CORNERS),--origin $(PART)_$(corner).lib \
 	    "$(PART_VIEWS)/$(PART)_$(corner).lib, written by flow/part/8_views.tcl in a session of its own") \
-	  $(foreach mode,$(MODES),--origin $(PART)_$(mode).sdc "write_sdc of constraints/$(PART)/$(mode).sdc")
+	  $(foreach stem,$(MODE_CORNERS),--origin $(PART)_$(stem).sdc \
+	    "write_sdc of constraints/$(PART)/$(call sdc_mode,$(stem)).sdc at the $(call sdc_corner,$(stem)) corner")
 
 # Top
 $(addprefix $(TOP_HANDOFF)/$(TOP),.gds .v .spef): $(TOP_HANDOFF)/%: $(TOP_FINAL)/%
@@ -75,15 +89,16 @@ $(TOP_HANDOFF)/$(TOP).lef: $(TOP_FINAL)/$(TOP).odb flow/handoff/abstract.tcl
 $(TOP_HANDOFF)/$(TOP)_%.lib: $(TOP_FINAL)/$(TOP).odb $(TOP_FINAL)/$(TOP).spef $(PART_VIEWS)/$(PART)_%.lib \
                              views/$(PLL)_%.lib flow/handoff/timing_model.tcl
 	mkdir -p $(@D) $(HANDOFF_LOGS)
-	VIEW=$* DESIGN=$(TOP) VIEW_LIBS="$(call top_corner_libs,$*)" IN_DB=$< SPEF_FILE=$(TOP_FINAL)/$(TOP).spef \
+	VIEW=$* DESIGN=$(TOP) VIEW_LIBS="$(call top_corner_libs,$*)" SIGNOFF_ROLE=$* IN_DB=$< SPEF_FILE=$(TOP_FINAL)/$(TOP).spef \
 	SDC_FILE=$(TOP_SDC) OUT_LIB=$@ READ_SDC=$(HANDOFF_LOGS)/$(TOP)_$*_read.sdc \
 	  $(call layout,flow/handoff/timing_model.tcl,$(HANDOFF_LOGS)/$(TOP)_$*_lib.log)
 
 $(TOP_HANDOFF)/$(TOP)_%.sdc: $(TOP_FINAL)/$(TOP).odb $(TOP_FINAL)/$(TOP).spef flow/handoff/sdc.tcl \
                              $(VIEW_CORNERS:%=$(PART_VIEWS)/$(PART)_%.lib)
 	mkdir -p $(@D) $(HANDOFF_LOGS)
-	$(call corner_env,top_corner_libs) IN_DB=$< SPEF_FILE=$(TOP_FINAL)/$(TOP).spef \
-	SDC_FILE=constraints/$(TOP)/$*.sdc OUT_SDC=$@ $(call layout,flow/handoff/sdc.tcl,$(HANDOFF_LOGS)/$(TOP)_$*_sdc.log)
+	VIEW_LIBS="$(call top_corner_libs,$(call sdc_corner,$*))" SIGNOFF_ROLE=$(call sdc_corner,$*) \
+	IN_DB=$< SPEF_FILE=$(TOP_FINAL)/$(TOP).spef SDC_FILE=constraints/$(TOP)/$(call sdc_mode,$*).sdc OUT_SDC=$@ \
+	  $(call layout,flow/handoff/sdc.tcl,$(HANDOFF_LOGS)/$(TOP)_$*_sdc.log)
 
 $(TOP_HANDOFF)/MANIFEST: $(TOP_FILES) scripts/handoff_manifest.py
 	$(PYTHON) scripts/handoff_manifest.py $(@D) --title "$(TOP) hand-off views" \
@@ -91,7 +106,8 @@ $(TOP_HANDOFF)/MANIFEST: $(TOP_FILES) scripts/handoff_manifest.py
 	  --origin $(TOP).lef "write_abstract_lef of $(TOP_FINAL)/$(TOP).odb, by flow/handoff/abstract.tcl" \
 	  $(foreach corner,$(VIEW_CORNERS),--origin $(TOP)_$(corner).lib \
 	    "write_timing_model of $(TOP_FINAL)/$(TOP).odb, by flow/handoff/timing_model.tcl in a session of its own") \
-	  $(foreach mode,$(MODES),--origin $(TOP)_$(mode).sdc "write_sdc of constraints/$(TOP)/$(mode).sdc")
+	  $(foreach stem,$(MODE_CORNERS),--origin $(TOP)_$(stem).sdc \
+	    "write_sdc of constraints/$(TOP)/$(call sdc_mode,$(stem)).sdc at the $(call sdc_corner,$(stem)) corner")
 
 # PLL
 # A black box: its views as the top read them, and its simulation model in place of a netlist

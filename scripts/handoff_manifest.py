@@ -45,7 +45,7 @@ def sourced_files(sdc):
 
 def origin(text):
     """The origin as given, with the files that a written SDC's source pulled in."""
-    match = re.match(r"^write_sdc of (\S+)$", text)
+    match = re.match(r"^write_sdc of (\S+)", text)
     if not match:
         return text
     pulled = sourced_files(match.group(1))

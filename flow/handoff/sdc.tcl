@@ -1,14 +1,8 @@
-# Constraints of one mode as the level reads them, written out flat
+# Constraints of one mode at one corner as the level reads them, written out flat
 
 source flow/common/checks.tcl
-
-# Every corner at once, so that each port budget takes the register nearest the mean at all three
-set corners {slow typical fast}
-define_corners {*}$corners
-foreach corner $corners {
-    foreach lib $::env(VIEW_LIBS_$corner) {
-        read_liberty -corner $corner $lib
-    }
+foreach lib $::env(VIEW_LIBS) {
+    read_liberty $lib
 }
 read_db $::env(IN_DB)
 read_spef $::env(SPEF_FILE)
