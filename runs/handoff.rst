@@ -1,50 +1,77 @@
 Hand-off views
 ==============
 
-Run ``handoff`` at commit 84628518, ``make handoff-part handoff-pll`` on the final partition in
-``build/part/final`` and its views in ``build/part/views``. The work tree had uncommitted changes in files
-that the hand-off does not read, so both MANIFESTs say ``-dirty``. The top had no final database yet, so its
-folder was not built (see below).
+Run ``handoff`` at commit a41ff43, ``make handoff-part handoff-pll`` and ``make -k handoff-top``, on the final
+partition in ``build/part/final`` with its views in ``build/part/views``, and on the final top in
+``build/top/final`` as built from commit 4f5e0dd. The work tree had uncommitted changes in files that the
+hand-off does not read, so the MANIFESTs say ``-dirty``. The partition's and the PLL's folders are complete.
+The top's folder lacks its Liberty views, because its SDC still sets driving cells (see below).
 
 Each level gets a folder under ``build/handoff/`` with its GDS, abstract, Liberty at the slow, typical and
-fast corners, netlist, parasitics and one SDC for each mode, and a MANIFEST that lists every file with its
-size, its origin and the commit it was built at. Copies are taken of the final GDS, netlist and SPEF, and of
-the partition's abstract and Liberty views, which ``flow/part/8_views.tcl`` writes one corner a session.
+fast corners, netlist, parasitics and one SDC for each mode and corner, and a MANIFEST that lists every file
+with its size, its origin and the commit it was built at. The final GDS, netlist and SPEF are copied, and so
+are the partition's abstract and Liberty views, which ``flow/part/8_views.tcl`` writes one corner a session.
+The top's abstract is written by ``flow/handoff/abstract.tcl`` like the partition's, with the wires within
+2 um of the edge kept as drawn, so a router above can reach each pin.
 
-.. list-table:: The partition's folder
+.. list-table:: Sizes
    :header-rows: 1
 
    * - File
-     - Size
-     - Origin
-   * - ``sgm_part.gds``
+     - ``sgm_part``
+     - ``sgm_engine``
+   * - GDS
      - 83.8 MB
-     - final layout
-   * - ``sgm_part.lef``
+     - 180.2 MB
+   * - LEF
      - 315 KB
-     - abstract of the partition's views
-   * - ``sgm_part_slow.lib``, ``_typical``, ``_fast``
+     - 523 KB (543 signal pins, VDD, VSS, VDDPLL)
+   * - Liberty, slow, typical and fast
      - 392, 383 and 385 KB
-     - partition's views, one corner a session
-   * - ``sgm_part.v``
+     - not written (378, 377 and 370 KB in the trial below)
+   * - Netlist
      - 21.2 MB
-     - final netlist
-   * - ``sgm_part.spef``
+     - 33.1 MB
+   * - SPEF
      - 55.1 MB
-     - final parasitics
-   * - ``sgm_part_func.sdc``, ``sgm_part_shift.sdc``
-     - 77 KB each
-     - ``write_sdc`` of each mode
-
-Both modes of both levels source ``/opt/signoff/sdc.tcl``, which lies outside the repository and places each
-port budget against the register nearest the mean clock arrival. We therefore read each mode in a session of
-its own (``flow/handoff/sdc.tcl``) on the final database with its SPEF, all three corners loaded and
-``clock_tree_built`` set, as sign-off reads it, and write the result with ``write_sdc``. In the partition's
-files every port budget then names one reference pin, ``u_ctrl.lane_b[1]$_DFFE_PP_/CLK`` (290 budgets in each
-mode), and the two modes differ only in the clock period and ``scan_en``. A mode took 10 s.
+     - 40.1 MB
+   * - SDC, functional mode
+     - 67 to 69 KB
+     - 343 to 351 KB
+   * - SDC, shift mode
+     - 67 to 69 KB
+     - 271 to 280 KB
 
 The PLL's folder holds its LEF and Liberty from ``views/`` and its simulation model as the netlist, with a
 README.txt that says why it has no GDS, SPEF or SDC.
+
+Constraints
+-----------
+
+Both modes of both levels source ``/opt/signoff/sdc.tcl``, which lies outside the repository and refers each
+port budget to the register nearest the mean clock arrival. The top's functional mode also gives the bridge's
+tree 460, 330 or 260 ps by the corner that the session names. We therefore read each mode once for each
+corner, as sign-off does, in a session with that corner's libraries, the final database and its SPEF,
+``clock_tree_built`` set and ``SIGNOFF_ROLE`` naming the corner (``flow/handoff/sdc.tcl``), and write it with
+``write_sdc``. Each session took 3 to 6 s.
+
+.. list-table:: Reference pins of the port budgets in the functional mode
+   :header-rows: 1
+
+   * - Corner
+     - ``sgm_part``, 290 budgets
+     - ``sgm_engine``, 900 on ``core_clk`` and 172 on ``hclk``
+   * - slow
+     - ``u_ctrl.uniq[1]``
+     - ``u_write_master.burst_row[33]``, ``u_regs.start_request``
+   * - typical
+     - ``u_row_buffer.entry[158]``
+     - ``u_read_master.beat_data[100]``, ``u_regs.height[10]``
+   * - fast
+     - ``u_ctrl.uniq[3]``
+     - ``u_normalizer.g_pixel[1].reached_5[36]``, ``u_regs.left_base[0]``
+
+The partition's two modes differ only in the clock period and ``scan_en``.
 
 Corner order of the Liberty views
 ---------------------------------
@@ -58,17 +85,22 @@ corner fails too. ``make handoff-*`` runs it on each folder it builds.
    :header-rows: 1
 
    * - Level
-     - Arcs
+     - Outputs with arcs
      - Slow
      - Typical
      - Fast
    * - ``sgm_part``
-     - 24 outputs
+     - 24
      - 353.8 to 474.1
      - 253.8 to 332.1
      - 197.2 to 253.1
+   * - ``sgm_engine`` (trial)
+     - 36
+     - 174.5 to 559.2
+     - 126.2 to 347.9
+     - 98.8 to 236.9
    * - ``sgm_pll``
-     - ``lock``
+     - 1 (``lock``)
      - 120
      - 90
      - 70
@@ -84,32 +116,39 @@ On a copy of the partition's folder whose fast view is the slow one, the test fa
 
 The same case on the PLL's committed views runs in CI with the test's other cases.
 
-The top
--------
+The top's Liberty
+-----------------
 
-The top's folder waits for ``build/top/final/sgm_engine.{odb,gds,v,spef}``. Its scripts were tried on the
-placed top (``5_place_detail.odb``) with estimated wires in place of the SPEF. Two things came out of that.
+The top's SDCs set a driving cell on every input whatever the session, and a timing view counts that driver
+into every arc. ``flow/handoff/timing_model.tcl`` sets ``timing_views`` before it reads the functional SDC and
+stops while the SDC still sets a driving cell, which it does now (329 of them). For a trial we put the driver
+behind ``if {![info exists timing_views]}`` in a copy of ``func.sdc`` outside the repository. Each corner's
+view was then written in 8 to 10 s and the test passed on the three (the row above). The SDC's derates need
+no such guard, since a second trial with them left out gave the same tables.
 
-The top's SDCs set a driving cell on every input unconditionally, and a timing view counts such a driver into
-every arc. ``flow/handoff/timing_model.tcl`` sets ``timing_views`` before it reads the SDC, and stops with an
-error while the SDC still sets a driving cell (it found 329). With the driver behind ``if {![info exists
-timing_views]}`` in a copy of ``func.sdc``, each corner's view was written in 8 s (363 KB).
-
-The view times only the ports of ``hclk``: the AHB ports, ``irq``, ``hresetn`` and ``rst_n``. The AXI ports
-(434 pins) and the scan ports get no arc and no check, since ``core_clk`` starts inside the block at the
-PLL's output and a Liberty cell can relate a pin only to a clock port. The SoC has to time the AXI interface
-from the SDC, against ``core_clk_out`` and ``bridge_clk``. The view is also written without the SDC's
+The view times only the ports of ``hclk``: the AHB ports, ``irq``, ``hresetn``, ``rst_n`` and ``scan_out[8]``.
+The AXI ports (434 pins) and the other scan ports get no arc and no check, since ``core_clk`` starts inside the
+block at the PLL's output and a Liberty cell can relate a pin only to a clock port. The SoC has to time the
+AXI interface from the SDC, against ``core_clk_out`` and ``bridge_clk``. The view also leaves out the SDC's
 exceptions that use ``-to`` (``set_max_delay`` to ``bridge_rst_n``, ``set_false_path`` to ``scan_out*``), as
-the writer warns, so it is tighter than the SDC there.
+the writer warns, so it is tighter than the SDC there. That is why ``scan_out[8]`` has an arc.
 
-The top's abstract is written like the partition's, with the wires within 2 um of the edge kept as drawn.
+A rebuild by the hand-off
+-------------------------
+
+The first ``make -k handoff-top`` found the top's final files older than the committed top flow, and so
+rebuilt the top from the clock tree to the final database, GDS and SPEF (about 5 minutes) before it copied
+them. The hand-off now asks make first (``make -q``) whether the level's final files are up to date, and
+refuses the folder if not, so it never rebuilds a layout. ``make signoff`` builds the layout itself before it
+calls the hand-off.
 
 Not done
 --------
 
-* The top's folder and its test, for want of the final top.
-* The top's SDCs still set their driving cells for the view session, so its Liberty cannot be written until
-  they test ``timing_views``.
+* The top's Liberty views, and with them its MANIFEST and test, wait for the functional SDC to test
+  ``timing_views``.
+* The top's folder was built from a layout that is older than the top flow in the work tree at the end of the
+  run, and ``make handoff-top`` refuses it until the top is built again.
 * ``make signoff`` was tried only with stand-ins for make and the sign-off command, which checked that every
   step runs after a failure, that a level that does not build is neither signed off nor handed off, and that
   the target fails at the end. A whole run has not been made.
