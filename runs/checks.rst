@@ -98,7 +98,8 @@ final netlist, DEF and SPEF as the top's flow wrote them after commit 415ddee (`
      - 3,880 SLVT of 241,787 cells (1.60%), the partition 1.16% and the spine 4.24%
    * - ``check-ir-split``
      - fail
-     - partition ``VDD`` 0.955%, the top's run has no ``ir`` check yet
+     - partition ``VDD`` 0.955%, the top's ``VDDPLL`` 0.541%, and no figure for the top's ``VDD``, whose
+       feed points the top's sign-off run found on no wire
    * - ``check-flat-timing``
      - fail
      - the PLL's output net has no parasitics, and three scan inputs miss hold in shift mode by up to
@@ -138,7 +139,9 @@ Every path across a partition's edge meets setup and hold in all four sessions. 
 The three failing paths run from ``scan_in[3]``, ``scan_in[6]`` and ``scan_in[7]`` straight into a spine
 flop's scan input. None of them touches a partition. They fail partly because of the mean described above,
 since their input delay is taken from a register of ``u_part_se`` at 420.4 ps. With the spine's mean they
-would have about 30 ps more, which still leaves ``scan_in[7]`` short.
+would have about 30 ps more, which still leaves ``scan_in[7]`` short. The top's own sign-off run, made on the
+same layout with ``--only`` (``build/signoff/top_partial``), finds the same three endpoints short of hold in
+shift mode, by 67.7 ps at SS and 47.8 ps at FF.
 
 .. code-block:: text
 
@@ -241,7 +244,9 @@ scaled by corner (commits b5192cf and 415ddee), and the final run above meets bo
 Not yet run
 -----------
 
-The drop split has not run on figures of the top, since the top's whole sign-off had not run yet, so it fails.
+The drop split ran on the top's partial sign-off run (``make check-ir-split
+CHECK_TOP_SIGNOFF=build/signoff/top_partial/report.json``), which measured ``VDDPLL`` but not ``VDD``, so it
+fails until a run measures the top's core rail.
 The two flat failures above stand until the top's SPEF names its nets as the netlist does and the three scan
 inputs get their hold. Neither the TT corner nor the typical views are timed flat, since the requirements
 bind only SS and FF.

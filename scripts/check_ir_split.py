@@ -16,7 +16,8 @@ class FigureError(Exception):
 
 
 def drops(path):
-    """{net: percent} from the ir check of a sign-off report, and the report's verdict."""
+    """{net: percent} from the ir check of a sign-off report, {net: reason} for the nets it could not measure,
+    and the report."""
     if not os.path.isfile(path):
         raise FigureError(f"{path} is missing")
     with open(path) as handle:
@@ -28,17 +29,19 @@ def drops(path):
     if not ir:
         raise FigureError(f"{path}: the run has no ir check (verdict {report.get('verdict')})")
     found = {}
+    unmeasured = {}
     for item in ir.get("items", []):
         name = item.get("name", "")
         if not name.startswith("drop/"):
             continue
         match = DROP.match(item.get("text", ""))
-        if not match:
-            raise FigureError(f"{path}: unreadable drop '{item.get('text')}' of {name}")
-        found[name[len("drop/"):]] = float(match.group(1))
-    if not found:
+        if match and item.get("status") != "error":
+            found[name[len("drop/"):]] = float(match.group(1))
+        else:
+            unmeasured[name[len("drop/"):]] = item.get("text", "")
+    if not found and not unmeasured:
         raise FigureError(f"{path}: the ir check gives no drop by net")
-    return found, report
+    return found, unmeasured, report
 
 
 def stale_layouts(report):
@@ -75,7 +78,7 @@ def main(argv=None):
     for level, path, wanted in (("partition", args.part_signoff, [(args.core_net, args.part_pct)]),
                                 ("top", args.top_signoff, [(args.core_net, args.top_pct), (args.pll_net, args.pll_pct)])):
         try:
-            found, report = drops(path)
+            found, unmeasured, report = drops(path)
         except FigureError as error:
             failures.append(str(error))
             continue
@@ -83,7 +86,8 @@ def main(argv=None):
             failures.append(f"{path}: {name} has changed since that run")
         for net, limit in wanted:
             if net not in found:
-                failures.append(f"{path}: no drop figure for {net}")
+                reason = f" ({unmeasured[net]})" if net in unmeasured else ""
+                failures.append(f"{path}: no drop figure for {net}{reason}")
                 continue
             figures[(level, net)] = found[net]
             lines.append(f"{level:10s} {net:8s} {found[net]:8.3f} {limit:8.3f}")

@@ -395,6 +395,20 @@ def test_drop_split_missing_pll_rail(figures):
     assert "no drop figure for VDDPLL" in text
 
 
+def test_drop_split_unmeasured_rail(figures):
+    path = figures / "top_signoff.json"
+    report = json.loads(path.read_text())
+    for item in report["checks"]["ir"]["items"]:
+        if item["name"] == "drop/VDD":
+            item["status"] = "error"
+            item["text"] = "power.sources: ['M9', 223.0, 125.0] lies on no wire of VDD"
+    path.write_text(json.dumps(report))
+    code, text = drop_split(figures)
+    assert code == 1
+    assert "no drop figure for VDD (power.sources: ['M9', 223.0, 125.0] lies on no wire of VDD)" in text
+    assert "top        VDDPLL      0.410    2.000" in text
+
+
 def test_drop_split_no_ir_check(figures):
     path = figures / "part_signoff.json"
     report = json.loads(path.read_text())
