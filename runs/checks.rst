@@ -67,9 +67,9 @@ arrival is set against the bridge's edge, which is the arrival of ``bridge_clk``
 exported clock's arrival plus the bridge's tree, 460 ps at SS and 260 ps at FF in the SDC.
 
 The SDC's port budgets count from the register nearest the mean clock arrival. In a flat session that mean
-takes in the partitions' registers too, so it lies about 30 ps earlier than in the top's own sign-off run,
-which sees only the spine's. Paths between a port and a spine register therefore get a little less hold
-slack here, and a little more setup slack.
+takes in the partitions' registers too, so at SS it lies about 30 ps earlier than in the top's own sign-off
+run, which sees only the spine's. Paths from an input port therefore get a little less hold slack here and a
+little more setup slack, and paths to an output port the reverse.
 
 As a test of the method, the partition alone with its final netlist, its SPEF and its functional SDC gave
 115.0 ps of setup and 45.8 ps of hold slack at SS in such a session, against 113.4 and 44.8 ps in its
