@@ -15,7 +15,8 @@
       "tests/cases/part_last_cfg.hex", "tests/cases/part_last_vec.hex", "tests/cases/part_last_disp.hex",
       "tests/cases/part_extreme_cfg.hex", "tests/cases/part_extreme_vec.hex", "tests/cases/part_extreme_disp.hex",
       "tests/cases/part_flat_cfg.hex", "tests/cases/part_flat_vec.hex", "tests/cases/part_flat_disp.hex",
-      "tests/cases/part_reset_cfg.hex", "tests/cases/part_reset_vec.hex", "tests/cases/part_reset_disp.hex"
+      "tests/cases/part_reset_cfg.hex", "tests/cases/part_reset_vec.hex", "tests/cases/part_reset_disp.hex",
+      "tests/cases/part_pairs_cfg.hex", "tests/cases/part_pairs_vec.hex", "tests/cases/part_pairs_disp.hex"
     ],
     "seconds": 10,
     "timescale": "1ns/1ps",
@@ -28,7 +29,8 @@
       "+test=last",
       "+test=extremes",
       "+test=flat",
-      "+test=reset"
+      "+test=reset",
+      "+test=pairs"
     ]
   },
   "spec": "doc/interface.rst",

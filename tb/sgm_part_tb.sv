@@ -502,6 +502,7 @@ module sgm_part_tb;
       "extremes": case_name = "extreme";
       "flat": case_name = "flat";
       "reset": case_name = "reset";
+      "pairs": case_name = "pairs";
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;

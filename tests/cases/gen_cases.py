@@ -53,6 +53,14 @@ def fill_beyond(words, x0, width, seed):
     return words
 
 
+def paired_truth(height, width, pairs, run):
+    """Disparities that alternate column by column within a pair, the pair changing every run columns."""
+    columns = np.arange(width)
+    pair = np.asarray(pairs)[(columns // run) % len(pairs)]
+    row = np.where(columns % 2 == 0, pair[:, 0], pair[:, 1])
+    return np.broadcast_to(row, (height, width)).astype(np.int64)
+
+
 def partition_case(name, left, right, jobs, filler=False):
     """jobs: list of ((p1, p2, uniq), [x0, ...]) run one after another on one partition."""
     width = left.shape[1]
@@ -113,6 +121,17 @@ def partition_cases():
     # reset: strip 2 is cut short by a reset, strip 3 must then come out right
     left, right, _, _ = scene.make_scene(8, 256, seed=18)
     partition_case("reset", left, right, [(DEFAULT_PARAMS, [96]), ((12, 26, 3), [144])])
+
+    # Pairs of disparities two apart, mostly across a group boundary, in alternate columns. The second
+    # lowest sum then lies beside the best one's group and close to the margin, so the winner's minima
+    # without a group's first or last disparity decide the unique flag.
+    height, width = 8, 256
+    pairs = [(63, 65), (64, 62), (47, 49), (32, 30), (79, 81), (96, 94), (31, 33), (48, 46)]
+    truth = paired_truth(height, width, pairs, 12)
+    left, right, _, _ = scene.make_scene(height, width, seed=42, noise=2.0, truth=truth)
+    results = partition_case("pairs", left, right,
+                             [((2, 20, 24), [96, 144, 192]), ((1, 32, 32), [96, 144, 192])])
+    print("pairs: %.0f%% of the pixels unique" % (100.0 * np.mean(results >> 15)))
 
 
 # engine cases
@@ -178,6 +197,14 @@ def engine_cases():
     # the narrowest image, one strip, with the penalties and margin at their limits
     left, right, _, _ = scene.make_scene(3, 64, seed=27)
     engine_case("tiny", left, right, (31, 32, 255))
+
+    # Pairs of disparities two apart across a group boundary, every partition with a strip, so that
+    # some unique flags of partition 3 hang on its minimum of the group before the best one.
+    height, width = 8, 208
+    pairs = [(64, 62), (48, 46), (32, 30), (80, 78), (96, 94), (16, 14), (112, 110), (63, 65)]
+    truth = paired_truth(height, width, pairs, 6)
+    left, right, _, _ = scene.make_scene(height, width, seed=60, noise=3.0, truth=truth)
+    engine_case("pairs", left, right, (2, 20, 10))
 
 
 if __name__ == "__main__":
