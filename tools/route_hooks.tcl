@@ -22,3 +22,9 @@ proc wiring_faults {} {
 proc extract_for_timing {rules} {
     extract_parasitics -for_timing -ext_model_file $rules
 }
+
+# Abstract of a hardened block that keeps the wires as drawn within 'edge' um of its boundary
+# and closes the rest
+proc write_edge_abstract {file edge} {
+    write_abstract_lef -bloat_factor 0 -edge_detail $edge $file
+}
