@@ -104,11 +104,16 @@ PART_VIEWS := $(PART_BUILD)/views
 VIEW_CORNER_slow    := SS
 VIEW_CORNER_typical := TT
 VIEW_CORNER_fast    := FF
+ABSTRACT_EDGE := 2.0
 $(PART_VIEWS)/$(PART)_%.lib: $(VIEW_DB) flow/part/8_views.tcl tools/route_hooks.tcl $(FLOW_COMMON) $(PART_SDCS)
 	mkdir -p $(PART_VIEWS)
-	VIEW=$* VIEW_LIBS="$(call corner_libs,$(VIEW_CORNER_$*))" $(call stage_env,$<,$(PART_VIEWS)/$(PART).odb) \
-	  $(call layout,flow/part/8_views.tcl,$(PART_VIEWS)/$*.log)
-$(PART_VIEWS)/$(PART).lef: $(PART_VIEWS)/$(PART)_slow.lib
+	VIEW=$* VIEW_LIBS="$(call corner_libs,$(VIEW_CORNER_$*))" ABSTRACT_EDGE=$(ABSTRACT_EDGE) \
+	  $(call stage_env,$<,$(PART_VIEWS)/$(PART).odb) $(call layout,flow/part/8_views.tcl,$(PART_VIEWS)/$*.log)
+
+# The abstract as drawn gives the pins' own metal in the edge band as blockage, which a checker
+# takes for another net at the end of each top wire; the pins take it back.
+$(PART_VIEWS)/$(PART).lef: $(PART_VIEWS)/$(PART)_slow.lib scripts/abstract_pins.py
+	$(PYTHON) scripts/abstract_pins.py --edge $(ABSTRACT_EDGE) $(PART_VIEWS)/$(PART)_drawn.lef $@
 
 views: $(PART_VIEWS)/$(PART).lef $(PART_VIEWS)/$(PART)_typical.lib $(PART_VIEWS)/$(PART)_fast.lib
 

@@ -34,10 +34,11 @@ file mkdir $views
 write_timing_model -library_name $::env(DESIGN)_$::env(VIEW) -cell_name $::env(DESIGN) \
     $views/$::env(DESIGN)_$::env(VIEW).lib
 
-# The abstract keeps the wires as drawn within 2 um of the edge and closes the rest, so the
+# The abstract keeps the wires as drawn within a band along the edge and closes the rest, so the
 # top router reaches each M4 pin between its neighbours' wires. Grown or whole-layer blockages
 # covered the pin band and left the pins out of its reach.
-set edge_detail 2.0
+# The pins' own metal inside that band comes out as blockage, which the Makefile then gives back
+# to the pins.
 if {$::env(VIEW) eq "slow"} {
-    write_abstract_lef -bloat_factor 0 -edge_detail $edge_detail $views/$::env(DESIGN).lef
+    write_edge_abstract $views/$::env(DESIGN)_drawn.lef $::env(ABSTRACT_EDGE)
 }
