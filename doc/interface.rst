@@ -116,7 +116,8 @@ registers, except the ready inputs, which select between a register and its skid
    * - ``rd_axi_rresp``, ``rd_axi_rlast``
      - in
      - 2, 1
-     - Response and last beat.
+     - Response and last beat. Only bit 1 of the response is read (SLVERR or DECERR), and the master counts
+       its own four beats, so ``rd_axi_rlast`` is not read.
 
 .. list-table:: AXI4 write master (``core_clk``)
    :header-rows: 1
@@ -148,7 +149,7 @@ registers, except the ready inputs, which select between a register and its skid
    * - ``wr_axi_bvalid``, ``wr_axi_bready``, ``wr_axi_bresp``
      - in, out, in
      - 1, 1, 2
-     - Write response.
+     - Write response. Only bit 1 of the response is read (SLVERR or DECERR).
 
 .. list-table:: AHB-Lite slave (``hclk``)
    :header-rows: 1
@@ -168,7 +169,8 @@ registers, except the ready inputs, which select between a register and its skid
    * - ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``
      - in
      - 2, 1, 3
-     - Transfer type, direction and size. Only word transfers are accepted.
+     - Transfer type, direction and size. Only word transfers are accepted. Bit 0 of ``ahb_htrans`` is
+       not read, so SEQ is taken as NONSEQ.
    * - ``ahb_hwdata``, ``ahb_hrdata``
      - in, out
      - 32

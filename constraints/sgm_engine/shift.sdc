@@ -33,7 +33,10 @@ foreach name {fakeram_256x128 fakeram7_256x32 fakeram7_64x256} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off's timing views are written without the driver, which a view would count into every arc.
+if {![info exists timing_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -69,19 +72,25 @@ set_input_delay {*}$fabric -max 2200 $ahb_inputs
 set_input_delay {*}$fabric -min 0 $ahb_inputs
 set_output_delay {*}$fabric -max 2200 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
+# The tester drives no bus input while the chains shift
 set_false_path -from [concat $axi_inputs $ahb_inputs]
+# and samples no bus output
 set_false_path -to [concat $axi_outputs $ahb_outputs]
 
 # Clock crossings
 # core_clk and hclk meet only at synchronizers and the four-phase job handshake, so each crossing is
 # bounded to one functional core period and its hold check is dropped.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+# The same bound from hclk into the core
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+# No hold check from the core into hclk, as the clocks are asynchronous
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
+# No hold check from hclk into the core either
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 # The PLL's lock detector runs on ref_clk, and lock reaches the core only through synchronizers and
 # the clear of the reset synchronizer, so these crossings are bounded the same way.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks {core_clk hclk}]
+# No hold check on the lock crossings, as ref_clk is asynchronous to both
 set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks {core_clk hclk}]
 
 # Asynchronous pins
