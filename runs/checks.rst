@@ -78,9 +78,9 @@ sign-off run, which extracts afresh.
 Runs
 ----
 
-The last run was made at commit 8493489 on the partition's final layout of commit 737245e and on the top's
-final netlist, DEF and SPEF as the top's flow wrote them after commit 415ddee (``build/top/final``), with
-``make -k checks``. The inputs were the same before and after the run.
+The latest run was made with the checks of commit c14bc87 on the partition's final layout of commit 737245e
+and on the top's final netlist, DEF and SPEF as the top's flow wrote them after commit 4209e39
+(``build/top/final``), with ``make -k checks``. The inputs were the same before and after the run.
 
 .. list-table:: Results on the final top
    :header-rows: 1
@@ -95,18 +95,16 @@ final netlist, DEF and SPEF as the top's flow wrote them after commit 415ddee (`
        between north and south 11.982 um, the spine 76 um with cells in it
    * - ``check-slvt``
      - pass
-     - 3,880 SLVT of 241,787 cells (1.60%), the partition 1.16% and the spine 4.24%
-   * - ``check-ir-split``
-     - fail
-     - partition ``VDD`` 0.955%, the top's ``VDDPLL`` 0.541%, and no figure for the top's ``VDD``, whose
-       feed points the top's sign-off run found on no wire
+     - 3,304 SLVT of 242,134 cells (1.36%), the partition 1.16% and the spine 2.57%
    * - ``check-flat-timing``
-     - fail
-     - the PLL's output net has no parasitics, and three scan inputs miss hold in shift mode by up to
-       95.9 ps at SS and 47.6 ps at FF
+     - pass
+     - no negative slack in either mode at SS or FF, and every loaded net annotated
    * - ``check-insertion``
      - pass
-     - latest leaf 526.6 ps, spread 67.0 ps, ``core_clk_out`` 76.8 ps, every AXI path met at SS and FF
+     - latest leaf 529.5 ps, spread 66.3 ps, ``core_clk_out`` 77.2 ps, every AXI path met at SS and FF
+   * - ``check-ir-split``
+     - fail
+     - partition ``VDD`` 0.955%, and no figure of the top's (see below)
 
 .. list-table:: Flat slack by session (ps)
    :header-rows: 1
@@ -114,47 +112,28 @@ final netlist, DEF and SPEF as the top's flow wrote them after commit 415ddee (`
    * - Session
      - Setup WNS
      - Hold WNS
-     - Worst hold path
+     - Worst across a partition's edge
    * - ``func`` SS
-     - +96.6
-     - +12.5
-     - ``rd_axi_rdata[229]`` to ``u_read_master.beat_data[229]``
+     - +31.7
+     - +26.9
+     - +129.3 hold, out of ``u_part_se``
    * - ``func`` FF
-     - +336.1
-     - +13.3
-     - ``u_job_ctrl.job_in_stride[0]`` to ``u_read_master.row_offset[76]``
+     - +273.1
+     - +12.5
+     - +60.5 hold, out of ``u_part_se``
    * - ``shift`` SS
-     - +661.5
-     - -95.9
-     - ``scan_in[7]`` to ``u_write_master.g_part[1].buffer_bits[54]``
+     - +685.6
+     - +34.0
+     - +129.3 hold, out of ``u_part_se``
    * - ``shift`` FF
-     - +818.6
-     - -47.6
-     - the same
+     - +832.4
+     - +12.5
+     - +60.5 hold, out of ``u_part_se``
 
-Every path across a partition's edge meets setup and hold in all four sessions. The closest is hold out of
-``u_part_se`` at FF, 57.4 ps from ``u_part_se/u_output.disp_data[14]`` to
-``u_write_master.g_part[3].word_data[14]``. TNS is 0 in the functional mode at both corners.
-
-The three failing paths run from ``scan_in[3]``, ``scan_in[6]`` and ``scan_in[7]`` straight into a spine
-flop's scan input. None of them touches a partition. They fail partly because of the mean described above,
-since their input delay is taken from a register of ``u_part_se`` at 420.4 ps. With the spine's mean they
-would have about 30 ps more, which still leaves ``scan_in[7]`` short. The top's own sign-off run, made on the
-same layout with ``--only`` (``build/signoff/top_partial``), finds the same three endpoints short of hold in
-shift mode, by 67.7 ps at SS and 47.8 ps at FF.
-
-.. code-block:: text
-
-   shift-ss: setup WNS 661.5 ps, TNS 0.0 ps; hold WNS -95.9 ps, TNS -184.2 ps
-   FAIL func-ss: 1 loaded nets have no parasitics, such as u_clock_reset.u_pll/clk_out
-
-The net without parasitics is the PLL's output, which drives the spine's delay line and the exported clock's
-chain. The top's SPEF names that net ``core_clk_out`` and the exported clock's port net
-``core_clk_out_chain_1_net``, while the netlist names them ``net_core_clk_out`` and ``core_clk_out``, because
-the netlist writer gives the port's net the port's name. So the PLL's net gets no parasitics, and the port's
-net is annotated with the PLL net's wires, against pins that it does not have (the reader warns of them).
-The arrival at ``core_clk_out`` below is therefore a few ps off. The SPEF and the netlist must name these
-nets alike, which is a matter for the top's flow. Sign-off extracts afresh and does not see it.
+TNS is 0 in every session, and 174 drivers without parasitics all drive nothing. The worst setup path at SS
+lies inside the spine's normalizer, and the worst hold path at SS is an AXI input. The closest path across a
+partition's edge runs at FF from ``u_part_se/u_output.disp_data[14]`` to
+``u_write_master.g_part[3].word_data[14]``.
 
 .. list-table:: Late arrival of ``core_clk`` at SS (ps from the PLL's ``clk_out``)
    :header-rows: 1
@@ -167,44 +146,44 @@ nets alike, which is a matter for the top's flow. Sign-off extracts afresh and d
      - Partition ``clk`` pin
    * - Spine
      - 7,441
-     - 508.4
-     - 526.6
-     - 517.9
+     - 517.7
+     - 529.5
+     - 523.3
      - --
    * - ``u_part_nw``
      - 11,308
-     - 459.6
-     - 483.5
-     - 474.3
-     - 295.3
+     - 463.2
+     - 487.1
+     - 477.8
+     - 299.5
    * - ``u_part_sw``
      - 11,308
-     - 472.9
-     - 496.8
-     - 487.5
-     - 309.2
+     - 477.2
+     - 501.1
+     - 491.8
+     - 313.5
    * - ``u_part_ne``
      - 11,308
-     - 461.5
-     - 485.4
-     - 476.1
-     - 297.4
+     - 463.6
+     - 487.5
+     - 478.2
+     - 300.5
    * - ``u_part_se``
      - 11,308
-     - 471.5
-     - 495.4
-     - 486.2
-     - 308.6
+     - 478.0
+     - 501.9
+     - 492.6
+     - 313.9
    * - All
      - 52,673
-     - 459.6
-     - 526.6
-     - 486.2
+     - 463.2
+     - 529.5
+     - 490.5
      - --
 
-The partitions' ``clk`` pins see the clock at 295 to 309 ps, on the plan's budget of 310 ps, and each
-partition's leaves follow 163 to 188 ps later. The latest leaf is a spine flop at 526.6 ps, 68 ps inside the
-limit, and the earliest an SRAM clock pin of ``u_part_nw`` at 459.6 ps. The spine's mean lies 31 to 44 ps
+The partitions' ``clk`` pins see the clock at 300 to 314 ps, about the plan's budget of 310 ps, and each
+partition's leaves follow 163 to 188 ps later. The latest leaf is a spine flop at 529.5 ps, 66 ps inside the
+limit, and the earliest an SRAM clock pin of ``u_part_nw`` at 463.2 ps. The spine's mean lies 31 to 46 ps
 behind the partitions' means.
 
 .. list-table:: AXI port registers against the bridge's edge (ps)
@@ -216,20 +195,36 @@ behind the partitions' means.
      - Worst AXI setup
      - Worst AXI hold
    * - SS
-     - 512.5 to 521.2
-     - 536.9 (``core_clk_out`` + 460)
-     - +146.6 (input)
-     - +106.2 (output)
+     - 519.0 to 526.4
+     - 537.1 (``core_clk_out`` + 460)
+     - +43.0 (input)
+     - +107.2 (output)
    * - FF
-     - 283.6 to 294.6
-     - 319.3 (``core_clk_out`` + 260)
-     - +338.4 (input)
-     - +25.6 (output)
+     - 291.9 to 299.8
+     - 319.9 (``core_clk_out`` + 260)
+     - +273.1 (input)
+     - +25.2 (output)
 
-All 388 AXI port registers see the clock 16 to 36 ps before the bridge does, at both corners.
+All 388 AXI port registers see the clock 11 to 28 ps before the bridge does, at both corners.
+
+The drop split has no figure of the top's core rail yet. The top's default sign-off folder holds no ``ir``
+check, and the one run with it (``make check-ir-split CHECK_TOP_SIGNOFF=build/signoff/top_partial/report.json``,
+a run with ``--only`` on the previous final layout) measured ``VDDPLL`` at 0.541% but not ``VDD``, whose feed
+points it found on no wire.
 
 Earlier runs
 ------------
+
+The previous final layout, written after commit 415ddee, failed flat timing on two counts, and both are gone
+from the latest one.
+
+* The PLL's output net had no parasitics. The top's SPEF named that net ``core_clk_out`` and the exported
+  clock's port net ``core_clk_out_chain_1_net``, while the netlist named them ``net_core_clk_out`` and
+  ``core_clk_out``, because the netlist writer gives the port's net the port's name. So the PLL's net got no
+  parasitics, and the port's net took the PLL net's wires against pins that it does not have.
+* Three scan inputs (``scan_in[3]``, ``[6]`` and ``[7]``) missed hold in shift mode by up to 95.9 ps at SS and
+  47.6 ps at FF, straight into spine flops. The top's own sign-off run on that layout found the same three
+  endpoints, by 67.7 and 47.8 ps. The difference at SS is the mean arrival that the port budgets refer to.
 
 The first runs used the top's detailed placement and its clock tree stage (``build/top/7_cts.odb``), with a
 netlist and a placement estimate as SPEF written by ``make placed-top-views``. On the tree stage the
@@ -239,17 +234,13 @@ each AXI output's launch with the bridge's copy of the same edge, 460 ps later i
 outputs failed setup at SS by up to 943.3 ps. With a setup multicycle of 2 to ``bridge_clk`` they passed, but
 the bridge's tree was still 460 ps at FF, where ours was 44% shorter than at SS, and every AXI output then
 failed hold at FF by up to 181.9 ps. The functional SDC now has both the multicycle and the bridge's tree
-scaled by corner (commits b5192cf and 415ddee), and the final run above meets both.
+scaled by corner (commits b5192cf and 415ddee), and the final runs meet both.
 
 Not yet run
 -----------
 
-The drop split ran on the top's partial sign-off run (``make check-ir-split
-CHECK_TOP_SIGNOFF=build/signoff/top_partial/report.json``), which measured ``VDDPLL`` but not ``VDD``, so it
-fails until a run measures the top's core rail.
-The two flat failures above stand until the top's SPEF names its nets as the netlist does and the three scan
-inputs get their hold. Neither the TT corner nor the typical views are timed flat, since the requirements
-bind only SS and FF.
+The drop split fails until a sign-off run of the top measures its core rail. Neither the TT corner nor the
+typical views are timed flat, since the requirements bind only SS and FF.
 
 Each check has been seen to fail on bad input in ``tests/test_checks.py``: negative slack in a session or on
 a partition's edge, a missing or cut report, a loaded net without parasitics, a missing partition instance,
