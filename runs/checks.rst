@@ -247,5 +247,4 @@ a partition's edge, a missing or cut report, a loaded net without parasitics, a 
 a late leaf, too much skew, a late exported clock, a bridge clock other than 460 ps behind the port at SS, a
 failing AXI hold path, a channel of 14 um, low utilization, a square partition, an unknown cell, an SLVT share
 of 46%, a drop over its share, a missing ``VDDPLL`` figure, a rail that the run could not measure, a run
-without the ``ir`` check and a DEF changed
-since the run.
+without the ``ir`` check and a DEF changed since the run.
