@@ -52,6 +52,7 @@ set pll_w  [um [$pll_master getWidth]]
 set pll_h  [um [$pll_master getHeight]]
 set row_height [um [[[$db findMaster TAPCELL_ASAP7_75t_R] getSite] getHeight]]
 set m5_pitch   [um [[[$db getTech] findLayer M5] getPitch]]
+set m4_pitch   [um [[[$db getTech] findLayer M4] getPitch]]
 
 # Die
 # The spine is the PLL keep-out and a stream corridor on each side. The interface strip below the
@@ -72,7 +73,10 @@ puts [format "Floorplan: die %.3f x %.3f um, partitions %.3f x %.3f um, spine %.
 
 set spine_x0 [expr {$die_margin + $part_w}]
 set spine_x1 [expr {$spine_x0 + $spine_w}]
-set north_y  [expr {$die_margin + $part_h + $channel_height}]
+# The partitions' pins lie on their own M4 tracks, so each partition's origin stands on a whole
+# number of M4 pitches, or the router finds no access to half of them. The north row goes down to
+# the pitch below, which keeps the channel under its limit.
+set north_y  [expr {floor(($die_margin + $part_h + $channel_height) / $m4_pitch) * $m4_pitch}]
 
 # PLL
 # Centred in the spine on the interface strip, with its origin on the M5 track pitch so that its

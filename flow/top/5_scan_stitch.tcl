@@ -27,23 +27,34 @@ proc port_net {name} {
     $bterm getNet
 }
 
-# The port that drives a net, through any buffers that repair has put on it
-proc source_port {net} {
-    while {1} {
-        if {[llength [$net getBTerms]]} {
-            return [[lindex [$net getBTerms] 0] getName]
-        }
+# Removes the buffers that repair put between the net 'from' and the port net 'net', and returns
+# the net that the first of them took, which is 'from' where the chain of buffers is whole.
+proc cut_buffers {net from} {
+    global block
+    while {$net ne $from && $net ne "NULL"} {
         set driver {}
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-            return ""
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [$net getITermCount] != 1} {
+            return $net
         }
-        set net [[$driver findITerm A] getNet]
+        set input [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        if {[llength [$net getBTerms]] == 0} {
+            odb::dbNet_destroy $net
+        } else {
+            foreach bterm [$net getBTerms] {
+                $bterm disconnect
+                $bterm connect $input
+            }
+            odb::dbNet_destroy $net
+        }
+        set net $input
     }
+    return $net
 }
 
 # Flops in snake order: strips of 10 um from north to south, west to east and back
@@ -122,9 +133,10 @@ puts "Scan: [llength $core_flops] core_clk flops, [llength $hclk_flops] hclk flo
 
 # Chains 0 to 7
 # The core flops are cut into eight bands from north to south. The four north bands go to the
-# chains of the north partitions and the four south bands to the south ones, and each chain runs
-# from its port through its band to the first of its two partition chains, whose order the RTL
-# sets. No chain changes clock, so none needs a lock-up latch.
+# chains of the north partitions and the four south bands to the south ones. Each chain runs from
+# its port through its two partition chains, whose order the RTL sets, and then through its band
+# to its scan_out port, so the partitions' scan inputs keep the drivers that the RTL gives them.
+# No chain changes clock, so none needs a lock-up latch.
 set partitions {u_part_nw u_part_sw u_part_ne u_part_se}
 set north_chains {0 1 4 5}
 set south_chains {2 3 6 7}
@@ -133,15 +145,16 @@ set total [llength $core_flops]
 foreach chain [concat $north_chains $south_chains] band {0 1 2 3 4 5 6 7} {
     set members [lrange $core_flops [expr {$band * $total / 8}] [expr {($band + 1) * $total / 8 - 1}]]
     set partition [$block findInst [lindex $partitions [expr {$chain / 2}]]]
-    set entry [$partition findITerm "scan_in\[[expr {2 * ($chain % 2)}]\]"]
-    set input [$entry getNet]
-    if {[source_port $input] ne "scan_in\[$chain\]"} {
-        error "Scan: scan_in\[$chain\] does not reach [$partition getName]"
+    set exit [$partition findITerm "scan_out\[[expr {2 * ($chain % 2) + 1}]\]"]
+    set scan_out [$block findBTerm scan_out\[$chain\]]
+    set tail [cut_buffers [$scan_out getNet] [$exit getNet]]
+    if {$tail ne [$exit getNet]} {
+        error "Scan: [$partition getName] does not reach scan_out\[$chain\]"
     }
-    $entry disconnect
+    $scan_out disconnect
     set order [move_synchronizer_off_end [snake $members]]
-    $entry connect [stitch $input $order]
-    puts "Scan: chain $chain has [llength $order] spine flops ahead of [$partition getName]"
+    $scan_out connect [stitch $tail $order]
+    puts "Scan: chain $chain has [llength $order] spine flops behind [$partition getName]"
 }
 
 # Chain 8

@@ -155,6 +155,15 @@ if {[$export getNet] ne $root_net} {
     error "Clock tree: core_clk_out is not on the PLL's output net"
 }
 $export disconnect
+
+# The PLL's net took the port's name in synthesis. It gives the name back, so that a netlist
+# written later does not join the port to the PLL's pin by name.
+if {[$root_net getName] eq "core_clk_out"} {
+    if {[$block findNet core_clk] ne "NULL"} {
+        error "Clock tree: a net core_clk exists already"
+    }
+    $root_net rename core_clk
+}
 foreach name $partitions {
     set iterm [[$block findInst $name] findITerm clk]
     if {[$iterm getNet] ne $root_net} {
@@ -197,6 +206,7 @@ lassign [location $export] port_x port_y
 set net [chain [$root_pin getNet] [corridor_path $pll_start [list $port_x [expr {$port_y + 3.0}]]] \
     $export_buffer $export_step core_clk_out_chain]
 $export connect $net
+$net rename core_clk_out
 set export_driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
 
 # Timing with the built tree

@@ -9,28 +9,54 @@ constrain_behind_tree
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # Port buffers
-# An input that meets logic, rather than one register or buffer, gets a buffer of its own beside
-# the pin, so the SoC sees one known load at each port. The clocks and scan_en have their trees.
+# Every input but the clocks drives one buffer of its own beside its pin, so the SoC sees one
+# known load at each port, and every output is driven by one. scan_en's tree root serves as its
+# buffer, and the exported clock's chain ends on a buffer beside its port.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+proc pin_location {bterm} {
+    global dbu port_buffer_inset
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMax] / double($dbu) + $port_buffer_inset}]
+}
 set buffered 0
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     set net  [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || $name in {hclk ref_clk scan_en} || $net eq "NULL"} continue
-    set loads [$net getITerms]
-    if {![llength $loads]} continue
-    set master [[[lindex $loads 0] getInst] getMaster]
-    if {[llength $loads] == 1 && ([$master isSequential] || [string match BUF* [$master getName]])} continue
+    if {$name in {hclk ref_clk} || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     set base [regsub -all {[][]} $name _]
-    set box  [[lindex [$bterm getBPins] 0] getBBox]
-    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMax] / double($dbu) + $port_buffer_inset}]]
-    insert_buffer -buffer_cell $port_buffer_cell -location $location \
-        -load_pins [lmap iterm $loads { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }] \
-        -buffer_name ${base}port_buffer -net_name ${base}port
-    incr buffered
+    if {[$bterm getIoType] eq "INPUT"} {
+        set loads [$net getITerms]
+        if {![llength $loads]} continue
+        set first [[[lindex $loads 0] getInst] getMaster]
+        if {[llength $loads] == 1 && [string match BUF* [$first getName]]} continue
+        insert_buffer -buffer_cell $port_buffer_cell -location [pin_location $bterm] \
+            -load_pins [lmap iterm $loads { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }] \
+            -buffer_name ${base}port_buffer -net_name ${base}port
+        incr buffered
+    } elseif {[$bterm getIoType] eq "OUTPUT"} {
+        set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }]
+        if {![llength $drivers]} continue
+        set driver [[lindex $drivers 0] getMaster]
+        if {[llength $drivers] == 1 && [string match BUF* [$driver getName]] && [$net getITermCount] == 1} continue
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_cell] ${base}port_buffer]
+        lassign [pin_location $bterm] x y
+        $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $buffer setPlacementStatus PLACED
+        # The port keeps its net's name, so that a netlist joins them by name.
+        set port_name [$net getName]
+        $net rename ${base}core
+        set port_net [odb::dbNet_create $block $port_name]
+        $bterm disconnect
+        $bterm connect $port_net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $port_net
+        incr buffered
+    }
 }
-puts "Repair: $buffered input ports buffered"
+global_connect
+detailed_placement
+puts "Repair: $buffered ports buffered"
 
 estimate_parasitics -placement
 report_corners "Tree"

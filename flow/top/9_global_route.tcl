@@ -56,10 +56,8 @@ report_design_area
 check_supplies
 
 # Gate to detailed routing
-set slow [sta::find_scene ss]
-set fast [sta::find_scene ff]
-set setup_slack [expr {min([sta::worst_slack_scene $slow max], [sta::worst_slack_scene $fast max]) * 1e12}]
-set hold_slack  [expr {min([sta::worst_slack_scene $slow min], [sta::worst_slack_scene $fast min]) * 1e12}]
+set setup_slack [tcl::mathfunc::min {*}[lmap scene $scenes { expr {[sta::worst_slack_scene [sta::find_scene $scene] max] * 1e12} }]]
+set hold_slack  [tcl::mathfunc::min {*}[lmap scene $scenes { expr {[sta::worst_slack_scene [sta::find_scene $scene] min] * 1e12} }]]
 if {$short > 0 || $overflow > $route_overflow_limit || $setup_slack < $route_setup_floor || $hold_slack < $route_hold_floor} {
     error [format "Global route: %d edges short of tracks, overflow %d (limit %d), setup %.1f ps, hold %.1f ps (floors %.0f and %.0f ps)" \
         $short $overflow $route_overflow_limit $setup_slack $hold_slack $route_setup_floor $route_hold_floor]

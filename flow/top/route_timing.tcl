@@ -14,21 +14,27 @@ foreach lib [concat $slow_libs $fast_libs] {
 # corner gets a mode of its own, read with that corner named, and a scene of that mode. The SDC
 # holds scan_en at 0, which hides the chains' flop-to-flop hold paths, so we free it here and
 # hold repair sees them as the shift mode will.
+#
+# The shift mode gets scenes of its own as well, since the functional SDC cuts the scan ports.
+set scenes {ss ff ss_shift ff_shift}
 proc constrain_behind_tree {} {
     global slow_libs fast_libs
     set ::clock_tree_built 1
-    foreach {scene libs} [list ss $slow_libs ff $fast_libs] {
+    foreach {scene libs} [list ss $slow_libs ff $fast_libs ss_shift $slow_libs ff_shift $fast_libs] {
         set_mode $scene
         define_scene $scene -mode $scene -liberty $libs
     }
     source flow/common/parasitics.tcl
     estimate_parasitics -placement
-    foreach {scene role} {ss slow ff fast} {
+    foreach {scene role sdc} [list ss slow $::env(SDC_FILE) ff fast $::env(SDC_FILE) \
+                                  ss_shift slow $::env(SHIFT_SDC_FILE) ff_shift fast $::env(SHIFT_SDC_FILE)] {
         set ::env(SIGNOFF_ROLE) $role
         set_mode $scene
-        read_constraints $::env(SDC_FILE)
+        read_constraints $sdc
         set_propagated_clock [all_clocks]
-        unset_case_analysis [get_ports scan_en]
+        if {$sdc eq $::env(SDC_FILE)} {
+            unset_case_analysis [get_ports scan_en]
+        }
     }
     unset ::env(SIGNOFF_ROLE)
     set_dont_use $::env(DONT_USE)
@@ -39,7 +45,7 @@ proc constrain_behind_tree {} {
 }
 
 proc report_corners {stage} {
-    foreach corner {ss ff} {
+    foreach corner $::scenes {
         set scene [sta::find_scene $corner]
         puts [format "%s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $stage [string toupper $corner] \
             [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
@@ -50,7 +56,7 @@ proc report_corners {stage} {
 proc write_timing_reports {stage} {
     set reports $::env(BUILD_DIR)/reports
     file mkdir $reports
-    foreach corner {ss ff} {
+    foreach corner $::scenes {
         report_checks -path_delay max -scene $corner -group_path_count 10 -format full_clock_expanded -digits 1 \
             > $reports/$stage.setup_$corner.rpt
         report_checks -path_delay min -scene $corner -group_path_count 10 -format full_clock_expanded -digits 1 \

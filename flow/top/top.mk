@@ -8,13 +8,11 @@ PART_FAST_LIB ?= $(PART_VIEWS)/$(PART)_fast.lib
 PLL_VIEWS   := views/sgm_pll.lef views/sgm_pll_slow.lib views/sgm_pll_typical.lib views/sgm_pll_fast.lib
 TOP_SDCS    := $(wildcard constraints/$(TOP)/*.sdc)
 TOP_FLOW    := $(wildcard flow/common/*.tcl) flow/top/settings.tcl flow/top/libraries.tcl tools/tools.mk
-TOP_IMAGE   := doc/images/$(TOP)_placed.png
-TOP_SMALL_IMAGE := doc/images/$(TOP)_small.png
 
 define top_env
 DESIGN=$(TOP) BUILD_DIR=$(TOP_BUILD) SDC_FILE=$(TOP_SDC) IN_DB=$(1) OUT_DB=$(2) \
 BLOCK_LEFS="$(PART_LEF) views/sgm_pll.lef" BLOCK_LIBS="$(PART_LIB) views/sgm_pll_slow.lib" \
-FAST_BLOCK_LIBS="$(PART_FAST_LIB) views/sgm_pll_fast.lib"
+FAST_BLOCK_LIBS="$(PART_FAST_LIB) views/sgm_pll_fast.lib" SHIFT_SDC_FILE=constraints/$(TOP)/shift.sdc
 endef
 
 .PHONY: pll-views top-floorplan top-scan top-pdn top-place-global top-scan-stitch top-place-detail top-cts top-repair top-global-route top-detail-route top-finish top top-image top-ir-estimate early-top-placed
@@ -89,14 +87,18 @@ top-place-detail: $(TOP_BUILD)/6_place_detail.odb
 top-cts: $(TOP_BUILD)/7_cts.odb
 top: top-place-detail
 
-# Picture of the placed top, drawn by OpenROAD from the DEF
+# Pictures of the finished top, drawn by OpenROAD from the DEF: one with the cells and one with the
+# wires as well
+TOP_IMAGE       := doc/images/$(TOP)_layout.png
+TOP_SMALL_IMAGE := doc/images/$(TOP)_small.png
 top-image: $(TOP_IMAGE)
-$(TOP_IMAGE): $(TOP_BUILD)/6_place_detail.odb flow/top/image.tcl
+$(TOP_IMAGE): $(TOP_FINAL)/$(TOP).odb flow/top/image.tcl
 	mkdir -p $(dir $@)
-	DEF_FILE=$(TOP_BUILD)/6_place_detail.def IMAGE=$@ LEFS="$(TECH_LEF) $(CELL_LEFS) $(PART_LEF) views/sgm_pll.lef" \
+	DEF_FILE=$(TOP_FINAL)/$(TOP).def IMAGE=$@ LEFS="$(TECH_LEF) $(CELL_LEFS) $(PART_LEF) views/sgm_pll.lef" \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit flow/top/image.tcl \
 	  > $(TOP_BUILD)/image.log 2>&1 || (tail -20 $(TOP_BUILD)/image.log; exit 1)
 	convert $@ -resize 640x640 -colors 64 PNG8:$(TOP_SMALL_IMAGE)
+	convert $@ -colors 64 PNG8:$@
 
 # Static drop of the placed top from the assumed bumps, an estimate ahead of sign-off
 top-ir-estimate: $(TOP_BUILD)/6_place_detail.odb flow/top/ir_estimate.tcl
