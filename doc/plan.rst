@@ -634,32 +634,57 @@ within 100 ps, at the slow corner with the late derate. We share it out as derat
    * - Total
      - 595 ps
 
-Every sink of the block is balanced to one target, the mean leaf arrival of the four partitions. With the partition
-pins at about 310 ps and a partition's leaves 180 to 230 ps behind its pin, the target is about 520 ps. The spine's
-flops, its AXI port registers and the spine side of every partition port are all balanced to it, so a port register
-and its partner across the boundary see nearly the same edge. Leaves of one partition lie within a window of 50 ps
-around that partition's mean, and the four means and the spine's flops within a window of 50 ps around the target.
-Two leaves in different partitions then differ by at most 25 + 25 + 25 + 25 = 100 ps, and a spine flop and a
-partition leaf by at most 75 ps. The latest leaf arrives by 310 + 230 = 540 ps, 55 ps inside the limit.
+Every sink of the block is balanced to one target, the bridge's edge, which is the exported clock's arrival at
+``core_clk_out`` plus the 460 ps of the bridge's tree. With the exported clock at about 75 ps the target is about
+535 ps. The spine's flops, its AXI port registers and the spine side of every partition port are all balanced to
+it, so a port register and its partner across the boundary, or across the bridge, see nearly the same edge.
+Leaves of one partition lie within a window of 50 ps around that partition's mean, and the four means and the
+spine's flops within a window of 50 ps around the target. Two leaves in different partitions then differ by at
+most 25 + 25 + 25 + 25 = 100 ps, and a spine flop and a partition leaf by at most 75 ps.
 
-The partition's abstract carries its clock latency, so the top's tree builder aims each partition pin at the
-target less that latency. A trial tree on the placed partition confirms the partition's share before the top's
-tree is built. The farthest sinks of a partition are the SRAM clock pins at the far ends of the west macro column,
-about 215 um from ``clk`` along the routes. One view serves both orientations, so the tree and the port budgets
-are checked in all four placements.
+The tree is built in the clock stage of the top's flow in four parts:
+
+* The tree builder gives the spine's flops and clock gates a tree of their own, about 180 ps deep at the slow
+  corner. The partitions' clock pins and ``core_clk_out`` are taken off the PLL's net before it runs.
+* A delay line of BUFx4 buffers, about 40 ps each, stands between the PLL and that tree's root, as long as it
+  takes to bring the spine's mean arrival within half a step of the target.
+* Each partition pin gets a chain of BUFx12f buffers about 50 um apart, down the corridor between the PLL's
+  keep-out and the partitions on its side. The chain taps the delay line at the node that brings the partition's
+  mean leaf within half a step of the spine's mean. The partition's leaves are taken as its pin's arrival plus the
+  mean clock tree path of its view, plus 36 ps, which is how much later flat timing of an earlier tree put them.
+  The shared part of the line then counts once in both clock paths of a path across the boundary.
+* The exported clock has a chain of its own (below).
+
+At the clock stage of run top_m2 the spine's 7,441 flops see the clock 530.8 to 550.3 ps after the PLL's output
+(mean 543.0 ps), the partitions' pins 336 to 356 ps, and the estimated mean leaves of the partitions 530.5 to
+550.1 ps, against a target of 535.1 ps. The routed figures, from flat timing of both levels, are in the run
+records.
+
+The partition's abstract carries its clock latency as clock tree path arcs, which the clock stage reads. A trial
+tree on the placed partition confirms the partition's share before the top's tree is built. The farthest sinks of
+a partition are the SRAM clock pins at the far ends of the west macro column, about 215 um from ``clk`` along the
+routes. One view serves both orientations, so the tree and the port budgets are checked in all four placements.
 
 Exported clock and the bridge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The exported clock leaves the PLL on its own buffer chain, outside the balanced tree, and reaches
-``core_clk_out`` within 120 ps. The bridge's AXI flops sit 460 ps down the bridge's own tree, which starts at
+The exported clock leaves the PLL on its own chain of two BUFx24 buffers, outside the balanced tree, down the west
+corridor around the PLL's keep-out to ``core_clk_out``, and arrives about 75 ps after the PLL's output at the slow
+corner, inside the 120 ps limit. The bridge's AXI flops sit 460 ps down the bridge's own tree, which starts at
 ``core_clk_out``, so the bridge's edge is the exported clock's port arrival plus 460 ps. The constraints model the
 bridge clock exactly so, and the AXI input and output delays of 400 ps refer to it.
 
-We aim the chain at about 60 ps, which puts the bridge's edge on the target of about 520 ps. At the limit of 120 ps
-it lies at 580 ps, up to 85 ps after our earliest AXI port register. That costs our outputs hold margin at the
-bridge and our inputs setup margin, and a model that leaves out the chain's delay hides both. The flat timing run
-checks the AXI paths against the real arrival at both corners.
+The 460 ps apply at the slow corner, like our own insertion limit. The bridge sits on the same die and corner as
+our logic, so its tree is taken to shrink at the other corners as ours does: our spine's mean arrival at the
+typical and fast corners is 0.72 and 0.56 of that at the slow corner, which gives the bridge 330 and 260 ps there.
+The constraints read the corner that each sign-off session names. A bridge that kept 460 ps at the fast corner
+would put its edge about 200 ps after our AXI output registers there, and the hold delay that would mend that
+costs more than the outputs' setup budget at the slow corner. The integration notes state this condition.
+
+The bridge clock's ideal edges lie 460 ps after ``core_clk``'s, so the timer pairs an AXI output's launch with the
+bridge's copy of the same edge, which in fact comes before the launch, since both trees end near the same time.
+A setup multicycle of 2 from ``core_clk`` to the bridge clock restores the real pairing with the next edge, and
+hold then stays on the same edge, where it belongs.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -717,11 +742,11 @@ flops are swapped to scan flops after the floorplan and stitched by location aft
 Shift runs at 100 MHz, ``core_clk`` through the PLL bypass and ``hclk`` from the tester.
 
 A partition has four chains, ``scan_in[3:0]`` to ``scan_out[3:0]``. The top has nine. Chains 0 to 7 run on
-``core_clk``. Chain c first takes a share of the spine's core flops and then passes through chains 2(c mod 2)
-and 2(c mod 2) + 1 of partition c/2, in the order ``u_part_nw``, ``u_part_sw``, ``u_part_ne``, ``u_part_se``, as
-the RTL connects them. The spine's 7,439 core flops are cut into eight bands from north to south, and the four
-north bands go to the chains of the north partitions, so each chain runs from its port to its band and on to
-the partition beside it. Chain 8 holds the 239 ``hclk`` flops, which shift on their own clock. No chain changes
+``core_clk``. Chain c passes through chains 2(c mod 2) and 2(c mod 2) + 1 of partition c/2, in the order
+``u_part_nw``, ``u_part_sw``, ``u_part_ne``, ``u_part_se``, as the RTL connects them, and then through a share
+of the spine's core flops to its ``scan_out`` port. The partitions' scan inputs so keep the drivers that the RTL
+gives them. The spine's 7,439 core flops are cut into eight bands from north to south, and the four north bands
+go to the chains of the north partitions, so each chain runs from its partition to the band beside it. Chain 8 holds the 239 ``hclk`` flops, which shift on their own clock. No chain changes
 clock, so none needs a lock-up latch, and no chain ends on a synchronizer's first stage.
 
 .. list-table:: Top chains (run top_m2)
