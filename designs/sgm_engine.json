@@ -61,7 +61,11 @@
       "tests/cases/eng_tiny_cfg.hex",
       "tests/cases/eng_tiny_left.hex",
       "tests/cases/eng_tiny_right.hex",
-      "tests/cases/eng_tiny_map.hex"
+      "tests/cases/eng_tiny_map.hex",
+      "tests/cases/eng_pairs_cfg.hex",
+      "tests/cases/eng_pairs_left.hex",
+      "tests/cases/eng_pairs_right.hex",
+      "tests/cases/eng_pairs_map.hex"
     ],
     "seconds": 30,
     "timescale": "1ns/1ps",
@@ -76,7 +80,8 @@
       "+test=first",
       "+test=registers",
       "+test=pll",
-      "+test=errors"
+      "+test=errors",
+      "+test=irq"
     ]
   },
   "spec": "doc/interface.rst",

@@ -919,6 +919,33 @@ module sgm_engine_tb;
     end
   endtask
 
+  // PLL_CTRL from its default to another FBDIV: power down, new FBDIV, power up
+  task automatic pll_setup(logic [6:0] fbdiv);
+    reg_write(PLL_CTRL, 32'h0000_0a01);
+    reg_write(PLL_CTRL, {17'd0, fbdiv, 8'h01});
+    reg_write(PLL_CTRL, {17'd0, fbdiv, 8'h00});
+    wait_core_ready();
+  endtask
+
+  task automatic core_period(output realtime period);
+    realtime first_edge;
+    @(posedge core_clk_out);
+    first_edge = $realtime;
+    repeat (16) @(posedge core_clk_out);
+    period = ($realtime - first_edge) / 16.0;
+    @(negedge hclk);
+  endtask
+
+  // A STATUS read whose address phase ends at the second hclk edge after an rst_n pulse that
+  // starts just after an edge. The reset must still show there, with no handshake left.
+  task automatic expect_reset_seen(string label);
+    logic [31:0] data;
+    reg_read(STATUS, data);
+    if (!data[CORE_RESET] || data[RST_N] || data[PENDING] || data[BUSY]) begin
+      fail($sformatf("%s: STATUS %08h just after the pulse", label, data));
+    end
+  endtask
+
   // Runs
 
   // Eight strips run in two rounds over the four partitions. The figure counts the
@@ -945,7 +972,8 @@ module sgm_engine_tb;
   endtask
 
   // A width of 176 is not a whole number of strips, the normalizer's extreme stacks lie at
-  // the image edges, and every AXI address is checked under random stalls.
+  // the image edges, and every AXI address is checked under random stalls. The last image has
+  // surfaces of two disparities, whose second-best sums sit close to the margin.
   task automatic test_edges();
     load_case("edge");
     place_job(32'h0000_1000, 32'h0010_0000, 32'h0020_0020);
@@ -957,6 +985,9 @@ module sgm_engine_tb;
     load_case("next");
     place_job(32'hfff0_0000, 32'h7ff0_0000, 32'h1000_0000);
     run_job("edges, 128 columns", 100);
+    load_case("pairs");
+    place_job(32'h0040_0000, 32'h0050_0000, 32'h0060_0000);
+    run_job("edges, pairs of disparities", 100);
   endtask
 
   // A flat region of one disparity and a block with no texture. Write responses
@@ -1069,6 +1100,7 @@ module sgm_engine_tb;
   task automatic test_core_reset();
     logic [31:0] data;
     bit error;
+    realtime period;
     load_case("small");
     place_job(32'h0001_0000, 32'h0003_0000, 32'h0005_0000);
     axi_stalls = 1'b1;
@@ -1122,9 +1154,11 @@ module sgm_engine_tb;
     wait_core_ready();
     expect_no_job(500);
 
-    // START committed, then an rst_n pulse of 0.5 or 20 ns early or late in the next hclk
-    // cycle: the request is dropped whatever the width, and no job starts
+    // START committed at FBDIV 8, then an rst_n pulse of 0.5 or 20 ns early or late in the next
+    // hclk cycle: the request is dropped whatever the width, no job starts, STATUS shows the
+    // reset for two hclk edges, and PLL_CTRL and the core clock are back at their defaults
     for (int pulse = 0; pulse < 4; pulse++) begin
+      pll_setup(7'd8);
       fork
         begin
           ahb_transfer(1'b1, CTRL, 3'd2, 32'h1, data, error);
@@ -1140,7 +1174,31 @@ module sgm_engine_tb;
       if (error) begin
         fail($sformatf("START refused before the rst_n pulse %0d", pulse));
       end
+      expect_reset_seen($sformatf("rst_n pulse %0d", pulse));
+      reg_expect(PLL_CTRL, 32'h0000_0a00);
       hclk_cycles(10);
+      wait_core_ready();
+      core_period(period);
+      if (period < 0.99 || period > 1.01) begin
+        fail($sformatf("core clock period %0.3f ns after rst_n pulse %0d, expected 1.000", period, pulse));
+      end
+      expect_no_job(200);
+    end
+
+    // A 0.5 ns rst_n pulse zero to five hclk cycles after START, so one of them meets the
+    // acknowledge: the job is dropped or aborted and the handshake is over at once.
+    for (int delay = 0; delay < 6; delay++) begin
+      job_open = 1'b1;
+      reg_write(CTRL, 32'h1);
+      hclk_cycles(delay);
+      @(posedge hclk);
+      #0.3;
+      rst_n = 1'b0;
+      #0.5;
+      rst_n = 1'b1;
+      job_open = 1'b0;
+      hclk_cycles(2);
+      expect_reset_seen($sformatf("rst_n pulse %0d hclk cycles after START", delay));
       wait_core_ready();
       expect_no_job(200);
     end
@@ -1248,6 +1306,22 @@ module sgm_engine_tb;
     @(negedge hclk);
     hresetn = 1'b1;
     reg_expect(LEFT_BASE, 32'h0);
+
+    // The register side sees the core leave reset through a synchronizer, so a read at the
+    // second hclk edge after bridge_rst_n rises still shows CORE_RESET.
+    #0.7;
+    rst_n = 1'b0;
+    hclk_cycles(5);
+    #1.1;
+    rst_n = 1'b1;
+    @(posedge bridge_rst_n);
+    @(posedge hclk);
+    @(negedge hclk);
+    reg_read(STATUS, data);
+    if (!data[CORE_RESET]) begin
+      fail($sformatf("STATUS %08h at the second hclk edge after the core left reset", data));
+    end
+    wait_core_ready();
 
     // job register written in the first cycle after hresetn, with the core idle
     load_case("small");
@@ -1389,6 +1463,15 @@ module sgm_engine_tb;
     program_job();
     reg_write(IRQ_EN, 32'h2);
     start_job();
+
+    // The handshake takes two synchronizer round trips of at least two hclk cycles each, so
+    // PENDING shows in reads at the second and fourth edge after the START commits.
+    for (int i = 0; i < 2; i++) begin
+      reg_read(STATUS, data);
+      if (!data[PENDING]) begin
+        fail($sformatf("STATUS %08h in read %0d after START", data, i));
+      end
+    end
     reg_write(PARAM, 32'h0008_2004, 1'b1);
     reg_write(CTRL, 32'h1, 1'b1);
     hclk_cycles(20);
@@ -1445,6 +1528,70 @@ module sgm_engine_tb;
     if (irq !== 1'b0) fail("irq high after IRQ_STATUS cleared");
     reg_write(IRQ_EN, 32'h0);
     check_job("job again with the same registers");
+  endtask
+
+  // IRQ_STATUS.DONE cleared in the hclk cycle in which the core sets it: the set wins. The clear
+  // is swept over the cycles after the last write response, and irq just before and just after
+  // the write's commit edge tells whether DONE came before, with or after the clear.
+  task automatic test_irq_collision();
+    logic [31:0] data;
+    bit irq_before_commit;
+    bit irq_after_commit;
+    int bursts;
+    int tries;
+    int met;
+
+    load_case("tiny");
+    place_job(32'h0002_0000, 32'h0004_0000, 32'h0006_0000);
+    program_job();
+    bursts = height * width / 16;
+    met = 0;
+    for (int delay = 0; delay < 6; delay++) begin
+      start_job();
+      reg_write(IRQ_EN, 32'h1);
+      while (write_bursts < bursts) begin
+        @(negedge hclk);
+      end
+      hclk_cycles(delay);
+      fork
+        begin
+          reg_write(IRQ_STATUS, 32'h1);
+        end
+        begin
+          @(negedge hclk);
+          irq_before_commit = irq;
+          @(negedge hclk);
+          irq_after_commit = irq;
+        end
+      join
+      tries = 0;
+      do begin
+        reg_read(STATUS, data);
+        tries++;
+      end while ((data[BUSY] || !data[DONE]) && tries < 50);
+      if (data[BUSY] || !data[DONE]) begin
+        fail($sformatf("clear %0d cycles after the last response: STATUS %08h", delay, data));
+      end
+      reg_read(IRQ_STATUS, data);
+      if (irq_before_commit && (irq_after_commit || data[0])) begin
+        fail($sformatf("DONE set before the clear %0d cycles after the last response survived it", delay));
+      end
+      if (!irq_before_commit && !data[0]) begin
+        fail($sformatf("DONE lost to a clear %0d cycles after the last response (irq %b then %b)", delay,
+                       irq_before_commit, irq_after_commit));
+      end
+      if (!irq_before_commit && irq_after_commit) begin
+        note($sformatf("DONE set in the cycle of the clear, %0d cycles after the last response", delay));
+        met++;
+      end
+      reg_write(IRQ_STATUS, 32'h1);
+      reg_write(IRQ_EN, 32'h0);
+      job_open = 1'b0;
+      check_job($sformatf("job with a clear %0d cycles after its last response", delay));
+    end
+    if (met == 0) begin
+      fail("no clear of IRQ_STATUS met the setting of DONE");
+    end
   endtask
 
   // PLL power-down, new FBDIV, power-up, a job at 800 MHz, and back
@@ -1690,6 +1837,7 @@ module sgm_engine_tb;
       "registers": test_registers();
       "pll": test_pll();
       "errors": test_axi_errors();
+      "irq": test_irq_collision();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
