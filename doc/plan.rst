@@ -729,9 +729,13 @@ share of the core rail cannot be raised above 2%. For the PLL rail the limit is 
 the two bumps to the PLL's pins may have up to 3.3 ohm, which two short M9 and M8 straps meet easily.
 
 We assume that the SoC's bump map puts ``VDD`` and ``VSS`` bumps each on a 50 um pitch, staggered, which gives
-about 60 ``VDD`` bumps over the die and about 6 mA a bump. Each bump is modelled as the points where the M9 straps
-cross under its 16 um pad. With this model we estimate the top's drop at 1.7 to 1.8%, so the top's M8 and M9
-straps are widened if a run exceeds 1.8%. The north part of the spine is mostly empty and takes decap.
+about 60 ``VDD`` bumps over the die and about 6 mA a bump. Each bump is modelled as nine points along each M9
+strap that passes under its 16 um pad, since the pad's vias cover the whole overlap. With M8 and M9 straps of
+1.6 um on an 8 um pitch, the sign-off of the finished top read 3.00% on ``VDD`` and 3.77% on ``VSS`` with one
+point on each strap at a pad's centre, and 2.03% and 3.13% with the points along the overlap, all over the top's
+2%, with the worst points under the middle of the partitions. The straps are now 2.0 um wide, the
+widest that the kit allows, on a 6 um pitch, the closest that the 1 um spacing of wide M8 and M9 allows,
+which puts a third of each layer on each rail instead of a fifth. The north part of the spine is mostly empty and takes decap.
 
 Scan
 ----

@@ -13,8 +13,8 @@ set pin_group_gap     0.6
 set pin_end_margin    1.0
 
 # Power grid
-set core_strap_width  1.6
-set core_strap_pitch  8.0
+set core_strap_width  2.0
+set core_strap_pitch  6.0
 set m7_strap_width    0.544
 set m7_strap_pitch    5.4
 set pll_feed_length   24.0
