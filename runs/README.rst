@@ -119,3 +119,63 @@ Overflow is the global router's, and a dash means the stage was not reached.
      - --
      - 0
      - die 163.89 x 196.29 um, 55.2% utilization
+   * - :doc:`bench_m2`
+     - 19ed92a
+     - both
+     - benches, mutants, coverage
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - :doc:`top_m2`
+     - 415ddee
+     - ``sgm_engine``
+     - finished, first full pass; bridge at 460 ps at every corner
+     - +1.3 after hold repair
+     - 0
+     - -107.3 (FF, AXI outputs)
+     - --
+     - --
+     - die 408.1 x 408.9 um
+   * - :doc:`top_m2`
+     - 978b412
+     - ``sgm_engine``
+     - finished: scan, tree, repair, route, fill, GDS
+     - +61.7 (+283.6 at FF)
+     - 0
+     - +32.2 (+12.1 at FF)
+     - 0
+     - 0 router markers
+     - die 408.1 x 408.9 um, 35,201 cells in the spine
+   * - :doc:`checks`
+     - 978b412
+     - both, flat
+     - flat timing, insertion, floorplan, SLVT, drop split
+     - see record
+     - 0
+     - see record
+     - --
+     - --
+     - --
+   * - :doc:`gate_sims`
+     - 978b412
+     - both
+     - scan shift and reset simulations of the final netlists
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - :doc:`handoff`
+     - 978b412
+     - both, PLL
+     - hand-off views
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
