@@ -735,7 +735,8 @@ strap that passes under its 16 um pad, since the pad's vias cover the whole over
 point on each strap at a pad's centre, and 2.03% and 3.13% with the points along the overlap, all over the top's
 2%, with the worst points under the middle of the partitions. The straps are now 2.0 um wide, the
 widest that the kit allows, on a 6 um pitch, the closest that the 1 um spacing of wide M8 and M9 allows,
-which puts a third of each layer on each rail instead of a fifth. The north part of the spine is mostly empty and takes decap.
+which puts a third of each layer on each rail instead of a fifth. Sign-off's drop check then read 0.41% on
+``VDD``, 0.45% on ``VSS`` and 0.54% on ``VDDPLL`` (978b412). The north part of the spine is mostly empty and takes decap.
 
 Scan
 ----

@@ -236,6 +236,33 @@ the bridge's tree was still 460 ps at FF, where ours was 44% shorter than at SS,
 failed hold at FF by up to 181.9 ps. The functional SDC now has both the multicycle and the bridge's tree
 scaled by corner (commits b5192cf and 415ddee), and the final runs meet both.
 
+Run at 978b412
+--------------
+
+``make -k checks`` on the finished top of 978b412 (the wider M8 and M9 straps) and the partition of 737245e
+passed every check but the drop split, which waits for the top's whole sign-off run.
+
+.. code-block:: text
+
+   func-ss: setup WNS 66.1 ps, TNS 0.0 ps; hold WNS 25.2 ps, TNS 0.0 ps
+   func-ff: setup WNS 290.0 ps, TNS 0.0 ps; hold WNS 12.9 ps, TNS 0.0 ps
+   shift-ss: setup WNS 528.8 ps, TNS 0.0 ps; hold WNS 32.8 ps, TNS 0.0 ps
+   shift-ff: setup WNS 755.6 ps, TNS 0.0 ps; hold WNS 12.9 ps, TNS 0.0 ps
+     spine           7441      0    497.5    516.9    507.7     19.4
+     u_part_nw      11300      8    462.5    486.4    477.1     23.9
+     u_part_sw      11300      8    474.9    498.8    489.5     23.9
+     u_part_ne      11300      8    463.7    487.6    478.3     23.9
+     u_part_se      11300      8    474.1    498.0    488.7     23.9
+     all            52641     32    462.5    516.9    486.8     54.4
+     exported clock at core_clk_out: 79.2 ps late, 70.6 ps early
+   func-ss AXI: 388 registers at 501.0 to 509.6 ps, bridge edge 539.2 ps; worst hold out +113.6 ps, in +135.9 ps
+   func-ff AXI: bridge edge core_clk_out + 260 ps; worst hold out +25.6 ps, in +91.0 ps
+   SLVT share: 3,506 of 242,009 cells (1.45%)
+   partitions: 55.17%, aspect 1.198, north-south channels 11.982 um
+
+The partitions' leaves now come 19 to 31 ps before the spine's, since the clock stage's 36 ps allowance for
+the view was measured on an earlier tree and its pins now see a faster ramp; every window still holds.
+
 Not yet run
 -----------
 

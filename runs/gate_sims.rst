@@ -258,3 +258,11 @@ never a capture cycle with ``scan_en`` low. The reset runs keep every input idle
 control outputs are known after reset, not that they stay known under traffic. The PLL is the behavioural
 model, so lock time and the bypass are the model's. The low and super-low threshold cells ran on the regular
 cells' models.
+
+Run at 978b412
+--------------
+
+``make -k gate-sims`` on the finished top of 978b412 and the partition of 737245e: every chain of both levels
+shifted as traced (top chains 0 to 7 of 6,579 or 6,580 flops, chain 8 of 239, all 52,878 scan flops on a
+chain), and no control output was unknown after reset. No chain ends on a synchronizer's first stage.
+
