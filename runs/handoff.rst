@@ -152,3 +152,11 @@ Not done
 * ``make signoff`` was tried only with stand-ins for make and the sign-off command, which checked that every
   step runs after a failure, that a level that does not build is neither signed off nor handed off, and that
   the target fails at the end. A whole run has not been made.
+
+Run at bd618c1
+--------------
+
+``make -k handoff`` at bd618c1 (with the README being edited, so the manifests say ``-dirty``), on the finished
+top of 978b412 and the partition of 737245e, wrote all three folders in full. The top's folder now holds its
+three Liberty views, each from a session with only its corner loaded and without the inputs' drivers, its
+abstract (546 pins), netlist, SPEF and the six SDCs, and each folder passed the corner-order test.
