@@ -1014,5 +1014,17 @@ The design review's case of a capture overwriting the stacks during a job (:doc:
 SoC and has no bench run. The normalizer's clamp cannot act with the table of section Normalizer, so the second
 review pixel gives exactly 7 and the clamp itself is not exercised.
 
-Still to be built are a scan shift simulation through every chain, a short four-state simulation in which no
-control output is unknown after reset, flat timing across both levels, and the measured IR drop.
+Beside sign-off, the project's own checks cover what it does not measure at one level: a scan shift simulation
+through every chain of both final netlists and a four-state simulation in which no control output is unknown
+after reset (``runs/gate_sims.rst``), flat timing of both levels with extracted parasitics in both modes at SS
+and FF, the insertion delay and skew from the PLL to every flop and SRAM in all four placements, the exported
+clock, the AXI port registers against the bridge's edge, the partitions' utilization, aspect and channels, the
+SLVT share and the split of the static drop (``runs/checks.rst``). Each was seen to fail on a bad input.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at 8462851, the last commit that changed ``rtl/`` or ``models/``. That change gave PLL_CTRL's
+reset and STATUS a reset synchronizer, since a short ``rst_n`` pulse could slip between the samples of the plain
+synchronizers. The top's first full pass and both sign-off runs called for no further RTL change. Later changes
+need a reason from a report, a review or a failing test.
