@@ -735,8 +735,9 @@ strap that passes under its 16 um pad, since the pad's vias cover the whole over
 point on each strap at a pad's centre, and 2.03% and 3.13% with the points along the overlap, all over the top's
 2%, with the worst points under the middle of the partitions. The straps are now 2.0 um wide, the
 widest that the kit allows, on a 6 um pitch, the closest that the 1 um spacing of wide M8 and M9 allows,
-which puts a third of each layer on each rail instead of a fifth. Sign-off's drop check then read 0.41% on
-``VDD``, 0.45% on ``VSS`` and 0.54% on ``VDDPLL`` (978b412). The north part of the spine is mostly empty and takes decap.
+which puts a third of each layer on each rail instead of a fifth. The whole sign-off run of 978b412 then read
+1.69% on ``VDD``, 2.24% on ``VSS`` and 0.54% on ``VDDPLL``, so ``VSS`` is still over the top's share, again
+under the middle of ``u_part_sw``. The north part of the spine is mostly empty and takes decap.
 
 Scan
 ----
@@ -1024,7 +1025,9 @@ SLVT share and the split of the static drop (``runs/checks.rst``). Each was seen
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at 8462851, the last commit that changed ``rtl/`` or ``models/``. That change gave PLL_CTRL's
-reset and STATUS a reset synchronizer, since a short ``rst_n`` pulse could slip between the samples of the plain
-synchronizers. The top's first full pass and both sign-off runs called for no further RTL change. Later changes
-need a reason from a report, a review or a failing test.
+The RTL is frozen at 29093bf. Its logic last changed at 8462851, which gave PLL_CTRL's reset and STATUS a reset
+synchronizer, since a short ``rst_n`` pulse could slip between the samples of the plain synchronizers. The top's
+whole sign-off run then failed its gate-level runs on the SRAM wrappers' one-access assertions, which judged the
+partitions in the first cycles of a random start, before their reset had flushed the pipelines that drive the
+enables. 29093bf leaves those cycles unjudged; both levels synthesize to the same netlists. Later changes need a
+reason from a report, a review or a failing test.

@@ -179,3 +179,23 @@ Overflow is the global router's, and a dash means the stage was not reached.
      - --
      - --
      - --
+   * - :doc:`signoff_m2` (``part_signoff2``)
+     - 19ed92a
+     - ``sgm_part``
+     - whole sign-off, SIGNOFF PASS
+     - +113.4
+     - 0
+     - +12.3 (FF)
+     - --
+     - 0
+     - die 163.89 x 196.29 um
+   * - :doc:`signoff_m2` (``top_signoff``)
+     - 978b412
+     - ``sgm_engine``
+     - whole sign-off, SIGNOFF FAIL on ``gatesim``, ``ir`` and ``drc``
+     - +69.0
+     - 0
+     - +12.6 (FF)
+     - --
+     - 1147 V6 and 1 V4 spacing markers
+     - die 408.1 x 408.9 um, VSS drop 2.24%

@@ -263,11 +263,14 @@ passed every check but the drop split, which waits for the top's whole sign-off 
 The partitions' leaves now come 19 to 31 ps before the spine's, since the clock stage's 36 ps allowance for
 the view was measured on an earlier tree and its pins now see a faster ramp; every window still holds.
 
+The drop split then ran on the whole sign-off runs ``part_signoff2`` and ``top_signoff`` and passed: ``VDD``
+0.955% in the partition and 1.694% at the top, 2.649% in all against 3%, and ``VDDPLL`` 0.541%. It judges the
+supply rails only; the top's ``VSS`` at 2.245% is over the top's 2% in sign-off's own check.
+
 Not yet run
 -----------
 
-The drop split fails until a sign-off run of the top measures its core rail. Neither the TT corner nor the
-typical views are timed flat, since the requirements bind only SS and FF.
+Neither the TT corner nor the typical views are timed flat, since the requirements bind only SS and FF.
 
 Each check has been seen to fail on bad input in ``tests/test_checks.py``: negative slack in a session or on
 a partition's edge, a missing or cut report, a loaded net without parasitics, a missing partition instance,
