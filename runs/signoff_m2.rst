@@ -1,0 +1,69 @@
+Whole sign-off runs of milestone 2
+===================================
+
+The partition's whole run (``part_signoff2``) ran on the inputs of 19ed92a, with the benches of the second bench
+round and the layout of 737245e. The top's whole run (``top_signoff``) ran on the finished top of 978b412 with
+``--record``, after two partial runs that found the faults mended on the way (``runs/top_m2.rst``).
+
+Partition
+---------
+
+.. code-block:: text
+
+   PASS  gatesim      20 of 20 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS sgm_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup +113.4 ps at SS, hold +12.3 ps at FF, drop 0.96% on ``VDD`` and 0.46% on ``VSS`` against the partition's 1%,
+power 81.7 mW. The figures are those of ``part_signoff`` at 66ec421, since the layout has not changed.
+
+Top
+---
+
+The whole run took 1 h 43 min (the DRC deck alone 6,160 s on 337 of the die's 1,681 windows) and failed three of
+its 29 judged checks:
+
+.. code-block:: text
+
+   FAIL  gatesim      0 of 24 items passed, 1797 s
+         fail synth/test=workload: fails from seed1, seed2, seed3, ones: %Error: sgm_sram_256x128.sv:22:
+         Assertion failed in sgm_engine_tb.dut.u_u_part_ne.u_row_buffer.g_bank[1].g_wide[0].u_wide
+   FAIL  ir           2 of 3 items passed, 2404 s
+         fail drop/VSS: 2.2446 % (at most 2), 15.7 mV at u_part_sw (84.105, 98.28)
+   FAIL  drc          3 of 5 items passed, 6160 s
+         fail rule/V4.S.1-2-3: 1 of 'Min. spacing between V4 : 33nm' at (166.02, 90.16)
+         fail rule/V6.S.1-2-3: 1147 of 'Min. spacing between V6 : 45nm' at (243.84, 173.75) and 1146 more
+   SIGNOFF FAIL sgm_engine (not signed off): 26 passed; failed: gatesim, ir, drc
+
+Every other check passed: equivalence and the RTL check, structure, crossings, placement, routing, LVS, slack at
+every corner and mode (setup +69.0 ps, hold +12.6 ps), clocks, electrical limits, constraints and exceptions,
+the bench (300 Mpx/s), coverage, mutants and levels. The figures went to ``runs/signoff.csv`` (``--record``).
+
+Gate-level runs. The gate-level runs start from random state and from all ones. In the first cycles the
+partitions' RTL, which the top's runs simulate, drives SRAM reads and writes together from pipelines that no reset
+has flushed yet, and the wrappers' one-access assertion stopped every run. 29093bf leaves the first 64 cycles
+unjudged, which changes neither netlist. On that commit the gate-level check alone: 24 of 24 items passed, on both the synthesized and the final netlist, from three random starts and from all ones (``signoff run --only gatesim``, 578 s).
+
+Drop. ``VDD`` read 1.69% and ``VDDPLL`` 0.54%; ``VSS`` 2.24% is over the top's 2%. Its worst point lies under the
+middle of ``u_part_sw``, where the current enters the partition's M6 supply pins from the top's M7 straps.
+
+DRC. The V6 markers lie in the M6 to M7 via arrays over the east partitions' west edge, where the core grid and
+the partitions' macro grid both connect M7 to M6 at a cut pitch of 0.08 um. The V4 marker lies at the edge of
+``u_part_sw`` beside its pin band, and is not yet diagnosed. Both need a new layout and a DRC run of about two
+hours, which did not fit this milestone.
+
+Partial runs on the way
+-----------------------
+
+The first partial run, on the first finished top, failed structure (a loop and two drivers on ``core_clk_out``,
+46 constant outputs and 4 unread inputs not yet listed), equivalence (the partitions' scan inputs driven by spine
+flops, and the clock loop), crossings (none listed yet), routing (416 end-of-line markers at the partitions' pins),
+the drop check (feed points off the cut straps), hold in shift mode on three scan inputs (-67.7 ps), port buffers
+on two scan ports and the reasons of six exceptions. The second partial run, on the top of d9fa7b7 with the new
+abstract, passed all of these but the crossing of the scan inputs into the partitions, which is now listed, and
+the drop, at 3.00% and 3.77% with one feed point a strap and 2.03% and 3.13% with nine.
+
+A drop-only run on 978b412 read 0.41%, 0.45% and 0.54%. It ran while the partition's own run was rewriting its
+folder, so it counted the partitions with no power (9.9 mW in all, against 337 mW in the whole run), and its
+figures stand for nothing.
