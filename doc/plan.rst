@@ -277,8 +277,8 @@ and 1920 cycles, so the slots never limit the bursts in flight.
 
 The benches measure the rate over a steady window. The engine's limit is 251 Mpx/s of owned pixels
 (``FIGURE engine_mpx_per_s``). A partition must return 250.7 / 4 x 64 / 48 = 83.6 Mpx/s of tile pixels on
-average, and its limit is 84 Mpx/s (``FIGURE tile_mpx_per_s``). The busiest partition, with 13 of the 51 strips,
-needs 13 x 2048 x 64 pixels in 20 ms, which is 85.2 Mpx/s. The steady 100 Mpx/s clears both.
+average. The busiest partition, with 13 of the 51 strips, needs 13 x 2048 x 64 pixels in 20 ms, which is
+85.2 Mpx/s, and that is the partition's limit (``FIGURE tile_mpx_per_s``). The steady 100 Mpx/s clears it.
 
 Partition
 ---------

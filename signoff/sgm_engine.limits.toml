@@ -94,3 +94,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_engine_mpx_per_s"
 min = 251
+
+# Outline from four partitions at 53% utilization, the spine and 12 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 166900

@@ -27,6 +27,12 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
 
+# The busiest partition takes 13 of the 51 strips: 13 x 64 columns x 2048 rows x 50 maps/s
 [[goal]]
 figure = "bench_tile_mpx_per_s"
-min = 84
+min = 85.2
+
+# Outline at 53% utilization (cells, taps and macros over the core) and aspect 1.2
+[[goal]]
+figure = "die_area_um2"
+max = 32200
