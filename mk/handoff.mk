@@ -37,8 +37,6 @@ handoff: handoff-part handoff-pll handoff-top
 
 # The hand-off takes each level's layout as it stands and never rebuilds it: a folder is refused
 # while that layout is older than its sources (make finish views, top-finish or signoff first).
-# Each folder's Liberty views must then shrink from the slow corner to the fast one, which they do
-# only when every corner had a session of its own.
 handoff_level_part  := $(PART)
 handoff_level_top   := $(TOP)
 handoff_level_pll   := $(PLL)
@@ -50,7 +48,6 @@ handoff_layout_pll  := views/$(PLL).lef $(VIEW_CORNERS:%=views/$(PLL)_%.lib)
 handoff-part handoff-top handoff-pll: handoff-%:
 	@$(MAKE) -q $(handoff_layout_$*) || { echo "handoff-$*: $(handoff_layout_$*) must be built first"; exit 1; }
 	$(MAKE) $(HANDOFF)/$(handoff_level_$*)/MANIFEST
-	HANDOFF_VIEWS=$(HANDOFF)/$(handoff_level_$*) $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_handoff.py -k handoff_views
 
 # Partition
 # Layout, netlist and parasitics of the final database, and the views that the top was built with

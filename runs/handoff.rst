@@ -76,10 +76,15 @@ The partition's two modes differ only in the clock period and ``scan_en``.
 Corner order of the Liberty views
 ---------------------------------
 
-``tests/test_handoff.py`` reads the three Liberty files of a level and compares every clock-to-output table
-(``rising_edge`` and ``falling_edge`` arcs, early and late groups, rise and fall) across the corners. The
-least and the largest value of each table must fall from slow to typical to fast, and an arc missing at one
-corner fails too. ``make handoff-*`` runs it on each folder it builds.
+Each corner's view is written in a session that has only that corner's libraries loaded, since with several
+loaded the fast view takes the slow corner's clock-to-output. A test of the hand-off's own files compared
+every clock-to-output table (``rising_edge`` and ``falling_edge`` arcs, early and late, rise and fall) across
+the three views of each folder, and ``make handoff-*`` ran it. It was removed at the release, since the
+requirements leave tests of the build scripts out of scope, and ``make handoff`` no longer checks the order.
+
+When it last ran, in the hand-off step of ``clean_signoff2`` (375b260, ``runs/signoff_m2.rst``), it passed on
+all three folders: the least and the largest value of every table fell from slow to typical to fast, and no
+arc was missing at any corner. The table below is from the runs at bd618c1 and before.
 
 .. list-table:: Least clock-to-output of the late arcs (ps)
    :header-rows: 1
@@ -105,16 +110,8 @@ corner fails too. ``make handoff-*`` runs it on each folder it builds.
      - 90
      - 70
 
-On a copy of the partition's folder whose fast view is the slow one, the test fails as it should:
-
-.. code-block:: text
-
-   E  AssertionError: sgm_part: cfg_credit from clk (rising_edge, early, cell_fall), least value fast 397.67,
-      typical 279.78, slow 397.67
-   FAILED tests/test_handoff.py::test_handoff_views[sgm_part] - AssertionError: ...
-   1 failed, 3 deselected in 0.63s
-
-The same case on the PLL's committed views runs in CI with the test's other cases.
+On a copy of the partition's folder whose fast view was the slow one, the test failed as it should
+(``cfg_credit``: least value fast 397.67 ps, typical 279.78 ps, slow 397.67 ps).
 
 The top's Liberty
 -----------------
@@ -145,7 +142,7 @@ calls the hand-off.
 Not done
 --------
 
-* The top's Liberty views, and with them its MANIFEST and test, wait for the functional SDC to test
+* The top's Liberty views, and with them its MANIFEST, waited for the functional SDC to test
   ``timing_views``.
 * The top's folder was built from a layout that is older than the top flow in the work tree at the end of the
   run, and ``make handoff-top`` refuses it until the top is built again.
