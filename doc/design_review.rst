@@ -145,7 +145,7 @@ its budgets. Findings R1 to R20 come from the first review and S1 to S6 from the
        later than modelled and hold failures at the bridge stay hidden.
      - serious
      - The constraints model the bridge clock as the exported clock's port arrival plus 460 ps.
-     - flat timing run across both levels (not built yet in the first milestone)
+     - flat timing run across both levels (``checks``), which the placed top of ``top_m1`` did not have yet
    * - S5. In the last strip, tile columns beyond the image's last column fed costs into owned pixels through
        the top-right path.
      - serious

@@ -1,5 +1,5 @@
-Whole sign-off runs of milestone 2
-===================================
+Whole sign-off runs of both levels
+==================================
 
 Final run: ``make signoff`` end to end (``clean_signoff2``)
 ------------------------------------------------------------

@@ -18,7 +18,7 @@ sign-off passed lock, placement (taps), sdc, constrained and exceptions in both 
 
 The scan flops cost the spine's longest path about 80 ps. The one failing endpoint is
 ``u_read_master.queue_count[5]``, a 24-level path from ``queue_head`` through the burst queue's occupancy
-count and its adder. It was within the milestone's 50 ps, and the RTL took it anyway. The first two burst-queue entries
+count and its adder. It missed by less than 50 ps, and the RTL took it anyway. The first two burst-queue entries
 became registers and the count a select between count + 1 and count - 1 (commit c76983a). The same round gave
 the read-address skid a single-load ready (5d19b62) and split the normalizer's leading-one register four ways
 (35a510e). The placed worst path is then +33.0 ps, on the normalizer's first sum (``u_normalizer.g_pixel[1].sum_1``),

@@ -1,7 +1,7 @@
 Top to GDS (top_m2)
 ===================
 
-The top went from the placed netlist of milestone 1 through scan stitching, its clock trees, repair, routing,
+The top went from the placed netlist of ``top_m1`` through scan stitching, its clock trees, repair, routing,
 fill and GDS in the stages ``flow/top/5_scan_stitch.tcl`` to ``11_finish.tcl``, with the partitions as their
 routed abstracts and per-corner Liberty views. The flow figures below are from the stage logs of the build at
 978b412 with the partition abstract of e929128 and the wider M8 and M9 straps. Each stage repairs and reports at SS and FF, in the functional
