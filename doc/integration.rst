@@ -1,46 +1,532 @@
 Seosan-SGM integration notes
 ============================
 
-Seosan-SGM is delivered as one hardened block, ``sgm_engine``, with the four partitions and the PLL placed inside
-it. This note lists what the SoC must provide or respect around it. The ports and registers are specified in
-:doc:`interface`, and the sizes and budgets in :doc:`plan`.
+Seosan-SGM reaches the SoC as one hard block, ``sgm_engine``, of 408.1 x 408.9 um. It holds the four partitions
+``sgm_part``, the spine and the PLL, so the SoC places one macro, feeds it three supplies and two clocks, and
+connects a 256-bit AXI4 read master, a 64-bit AXI4 write master and an AHB-Lite slave to the NoC bridge and the
+fabric. All signal ports are on the south edge. The ports and registers are specified in :doc:`interface`, and
+the sizes and budgets are derived in :doc:`plan`.
 
-Placement and ports
--------------------
+Every measured figure below names the run and the commit that produced it. The runs are recorded in ``runs/``.
+The last complete run is ``clean_signoff2`` at 375b260, a ``make signoff`` from a clean checkout in which both
+levels gave SIGNOFF PASS and the checks, the gate-level simulations and the hand-off all passed. Flat timing and
+the clock checks of that run equal those of the ``checks`` run on the top of ce53449, which are quoted here
+under that name.
 
-Every port is on the south edge, grouped by interface, and faces the NoC bridge. Signals use metal up to M7, and
-``VDD`` and ``VSS`` come in on M8 and M9 straps. The PLL rail ``VDDPLL`` is fed from two dedicated bumps north
-of the PLL and must not be joined to ``VDD``. No routing may cross the PLL's body.
+Outline and pins
+----------------
+
+The abstract is ``sgm_engine.lef`` in the hand-off folder ``build/handoff/sgm_engine``. It is a ``CLASS BLOCK``
+macro of ``SIZE 408.1 BY 408.9`` with its origin at the south-west corner of the die. Layers M1 to M9 are
+obstructed over the whole die except a 2 um band along the edge, where the wires are kept as drawn so that a
+router can reach each pin. The SoC therefore routes nothing over the block below the bump layer.
+
+.. list-table:: Instances inside the block (final DEF of 375b260)
+   :header-rows: 1
+
+   * - Instance
+     - Origin (um)
+     - Orientation
+     - Size (um)
+   * - ``u_part_sw``
+     - 2.16, 2.16
+     - R0
+     - 163.89 x 196.29
+   * - ``u_part_nw``
+     - 2.16, 210.432
+     - R0
+     - 163.89 x 196.29
+   * - ``u_part_se``
+     - 242.05, 2.16
+     - MY
+     - 163.89 x 196.29
+   * - ``u_part_ne``
+     - 242.05, 210.432
+     - MY
+     - 163.89 x 196.29
+   * - ``u_clock_reset.u_pll``
+     - 186.048, 105.84
+     - R0
+     - 36 x 48
+
+The spine runs from x = 166.05 to 242.05 um between the two columns of partitions. All 543 signal pins sit on
+the spine's south edge at y = 0, in a band from x = 167.04 to 241.06 um, grouped by interface. Each pin is a
+short stub at the edge on M3, M5 or M7, taken in turn (M3, M5, M7, M3 and so on), so each layer carries 181
+pins about 0.41 um apart. The stubs are 18 nm wide on M3, 24 nm on M5 and 32 nm on M7. The groups are separated
+by about 0.6 um.
+
+.. list-table:: Pin groups along the south edge (abstract of the hand-off)
+   :header-rows: 1
+
+   * - Group
+     - Ports, west to east
+     - Pins
+     - x (um)
+     - Layers
+   * - AXI read master
+     - ``rd_axi_ar*`` (47), then ``rd_axi_r*`` (261)
+     - 308
+     - 167.040 to 207.912
+     - M3, M5, M7
+   * - Clock and reset
+     - ``bridge_rst_n`` (M7), ``core_clk_out`` (M3), ``ref_clk`` (M5), ``rst_n`` (M7)
+     - 4
+     - 208.512 to 208.928
+     - M3, M5, M7
+   * - AXI write master
+     - ``wr_axi_aw*`` (47), ``wr_axi_b*`` (4), ``wr_axi_w*`` (75)
+     - 126
+     - 209.484 to 226.144
+     - M3, M5, M7
+   * - AHB-Lite and fabric
+     - ``ahb_*`` (82), ``hclk`` (M5), ``hresetn`` (M7), ``irq`` (M3)
+     - 85
+     - 226.728 to 237.942
+     - M3, M5, M7
+   * - Test
+     - ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``, ``test_mode``
+     - 20
+     - 238.512 to 241.056
+     - M3, M5, M7
+
+The clock and reset group lies between the two masters, so ``core_clk_out`` leaves the block next to both AXI
+groups that the bridge clocks with it.
+
+The table was read from the abstract that ``make handoff`` wrote at bd618c1 for the top of 978b412. Its 543
+signal pins are identical in name, layer and position to those of the final DEF of 375b260 that
+``clean_signoff2`` signed off, and the M9 straps, which carry the supply pins, are unchanged since 978b412.
+
+Supplies
+--------
+
+The core rail ``VDD`` and the PLL rail ``VDDPLL`` are both 0.7 V and share ``VSS``. Inside the block, signals
+use M1 to M7, and ``VDD`` and ``VSS`` run on M8 and M9 straps, 2.0 um wide, with each rail repeating every
+6 um and the two rails 3 um apart. M9 runs north to south and M8 east to west. The abstract gives ``VDD`` and
+``VSS`` as their full M9 straps (67 of ``VDD`` and 68 of ``VSS``, from y = 0.531 to 408.249 um), which is where
+the bumps connect. It also lists the ends of the M8 and M6 straps at the west edge, 40 and 32 nm wide, which
+are too narrow to carry supply current and are not connection points. Over the PLL, seven ``VDD`` and six
+``VSS`` M9 straps between x = 185 and 223 um are cut from y = 104.8 um to 154.88 or 178.84 um.
+
+Bumps
+~~~~~
+
+The drop analysis assumes the bump map below, and the SoC's map must give the block at least this much. A bump
+is modelled as nine feed points along each M9 strap of its rail that passes under its pad, since the pad's vias
+cover the whole overlap. That gives 1,497 feed points on ``VDD`` and 1,558 on ``VSS``
+(``scripts/bump_sources.py`` writes them into ``signoff/sgm_engine.toml`` from the top's DEF).
+
+.. list-table:: Assumed bumps
+   :header-rows: 1
+
+   * - Rail
+     - Bumps
+     - Centres (um)
+     - Pad
+   * - ``VDD``
+     - 64
+     - x and y each at 25, 75, ... 375
+     - 16 um square
+   * - ``VSS``
+     - 64
+     - x and y each at 50, 100, ... 400
+     - 16 um square
+   * - ``VDDPLL``
+     - 2
+     - over the two ``VDDPLL`` pin shapes
+     - 16 um square
+
+Each rail has a 50 um pitch, and the two rails are offset by half a pitch in both directions.
+
+``VDDPLL`` must not be joined to ``VDD``. The PLL's own abstract (``views/sgm_pll.lef``, 36 x 48 um) has two
+``VDDPLL`` and two ``VSS`` pins on M9 at its north edge. The top carries ``VDDPLL`` north from them on two M9
+straps, and the abstract gives their parts at x = 188.048 to 190.048 um and 218.048 to 220.048 um, from
+y = 161.84 to 176.84 um, as the ``VDDPLL`` pin. The two ``VDDPLL`` pads must overlap these shapes. Centred on
+them, the pads would overlap those of the assumed ``VDD`` bumps at (175, 175) and (225, 175) um, so the SoC's
+map has to place the ``VDDPLL`` pads off centre (for example the east one with its centre at y = 159 um) or move
+those two ``VDD`` bumps. The drop figures below count both ``VDD`` bumps.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Power is the sign-off's figure for the engine bench's workload run at the typical corner, and the drop is its
+static analysis with ideal supplies at the feed points above. Currents are the powers divided by 0.7 V.
+
+.. list-table:: Supply figures (``clean_signoff2``, 375b260)
+   :header-rows: 1
+
+   * - Rail
+     - Power
+     - Current
+     - Static drop
+     - Limit
+     - Worst point (um)
+   * - ``VDD`` at the top
+     - 336.7 mW
+     - 481 mA, about 7.5 mA a bump
+     - 1.36% (9.49 mV)
+     - 2%
+     - in ``u_part_sw`` at (84.105, 98.664)
+   * - ``VSS`` at the top
+     - --
+     - 485 mA
+     - 1.82% (12.7 mV)
+     - 2%
+     - in ``u_part_se`` at (323.995, 98.28)
+   * - ``VDDPLL``
+     - 3.0 mW
+     - 4.3 mA
+     - 0.54% (3.79 mV)
+     - 2%
+     - at the PLL's pins, (204.048, 153.34)
+   * - ``VDD`` inside a partition
+     - 81.7 mW
+     - 117 mA
+     - 0.96% (6.69 mV)
+     - 1%
+     - partition coordinates (46.764, 142.29)
+   * - ``VSS`` inside a partition
+     - --
+     - 117 mA
+     - 0.46% (3.24 mV)
+     - 1%
+     - partition coordinates (46.899, 17.28)
+
+The 339.7 mW of the whole block are the four partitions at 81.7 mW each (55.5 mW of it in their SRAMs), 9.9 mW
+in the spine and the PLL's 3.0 mW, which is the analog team's figure and not a measurement.
+
+The drops of the two levels add on the core rail, so its 3% is shared out as 1% inside a partition and 2% at the
+top (:doc:`plan`, section Power). The ``VDDPLL`` rail's 2% lies wholly at the top. Across both levels ``VDD``
+drops 0.955% + 1.356% = 2.311% (``checks``, ce53449, and the same in ``clean_signoff2``) and ``VSS``
+0.46% + 1.82% = 2.28%, both within 3%.
 
 Clocks
 ------
 
-``core_clk`` is made by the PLL from the 100 MHz ``ref_clk`` and forwarded on ``core_clk_out``, which reaches its
-port within 120 ps of the PLL output. The bridge must clock its AXI flops from ``core_clk_out``. Our AXI port
-registers are timed against the bridge's flops taken 460 ps down the bridge's tree from that port at the slow
-corner, and 330 ps and 260 ps at the typical and fast corners, which is how our own tree scales (0.72 and 0.56 of
-its slow-corner delay). A bridge whose tree differs from these by more than a few tens of picoseconds at any
-corner needs the AXI budgets redone. In particular a tree that kept 460 ps at the fast corner would fail hold on
-our AXI outputs there by up to about 200 ps, and the delay that would mend it does not fit the outputs' setup
-budget at the slow corner. ``hclk`` is the fabric's
-250 MHz clock and is asynchronous to ``core_clk``.
+The PLL multiplies the 100 MHz ``ref_clk`` by FBDIV (10 at reset) to make ``core_clk``, which clocks the whole
+core and both AXI masters. ``hclk`` is the fabric's 250 MHz clock and serves only the AHB-Lite slave and its
+side of the crossings. It is asynchronous to ``core_clk``, and ``ref_clk`` is asynchronous to both, so the SoC
+needs no phase relation between them. Every crossing inside the block goes through a synchronizer or the
+four-phase job handshake.
+
+.. list-table:: Clocks by mode
+   :header-rows: 1
+
+   * - Clock
+     - Defined at
+     - ``func``
+     - ``shift``
+   * - ``ref_clk``
+     - port
+     - 10 ns
+     - 10 ns
+   * - ``core_clk``
+     - ``u_clock_reset.u_pll/clk_out``
+     - 1.0 ns
+     - 10 ns, ``ref_clk`` through the PLL's bypass
+   * - ``core_clk_out``
+     - port, generated from ``core_clk``
+     - 1.0 ns
+     - 10 ns
+   * - ``bridge_clk``
+     - port ``core_clk_out``, shifted by the bridge's tree
+     - 1.0 ns
+     - not defined
+   * - ``hclk``
+     - port
+     - 4.0 ns
+     - 10 ns
+
+The PLL locks at most 20 us after PWRDN is cleared, and the core is held in reset while lock is low. FBDIV is
+changed only with the PLL powered down (:doc:`interface`, section PLL control).
+
+Exported clock and the bridge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``core_clk`` leaves the block on ``core_clk_out`` through its own buffer chain, outside the balanced tree. It must
+reach the port within 120 ps of the PLL's output at the slow corner. Its latest arrival there is 78.4 ps and its
+earliest 69.8 ps (``checks``, ce53449). The bridge must clock its AXI flops from ``core_clk_out``.
+
+Our tree is balanced to the bridge's edge, which we take as the exported clock's arrival at the port plus the
+bridge's own tree. The functional SDC models it as ``bridge_clk`` and times both AXI ports against it, with the
+tree set by the corner that the session names.
+
+.. list-table:: The bridge's tree and the AXI margins
+   :header-rows: 1
+
+   * - Corner
+     - Bridge's tree
+     - Bridge's edge
+     - AXI port registers
+     - Worst AXI hold, outputs and inputs
+     - Run, commit
+   * - SS
+     - 460 ps
+     - 538.4 ps
+     - 500.1 to 509.5 ps
+     - +114.9 and +135.0 ps
+     - ``checks``, ce53449
+   * - TT
+     - 330 ps
+     - not timed flat
+     - not timed flat
+     - at least +21.3 ps, the top's worst hold at TT
+     - ``clean_signoff2``, 375b260
+   * - FF
+     - 260 ps
+     - ``core_clk_out`` + 260 ps
+     - not recorded
+     - +25.8 and +90.2 ps
+     - ``checks``, ce53449
+
+Times are from the PLL's output. Every AXI path has at least the worst setup slack of its flat session, +61.3 ps
+at SS and +289.7 ps at FF. The 460 ps are the slow-corner figure, and the other two assume that the bridge's
+tree, on the same die and corner, shrinks as our own does (0.72 and 0.56 of its slow-corner delay).
+
+A longer tree than assumed costs hold on our AXI outputs and setup on our inputs, and a shorter one costs setup
+on the outputs and hold on the inputs. With the margins above, the bridge's tree may differ from 460 ps by about
+60 ps at SS, and at FF it may be up to about 25 ps longer or 90 ps shorter than 260 ps. A bridge outside these
+needs the corner's delay changed in the functional SDC and the AXI paths timed again, and the outputs may then
+need hold buffers. A tree that kept 460 ps at FF cannot be met. The layout run of 415ddee, which still took
+460 ps at every corner, missed hold on the AXI outputs at FF by up to 217 ps. Hold repair added 1,374 buffers,
+which took setup at SS down to +1.3 ps and still left the outputs 107 ps short.
 
 Resets
 ------
 
-``rst_n`` resets the core, and ``hresetn`` the register block. ``bridge_rst_n`` is the core reset after its
-synchronizer. The bridge's AXI ports must be reset with it, so that a burst cut short by a core reset is dropped
-on both sides. ``hresetn`` must be released synchronously to ``hclk``.
+.. list-table:: Reset ports
+   :header-rows: 1
 
-Memory
-------
+   * - Port
+     - Asserted
+     - Released
+     - Resets
+   * - ``rst_n``
+     - at once, asynchronously
+     - through reset synchronizers, two ``core_clk`` edges for the core and two ``hclk`` edges for the register side
+     - the core, PLL_CTRL and the register side's view of the core
+   * - PLL lock low
+     - at once, asynchronously
+     - like ``rst_n``
+     - the core, with PLL_CTRL kept
+   * - ``hresetn``
+     - synchronously, at an ``hclk`` edge
+     - synchronously to ``hclk``, by the fabric
+     - every register but PLL_CTRL
+   * - ``bridge_rst_n`` (out)
+     - at once with ``rst_n`` or lock low
+     - two ``core_clk`` edges after both are high
+     - the bridge's AXI ports
 
-The capture path must keep two stack buffers for each image and point a job at one pair while it fills the other
-(:doc:`interface`, section Memory formats). Read latency up to 256 cycles is covered at full rate by the 32
-outstanding bursts. Every burst is aligned to its size, so the bridge never splits one.
+``bridge_rst_n`` is the output of the core's reset synchronizer. The bridge's AXI ports must be reset with it,
+so that a burst cut short by a core reset is dropped on both sides. The SDC takes it as an asynchronous reset at
+the bridge and bounds only its delay, to 1,000 ps. Every AXI valid output is low while the core is in reset, and the
+first can rise in the cycle after ``bridge_rst_n`` rises, and only if a job was started.
+
+``hresetn`` and PLL_CTRL's reset act at ``hclk`` edges, so ``hclk`` must run while they are asserted. From the
+RTL, power-up goes as follows:
+
+#. ``ref_clk`` and ``hclk`` run, ``rst_n`` and ``hresetn`` are low, and ``test_mode`` and ``scan_en`` are low.
+#. ``rst_n`` stays low over at least one rising edge of ``hclk``, at which PLL_CTRL takes its reset value (PLL
+   powered, FBDIV 10). Until then the PLL's setup pins are unknown. ``hresetn`` also stays low over at least one
+   ``hclk`` edge. The gate-level reset run held ``rst_n`` low for 200 ns and ``hresetn`` for 50 ``hclk`` cycles.
+#. ``hresetn`` is released at an ``hclk`` edge, and ``rst_n`` at any time. Neither has to come first, since each
+   side drops its half of the job handshake while the other is in reset. An AHB transfer in the first cycle
+   after ``hresetn`` rises is taken.
+#. The PLL locks, and the core leaves reset two or three ``core_clk`` cycles after lock and ``rst_n`` are both
+   high, when ``bridge_rst_n`` rises. In the gate-level run, with the PLL model locking 50 reference cycles after
+   PLL_CTRL's reset, that was at 497.25 ns (``gate_sims``, 28cbddd).
+#. The register side sees STATUS.CORE_RESET fall two to three ``hclk`` cycles later, and a START is accepted
+   from then on.
+
+A pulse on ``rst_n`` of any width resets PLL_CTRL and drops a pending start. What each reset does to the
+registers and to a running job is given in :doc:`interface`, section Resets.
 
 Test
 ----
 
-``test_mode`` may change only while ``rst_n`` and ``hresetn`` are both low. In test mode the PLL is in bypass, so
-``core_clk`` is ``ref_clk``, and scan shift runs at 100 MHz on both clocks.
+.. list-table:: Test ports
+   :header-rows: 1
+
+   * - Port
+     - Use
+   * - ``test_mode``
+     - Static. Puts the PLL in bypass, so ``core_clk`` is ``ref_clk``, holds the PLL's setup pins at their reset
+       values and releases the outputs of the three reset synchronizers.
+   * - ``scan_en``
+     - Shift enable. Selects every scan input and opens every clock gate. Low in functional mode.
+   * - ``scan_in[8:0]``, ``scan_out[8:0]``
+     - Nine chains, 0 to 7 on ``core_clk`` and 8 on ``hclk``.
+
+``test_mode`` may change only while ``rst_n`` and ``hresetn`` are both low. While it is high, ``rst_n`` no longer
+resets the core and ``bridge_rst_n`` stays high whatever ``rst_n`` does, so the SoC has to hold the bridge in
+reset by its own means during test if it needs it there. Shift runs at 100 MHz, with the tester driving both
+``ref_clk`` and ``hclk``. No chain changes clock, so the two need no phase relation (the gate-level run drove them
+in phase).
+
+.. list-table:: Top chains (``gate_sims``, ce53449)
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Path from ``scan_in``
+     - Flops
+   * - 0 to 7
+     - ``core_clk``
+     - two chains of 2,825 flops of one partition, then a band of 929 or 930 spine flops. Chains 0 and 1 pass
+       through ``u_part_nw``, 2 and 3 through ``u_part_sw``, 4 and 5 through ``u_part_ne`` and 6 and 7 through
+       ``u_part_se``.
+     - 6,579 or 6,580
+   * - 8
+     - ``hclk``
+     - the register side's flops
+     - 239
+
+A load therefore takes 6,580 shift cycles, 65.8 us at 100 MHz. All 52,878 scan flops are on a chain
+(``gate_sims``, 978b412). The six flops outside scan are the two stages of each reset synchronizer
+(``u_clock_reset.u_core_reset``, ``u_regs.u_core_reset_flag`` and ``u_regs.u_rst_n_sync``), because the kit's
+set/reset flop has no scan version.
+Every scan flop has only an inverted output, so a chain's polarity at ``scan_out`` depends on its path, and the
+pattern generator has to trace it from the final netlist, as the gate-level run does.
+
+The shift mode is timed by ``constraints/sgm_engine/shift.sdc``, with both clocks at 10 ns, ``scan_en`` and
+``test_mode`` at 1, the scan ports against their budgets and the bus ports cut. The top's sign-off in this mode
+gave +606.7 ps of setup at SS and +12.5 ps of hold at FF (``clean_signoff2``, 375b260), and flat timing of both
+levels +599.8 and +32.7 ps at SS and +789.1 and +12.9 ps at FF (``checks``, ce53449).
+
+Memory
+------
+
+Capture must never write a stack buffer that a job is reading. The SoC keeps two stack buffers for each image,
+points a job at one pair through LEFT_BASE and RIGHT_BASE, and brings the other pair up to date with every pattern
+that it missed before the next job uses it (:doc:`interface`, section Memory formats). A job that reads stacks
+while capture overwrites them gives undefined disparities, and no bench run covers this rule, since it binds the
+SoC's capture path.
+
+LEFT_BASE, RIGHT_BASE and IN_STRIDE are multiples of 128 bytes, and OUT_BASE and OUT_STRIDE multiples of
+32 bytes, since their low bits read as 0. For a 2448 x 2048 image a row of stacks is 19,584 bytes and a result
+row 4,896 bytes, both already aligned, so each image buffer takes 40.1 MB and the map 10.0 MB.
+
+.. list-table:: Traffic at the ports
+   :header-rows: 1
+
+   * - Port
+     - Bursts
+     - Outstanding
+     - At 250.7 Mpx/s
+     - At the steady 300 Mpx/s
+   * - Read
+     - four beats of 32 bytes, aligned to 128 bytes
+     - 32
+     - 10.7 GB/s
+     - 12.8 GB/s
+   * - Write
+     - four beats of 8 bytes, every strobe set, aligned to 32 bytes
+     - 16
+     - 0.50 GB/s
+     - 0.60 GB/s
+
+Every burst is aligned to its own size, so none crosses a 4 KB boundary and the bridge never splits one. Every
+burst uses ID 0, so read data must return in order. The read master issues an address at most every second cycle.
+
+The engine needs a read burst every 10 cycles at its steady rate, and a burst holds its place for the read latency
+plus about ten cycles. The 32 outstanding reads keep the steady rate up to a round trip of 320 cycles, and at the
+read latency of 256 cycles that the interface allows they still deliver a burst every 8.3 cycles
+(:doc:`plan`, section Memory traffic). The engine bench measured 300 Mpx/s at a read latency of 200 cycles
+(``bench_m2``, 19ed92a). A read or write response of SLVERR or DECERR sets STATUS.AXI_ERR and the job runs to its
+end.
+
+Timing views and hand-off files
+-------------------------------
+
+``make handoff`` writes one folder for each level and one for the PLL under ``build/handoff``, each with a
+MANIFEST that lists every file with its size, its origin and the commit it was built at. The hand-off step of
+``clean_signoff2`` (375b260) wrote all three folders in full.
+
+.. list-table:: Hand-off folder of ``sgm_engine``
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``sgm_engine.gds``
+     - The finished layout with the four partitions. The cells of ``sgm_pll`` and of the three SRAM macros are
+       empty and are replaced by their own layouts when the chip is merged.
+   * - ``sgm_engine.lef``
+     - The abstract described in section Outline and pins.
+   * - ``sgm_engine_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - Timing views, one a corner.
+   * - ``sgm_engine.v``
+     - The final netlist. It instantiates ``sgm_part``, ``sgm_pll`` and the SRAM macros.
+   * - ``sgm_engine.spef``
+     - Parasitics of the top's nets.
+   * - ``sgm_engine_func_slow.sdc`` and five more
+     - Constraints, one file for each mode (``func``, ``shift``) and corner.
+
+The folder of ``sgm_part`` holds the same views of the partition, whose netlist and SPEF a flat analysis of the
+block needs. The folder of ``sgm_pll`` holds its LEF, its three Liberty views and its behavioural model in place
+of a netlist. It has no GDS, SPEF or SDC, since the PLL is a black box here and the top's constraints time its
+pins. The SRAM macros' views come from the kit.
+
+Liberty
+~~~~~~~
+
+Each corner's view is written in a session that has only that corner's libraries loaded, since with several
+loaded the fast view takes the slow corner's clock-to-output. The views are written from the functional SDC
+without its input drivers, so the SoC's own drivers count into every arc once.
+
+A view can relate a pin only to a clock port, and ``core_clk`` starts inside the block at the PLL's output. The
+views of the hand-off at bd618c1 therefore time only the ``hclk`` side: 81 of the 82 AHB pins
+(``ahb_htrans[0]`` is not read), ``irq``, ``hresetn``, ``rst_n`` and ``scan_out[8]``. The AXI ports (434 pins)
+and the other scan ports have no arc and no check in the views, and the SoC times the AXI interface from the SDC
+against ``core_clk_out`` and ``bridge_clk``. The views also leave out the SDC's exceptions that use ``-to`` (the
+maximum delay to ``bridge_rst_n`` and the false path to ``scan_out*``), so they are tighter than the SDC there,
+which is why ``scan_out[8]`` has an arc.
+
+SDC
+~~~
+
+The block's constraints are ``constraints/sgm_engine/func.sdc`` and ``shift.sdc``. They refer each port budget
+to a register near the mean clock arrival and the functional mode sets the bridge's tree by corner, so each mode
+is read once for each corner in a session with that corner's libraries, the final database and its SPEF, and
+written out in full. The six files in the hand-off stand alone. They keep the block's own assumptions of a
+``BUFx2_ASAP7_75t_R`` driver on every input and 5 fF on every output, which the SoC replaces with its own. The
+uncertainties and derates are those of :doc:`plan`, section Clocks.
+
+SPEF
+~~~~
+
+``sgm_engine.spef`` holds the top's nets, and ``sgm_part.spef`` is read once for each partition instance (as
+``read_spef -path`` does in the project's flat checks). One set of RC rules serves the slow and the fast corner,
+so one file serves every corner. Flat timing with both files passed at SS and FF in both modes (``checks``,
+ce53449). The typical corner was timed only by each level's own sign-off, where the top gave +225.0 ps of setup
+and +21.3 ps of hold (``clean_signoff2``, 375b260).
+
+Budgets
+-------
+
+.. include:: budgets.inc
+
+Known limits
+------------
+
+* The SRAM macros have typical Liberty views only. Their timing at SS and FF is an estimate, taken as the
+  typical view with a cell derate of 0.90 early and 1.10 late, twice the 5% of the other cells, in the
+  constraints of both levels.
+* The DRC deck ran on 337 of the block's 1,681 windows of 10 um and on 68 of the partition's 340, as the
+  sign-off samples them (``clean_signoff2``, 375b260). The rest of the die has not been checked by it. The same
+  run found 508,880 markers in 15 rules that stock blocks break too and that the sign-off does not judge, and
+  the chip's own DRC will see them.
+* The drop analysis feeds each partition's current into its supply pins at the pins' middle, and the top's M7
+  straps over each partition stand 0.47 um either side of that point. The top's 1.36% and 1.82% rest on this
+  model of the partitions' current. The drop is static, the power comes from a simulation without cell delays
+  (so glitch power is left out), and the PLL's 3.0 mW is a stated figure.
+* The gate-level scan runs simulate shift only, never a capture cycle, and carry no delays. No mode's SDC times
+  a capture cycle (``test_mode`` high, ``scan_en`` low) either.
+* The AXI timing holds only for a bridge whose tree is close to 460, 330 and 260 ps at SS, TT and FF (section
+  Exported clock and the bridge).
+* The GDS holds no layout for the PLL and the SRAM macros, and the DRC deck took them as their LEF pins.
+* The release bars of the sign-off have not been applied to either level.
+* The partition's drop of 0.96% is close to its 1% share, and its global route is let through with up to four
+  gcell edges over the router's reserve, beside the vector store.
+* The partition's flow reads its constraints before any parasitics, so its port budgets' reference pins are
+  chosen on unloaded wires.
+* Six mutants survive in the benches and are argued equivalent in the bench record (``bench_m2``, 19ed92a).
