@@ -20,6 +20,9 @@ options = technology.load_layout_options
 lefdef = options.lefdef_config
 lefdef.lef_files = lef_files
 lefdef.macro_layout_files = []
+# Placement blockages (the macros' and the PLL's halos) have no layer in the kit's map, and the
+# reader would write them to a made-up layer that reaches past the die's edge.
+lefdef.produce_placement_blockages = False
 options.lefdef_config = lefdef
 
 layout = pya.Layout()
