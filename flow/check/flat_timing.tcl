@@ -43,8 +43,10 @@ if {![llength $parts]} {
 
 # Parasitics
 read_spef $::env(TOP_SPEF)
+set parasitics "parasitics $::env(DESIGN) $::env(TOP_SPEF)\n"
 foreach part $parts {
     read_spef -path $part $::env(PART_SPEF)
+    append parasitics "parasitics $part $::env(PART_SPEF) (read_spef -path $part)\n"
 }
 
 # Drivers without parasitics are listed with the count of pins that they drive, since a driver
@@ -83,6 +85,72 @@ with_output_to_variable text {
 write_report $out/slack.rpt $text
 report_checks -path_delay max -group_path_count 10 -format full_clock -digits 1 > $out/setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock -digits 1 > $out/hold.rpt
+
+# Inputs and placements of the session, for the hand-off's reports
+# The partitions' places come from the top's DEF beside its netlist. Without it the file is left
+# unwritten, so that a hand-off that needs it stops, while the check itself goes on.
+set orientations {N R0 S R180 W R90 E R270 FN MY FS MX FW MX90 FE MY90}
+set text "session [file tail $out]\n"
+append text "constraints $::env(SDC_FILE) (corner $::env(SIGNOFF_ROLE))\n"
+append text "netlist $::env(DESIGN) $::env(TOP_NETLIST)\n"
+append text "netlist $::env(PART) $::env(PART_NETLIST)\n"
+append text $parasitics
+set top_def [file rootname $::env(TOP_NETLIST)].def
+set placed {}
+if {[file isfile $top_def]} {
+    set channel [open $top_def]
+    set units 1000
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units]} {
+            continue
+        }
+        if {[regexp {^END COMPONENTS} $line]} {
+            break
+        }
+        if {[regexp {^\s*- (\S+) (\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)} $line -> name ref x y orient]
+            && $ref eq $::env(PART)} {
+            set location [format "%.3f %.3f" [expr {double($x) / $units}] [expr {double($y) / $units}]]
+            lappend placed $name
+            append text "placement $name at $location um, [dict get $orientations $orient] (DEF $orient), from $top_def\n"
+        }
+    }
+    close $channel
+}
+if {[lsort $placed] eq $parts} {
+    write_report $out/inputs.rpt $text
+} else {
+    puts "Flat timing: no placement of [join $parts {, }] in $top_def, so inputs.rpt is not written"
+}
+
+# Endpoints, timed and failing
+# An endpoint that no clock or budget reaches keeps an infinite slack and is not counted as timed.
+set text ""
+with_output_to_variable unit_text { report_units }
+append text $unit_text
+set endpoints [sta::endpoints]
+append text "endpoints [llength $endpoints]\n"
+foreach {check side} {setup max hold min} {
+    set timed 0
+    set worst ""
+    set total 0.0
+    foreach pin $endpoints {
+        set slack [get_property $pin slack_$side]
+        if {![string is double -strict $slack] || abs($slack) >= 1e29} {
+            continue
+        }
+        incr timed
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+        if {$slack < 0} {
+            set total [expr {$total + $slack}]
+        }
+    }
+    set worst [expr {$worst eq "" ? "none" : [format %.1f $worst]}]
+    append text [format "%s wns %s tns %.1f timed %d failing %d\n" \
+        $check $worst $total $timed [sta::endpoint_violation_count $side]]
+}
+write_report $out/summary.rpt $text
 
 # Paths across each partition's edge, into it and out of it
 # A path through a pin is any path on that pin's net, so the clock pin is left out, since every
