@@ -31,7 +31,26 @@ PART_FILES  := $(call level_files,$(PART))
 TOP_FILES   := $(call level_files,$(TOP))
 PLL_FILES   := $(addprefix $(PLL_HANDOFF)/,$(PLL).lef $(VIEW_CORNERS:%=$(PLL)_%.lib) $(PLL).v README.txt)
 
-.PHONY: handoff handoff-part handoff-top handoff-pll signoff
+# Reports beside the views: budgets, drop and, at the top, flat timing of each session of make checks
+FLAT_NAMES   := $(FLAT_SESSIONS:flat-%=%)
+TIMING_FILES := $(foreach session,$(FLAT_NAMES),$(addprefix $(TOP_HANDOFF)/timing/$(session)/,summary.txt setup.rpt hold.rpt))
+report_files  = $(HANDOFF)/$(1)/$(1)_budgets.txt $(addprefix $(HANDOFF)/$(1)/ir/$(1),_ir.txt _drop.png)
+PART_REPORTS := $(call report_files,$(PART))
+TOP_REPORTS  := $(call report_files,$(TOP)) $(TIMING_FILES)
+
+# Words for the MANIFESTs
+mode_words_func      := functional mode
+mode_words_shift     := scan shift mode
+corner_words_slow    := slow corner (SS)
+corner_words_typical := typical corner (TT)
+corner_words_fast    := fast corner (FF)
+corner_words_ss      := slow corner (SS)
+corner_words_ff      := fast corner (FF)
+HANDOFF_NOTE := Names give the mode and the corner: func is the functional mode (core_clk at 1 GHz) and shift \
+  the scan shift mode (core_clk and hclk at 100 MHz); slow, typical and fast are the kit's SS, TT and FF libraries, \
+  which the flat timing sessions name ss and ff.
+
+.PHONY: handoff handoff-part handoff-top handoff-pll budgets-doc signoff
 
 handoff: handoff-part handoff-pll handoff-top
 
@@ -65,8 +84,18 @@ $(PART_HANDOFF)/$(PART)_%.sdc: $(PART_FINAL)/$(PART).odb $(PART_FINAL)/$(PART).s
 	IN_DB=$< SPEF_FILE=$(PART_FINAL)/$(PART).spef SDC_FILE=constraints/$(PART)/$(call sdc_mode,$*).sdc OUT_SDC=$@ \
 	  $(call layout,flow/handoff/sdc.tcl,$(HANDOFF_LOGS)/$(PART)_$*_sdc.log)
 
-$(PART_HANDOFF)/MANIFEST: $(PART_FILES) scripts/handoff_manifest.py
-	$(PYTHON) scripts/handoff_manifest.py $(@D) --title "$(PART) hand-off views" \
+$(PART_HANDOFF)/MANIFEST: $(PART_FILES) $(PART_REPORTS) scripts/handoff_manifest.py
+	$(PYTHON) scripts/handoff_manifest.py $(@D) --title "$(PART) hand-off views" --note "$(HANDOFF_NOTE)" \
+	  --about $(PART).gds "layout of the routed partition, every layer, with the SRAMs as empty cells" \
+	  --about $(PART).lef "abstract for the top's placement and routing: pins, blockages and the via cuts near the edge" \
+	  --about $(PART).v "netlist of the routed partition" \
+	  --about $(PART).spef "extracted parasitics of the routed partition, one extraction for every corner" \
+	  $(foreach corner,$(VIEW_CORNERS),--about $(PART)_$(corner).lib \
+	    "timing view, $(mode_words_func), $(corner_words_$(corner))") \
+	  $(foreach stem,$(MODE_CORNERS),--about $(PART)_$(stem).sdc \
+	    "constraints, $(mode_words_$(call sdc_mode,$(stem))), $(corner_words_$(call sdc_corner,$(stem)))") \
+	  $(call report_about,$(PART)) \
+	  $(call report_origins,$(PART)) \
 	  $(foreach suffix,.gds .v .spef,--origin $(PART)$(suffix) $(PART_FINAL)/$(PART)$(suffix)) \
 	  --origin $(PART).lef "$(PART_VIEWS)/$(PART).lef, written by flow/part/8_views.tcl" \
 	  $(foreach corner,$(VIEW_CORNERS),--origin $(PART)_$(corner).lib \
@@ -97,8 +126,19 @@ $(TOP_HANDOFF)/$(TOP)_%.sdc: $(TOP_FINAL)/$(TOP).odb $(TOP_FINAL)/$(TOP).spef fl
 	IN_DB=$< SPEF_FILE=$(TOP_FINAL)/$(TOP).spef SDC_FILE=constraints/$(TOP)/$(call sdc_mode,$*).sdc OUT_SDC=$@ \
 	  $(call layout,flow/handoff/sdc.tcl,$(HANDOFF_LOGS)/$(TOP)_$*_sdc.log)
 
-$(TOP_HANDOFF)/MANIFEST: $(TOP_FILES) scripts/handoff_manifest.py
-	$(PYTHON) scripts/handoff_manifest.py $(@D) --title "$(TOP) hand-off views" \
+$(TOP_HANDOFF)/MANIFEST: $(TOP_FILES) $(TOP_REPORTS) scripts/handoff_manifest.py
+	$(PYTHON) scripts/handoff_manifest.py $(@D) --title "$(TOP) hand-off views" --note "$(HANDOFF_NOTE)" \
+	  --about $(TOP).gds "layout of the engine, every layer, with the partitions merged in and the SRAMs and the PLL as empty cells" \
+	  --about $(TOP).lef "abstract of the engine for the SoC: pins, with the wires within 2 um of the edge as drawn" \
+	  --about $(TOP).v "netlist of the routed top, with the partitions and the PLL as instances" \
+	  --about $(TOP).spef "extracted parasitics of the routed top, without the partitions' own" \
+	  $(foreach corner,$(VIEW_CORNERS),--about $(TOP)_$(corner).lib \
+	    "timing view of the hclk ports, $(mode_words_func), $(corner_words_$(corner))") \
+	  $(foreach stem,$(MODE_CORNERS),--about $(TOP)_$(stem).sdc \
+	    "constraints, $(mode_words_$(call sdc_mode,$(stem))), $(corner_words_$(call sdc_corner,$(stem)))") \
+	  $(call report_about,$(TOP)) \
+	  $(call report_origins,$(TOP)) \
+	  $(foreach session,$(FLAT_NAMES),$(call timing_manifest,$(session),$(firstword $(subst -, ,$(session))),$(lastword $(subst -, ,$(session))))) \
 	  $(foreach suffix,.gds .v .spef,--origin $(TOP)$(suffix) $(TOP_FINAL)/$(TOP)$(suffix)) \
 	  --origin $(TOP).lef "write_abstract_lef of $(TOP_FINAL)/$(TOP).odb, by flow/handoff/abstract.tcl" \
 	  $(foreach corner,$(VIEW_CORNERS),--origin $(TOP)_$(corner).lib \
@@ -129,10 +169,99 @@ $(PLL_HANDOFF)/README.txt: mk/handoff.mk
 
 $(PLL_HANDOFF)/MANIFEST: $(PLL_FILES) scripts/handoff_manifest.py
 	$(PYTHON) scripts/handoff_manifest.py $(@D) --title "$(PLL) hand-off views" \
+	  --note "Names give the corner: slow, typical and fast are the corners of the kit's SS, TT and FF libraries." \
+	  --about $(PLL).lef "abstract of the PLL as the top placed it" \
+	  $(foreach corner,$(VIEW_CORNERS),--about $(PLL)_$(corner).lib "timing view, $(corner_words_$(corner))") \
+	  --about $(PLL).v "behavioural simulation model, in place of a netlist" \
+	  --about README.txt "why the folder has no GDS, SPEF or SDC" \
 	  --origin $(PLL).lef views/$(PLL).lef \
 	  $(foreach corner,$(VIEW_CORNERS),--origin $(PLL)_$(corner).lib views/$(PLL)_$(corner).lib) \
 	  --origin $(PLL).v "models/$(PLL).v, the simulation model" \
 	  --origin README.txt "mk/handoff.mk"
+
+# Budgets, flat timing and drop
+# They are read from make checks and the two sign-off runs, which the hand-off never runs: a report that
+# is missing stops it, and so does a flat timing session older than the layout files that it read.
+# SIGNOFF_RUN names the run of the layout in build/, and make signoff names its own.
+SIGNOFF_RUN  ?= clean_signoff2 (375b260)
+FLAT_INPUTS  := $(foreach session,$(FLAT_NAMES),$(FLAT_DIR)/$(session)/inputs.rpt $(FLAT_DIR)/$(session)/summary.rpt)
+
+budget_args = --part $(PART) --top $(TOP) --part-sdc $(filter %.sdc,$(PART_FILES)) --top-sdc $(filter %.sdc,$(TOP_FILES)) \
+  --part-lef $(PART_HANDOFF)/$(PART).lef --top-lef $(TOP_HANDOFF)/$(TOP).lef \
+  --part-constraints constraints/$(PART)/interface.sdc --part-def $(CHECK_PART_DEF) --top-def $(CHECK_TOP_DEF) \
+  --part-config signoff/$(PART).toml --top-config signoff/$(TOP).toml \
+  --part-signoff $(CHECK_PART_SIGNOFF) --top-signoff $(CHECK_TOP_SIGNOFF) \
+  --sessions $(FLAT_DIR) --modes $(CHECK_MODES) --corners $(CHECK_CORNERS) --parts $(CHECK_PARTS) \
+  --insertion $(CHECKS_BUILD)/insertion.txt --insertion-session $(firstword $(FLAT_NAMES)) \
+  --ir-split $(CHECKS_BUILD)/ir_split.txt --plan doc/plan.rst \
+  --limit-ps $(INSERTION_LIMIT_PS) --skew-ps $(SKEW_LIMIT_PS) --exported-ps $(EXPORTED_LIMIT_PS) --run "$(SIGNOFF_RUN)"
+
+$(PART_HANDOFF)/$(PART)_budgets.txt: $(filter %.sdc %.lef,$(PART_FILES)) constraints/$(PART)/interface.sdc \
+                                     $(CHECK_PART_SIGNOFF) $(FLAT_INPUTS) scripts/handoff_budgets.py scripts/check_flat_timing.py
+	$(PYTHON) scripts/handoff_budgets.py $(budget_args) --part-out $@
+
+$(TOP_HANDOFF)/$(TOP)_budgets.txt: $(filter %.sdc %.lef,$(TOP_FILES)) $(CHECK_PART_SIGNOFF) $(CHECK_TOP_SIGNOFF) \
+                                   $(CHECKS_BUILD)/insertion.txt $(CHECKS_BUILD)/ir_split.txt doc/plan.rst \
+                                   signoff/$(PART).toml signoff/$(TOP).toml scripts/handoff_budgets.py
+	$(PYTHON) scripts/handoff_budgets.py $(budget_args) --top-out $@
+
+# The budget tables of the integration notes, from the current build
+budgets-doc: handoff-part handoff-top
+	$(PYTHON) scripts/handoff_budgets.py $(budget_args) --doc doc/budgets.inc
+
+# Drop of each rail from the sign-off run's voltage files, and a map of it
+ir_args = --level $(1) --signoff $(patsubst %/,%,$(dir $(2))) --config signoff/$(1).toml --def $(3) \
+  --ir-split $(CHECKS_BUILD)/ir_split.txt --run "$(SIGNOFF_RUN)" --out $(HANDOFF)/$(1)/ir
+
+$(addprefix $(PART_HANDOFF)/ir/$(PART),_ir.txt _drop.png) &: $(CHECK_PART_SIGNOFF) $(CHECKS_BUILD)/ir_split.txt \
+                                                             signoff/$(PART).toml scripts/handoff_ir.py
+	$(PYTHON) scripts/handoff_ir.py $(call ir_args,$(PART),$(CHECK_PART_SIGNOFF),$(CHECK_PART_DEF)) --lef $(MACRO_LEFS)
+
+$(addprefix $(TOP_HANDOFF)/ir/$(TOP),_ir.txt _drop.png) &: $(CHECK_TOP_SIGNOFF) $(CHECKS_BUILD)/ir_split.txt \
+                                                           signoff/$(TOP).toml scripts/handoff_ir.py
+	$(PYTHON) scripts/handoff_ir.py $(call ir_args,$(TOP),$(CHECK_TOP_SIGNOFF),$(CHECK_TOP_DEF)) \
+	  --lef $(MACRO_LEFS) $(PART_VIEWS)/$(PART).lef views/$(PLL).lef
+
+# Flat timing of each session: its summary, and its setup and hold paths as the check wrote them, each
+# behind the session's inputs and the partitions' places
+flat_current = for input in $$(awk '$$1 == "netlist" || $$1 == "parasitics" {print $$3}' $(FLAT_DIR)/$(1)/inputs.rpt); do \
+  test $$input -ot $(FLAT_DIR)/$(1)/summary.rpt || { echo "$$input is newer than flat timing session $(1): make checks"; exit 1; }; done
+
+$(TOP_HANDOFF)/timing/%/summary.txt: $(FLAT_DIR)/%/inputs.rpt $(FLAT_DIR)/%/summary.rpt
+	mkdir -p $(@D)
+	@$(call flat_current,$*)
+	{ echo "Flat timing of $(TOP) with its partitions, session $* of make checks, on the layout of run $(SIGNOFF_RUN)"; \
+	  echo; cat $^; } > $@
+
+$(TOP_HANDOFF)/timing/%/setup.rpt $(TOP_HANDOFF)/timing/%/hold.rpt: $(FLAT_DIR)/%/inputs.rpt $(FLAT_DIR)/%/summary.rpt \
+                                                                  $(FLAT_DIR)/%/setup.rpt $(FLAT_DIR)/%/hold.rpt
+	mkdir -p $(@D)
+	@$(call flat_current,$*)
+	for check in setup hold; do \
+	  { echo "Worst $$check paths of flat timing session $* (report_checks, ten a path group), on the layout of run $(SIGNOFF_RUN)"; \
+	    echo; cat $(FLAT_DIR)/$*/inputs.rpt; echo; cat $(FLAT_DIR)/$*/$$check.rpt; } > $(@D)/$$check.rpt || exit 1; \
+	done
+
+# MANIFEST lines of the reports
+budget_words_$(PART) := port budgets with their derivation, and the slack across the edge in the four placements
+budget_words_$(TOP)  := port budgets, the bridge clock, insertion delay and skew, the drop split and the macro \
+  power, each with its measured figure
+report_about = --about $(1)_budgets.txt "$(budget_words_$(1))" \
+  --about ir/$(1)_ir.txt "static drop of each rail with its worst place, the split across levels and the feed points, \
+$(mode_words_func) with the power of the typical corner" \
+  --about ir/$(1)_drop.png "drop map of each rail"
+report_origins = --origin $(1)_budgets.txt "scripts/handoff_budgets.py, from this folder's SDC files and abstract, \
+$(if $(filter $(PART),$(1)),constraints/$(PART)/interface.sdc and $(FLAT_DIR)/*/boundary_*.rpt,$(CHECKS_BUILD)/insertion.txt, \
+$(CHECKS_BUILD)/ir_split.txt, doc/plan.rst and signoff/*.toml) of run $(SIGNOFF_RUN)" \
+  $(foreach file,ir/$(1)_ir.txt ir/$(1)_drop.png,--origin $(file) "scripts/handoff_ir.py, from \
+build/signoff/$(1)/report.json and build/signoff/$(1)/ir/*.voltage.csv of run $(SIGNOFF_RUN), and $(CHECKS_BUILD)/ir_split.txt")
+timing_manifest = --about timing/$(1)/summary.txt "flat timing, $(mode_words_$(2)), $(corner_words_$(3)): inputs, \
+placements, worst and total slack, endpoints timed and failing" \
+  --about timing/$(1)/setup.rpt "worst setup paths, $(mode_words_$(2)), $(corner_words_$(3))" \
+  --about timing/$(1)/hold.rpt "worst hold paths, $(mode_words_$(2)), $(corner_words_$(3))" \
+  --origin timing/$(1)/summary.txt "$(FLAT_DIR)/$(1)/inputs.rpt and summary.rpt, written by flow/check/flat_timing.tcl (make checks)" \
+  --origin timing/$(1)/setup.rpt "$(FLAT_DIR)/$(1)/setup.rpt behind inputs.rpt, written by flow/check/flat_timing.tcl (make checks)" \
+  --origin timing/$(1)/hold.rpt "$(FLAT_DIR)/$(1)/hold.rpt behind inputs.rpt, written by flow/check/flat_timing.tcl (make checks)"
 
 # Whole sign-off
 # Every step runs and is listed, even after a failure, and the target fails at the end if any
@@ -162,7 +291,7 @@ signoff:
 	step "checks" $(MAKE) checks; \
 	step "gate-level simulations" $(MAKE) gate-sims; \
 	folders="handoff-pll$${part_built:+ handoff-part}$${top_built:+ handoff-top}"; \
-	step "hand-off views" $(MAKE) $$folders; \
+	step "hand-off views" $(MAKE) $$folders "SIGNOFF_RUN=make signoff at $$(git rev-parse --short HEAD)"; \
 	if [ -z "$$part_built" ]; then not_run "$(PART) hand-off views" "no build"; fi; \
 	if [ -z "$$top_built" ]; then not_run "$(TOP) hand-off views" "no build"; fi; \
 	echo; cat $(SIGNOFF_SUMMARY); exit $$failed

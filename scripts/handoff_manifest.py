@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
-"""Writes the MANIFEST of one hand-off folder: its files, their sizes and where each came from."""
+"""Writes the MANIFEST of one hand-off folder: what each file holds, its size and where it came from."""
 
 import argparse
 import pathlib
 import re
 import subprocess
 import sys
+import textwrap
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 SOURCE = re.compile(r"^\s*source\s+(.+?)\s*$", re.MULTILINE)
@@ -59,28 +60,44 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", type=pathlib.Path)
     parser.add_argument("--title", required=True)
+    parser.add_argument("--note", action="append", default=[], help="a paragraph at the head")
+    parser.add_argument("--about", nargs=2, action="append", default=[], metavar=("FILE", "TEXT"),
+                        help="what FILE holds, with its mode and corner")
     parser.add_argument("--origin", nargs=2, action="append", default=[], metavar=("FILE", "TEXT"),
                         help="where FILE came from")
     args = parser.parse_args()
 
+    # Files in subfolders are named by their path within the folder.
     origins = dict(args.origin)
-    files = sorted(path for path in args.folder.iterdir() if path.is_file() and path.name != "MANIFEST")
-    unknown = [path.name for path in files if path.name not in origins]
-    missing = [name for name in origins if not (args.folder / name).is_file()]
-    if unknown or missing:
-        sys.exit(f"{args.folder}: no origin for {unknown}, no file for {missing}")
+    abouts = dict(args.about)
+    files = sorted(path.relative_to(args.folder).as_posix() for path in args.folder.rglob("*")
+                   if path.is_file() and path.name != "MANIFEST")
+    problems = []
+    for label, table in (("origin", origins), ("description", abouts)):
+        unknown = [name for name in files if name not in table]
+        missing = [name for name in table if not (args.folder / name).is_file()]
+        if unknown or missing:
+            problems.append(f"no {label} for {unknown}, no file for {missing}")
+    if problems:
+        sys.exit(f"{args.folder}: " + "; ".join(problems))
 
-    width = max(len(path.name) for path in files)
+    width = max(len(name) for name in files)
     lines = [
         "Written by scripts/handoff_manifest.py.",
         "",
         args.title,
         f"Built at commit {build_commit()}",
         "",
-        f"{'File':<{width}}  {'Bytes':>11}  Origin",
     ]
-    for path in files:
-        lines.append(f"{path.name:<{width}}  {path.stat().st_size:>11}  {origin(origins[path.name])}")
+    for note in args.note:
+        lines += textwrap.wrap(note, 110) + [""]
+    lines.append(f"{'File':<{width}}  Holds")
+    for name in files:
+        lines.append(f"{name:<{width}}  {abouts[name]}")
+    lines += ["", f"{'File':<{width}}  {'Bytes':>11}  Origin"]
+    for name in files:
+        size = (args.folder / name).stat().st_size
+        lines.append(f"{name:<{width}}  {size:>11}  {origin(origins[name])}")
     (args.folder / "MANIFEST").write_text("\n".join(lines) + "\n")
 
 
