@@ -165,3 +165,92 @@ In the clean clone of ``clean_signoff`` (``runs/signoff_m2.rst``), the hand-off 
 failed, since the target did not build the SPEF files that the folders take; c4077e4 makes it build them. With
 the two SPEF files built, ``make handoff-pll handoff-part handoff-top`` wrote all three folders in full and their
 tests passed. The partition's abstract in its folder now carries the partition's via cuts near its edge.
+
+Reports beside the views (f3133c7)
+----------------------------------
+
+Each level's folder now holds its budgets, the drop of each rail with a map, and at the top the flat timing of
+every session of ``make checks``. The budgets come from ``scripts/handoff_budgets.py``, which reads the port
+budgets from the folder's own SDC files, the partition's derivation from the comments of
+``constraints/sgm_part/interface.sdc``, the insertion shares from the plan and the measured figures from
+``build/checks``. ``scripts/handoff_ir.py`` reads the sign-off run's voltage files and writes a short report and
+a PNG with one panel a rail. The timing files are the check's ``setup.rpt`` and ``hold.rpt`` behind the session's
+new ``inputs.rpt`` (constraints, netlists, each SPEF with its ``-path``, and the partitions' places from the top's
+DEF), and ``summary.rpt`` adds the endpoint counts. Every MANIFEST now opens with what each file holds, with its
+mode and corner. ``make budgets-doc`` writes the same tables to ``doc/budgets.inc``. The folders were written
+from the work tree before these scripts were committed, so their MANIFESTs name fdf6c2b and fd6e1b2 with
+``-dirty``.
+
+The layout is that of ``clean_signoff2`` (375b260). Its sign-off reports name no run or commit, and every input
+that they hash matches the build, except the top's GDS, which was streamed again with a new header date. The
+checkout was newer than the build, so make took every layout for stale. No layout source changed between 375b260
+and fdf6c2b, so the layout files were marked current with ``make -t`` (the partition's and the top's stages, and
+``views/sgm_pll.lef``), and ``make checks`` was run again so that its sessions are newer than the touched SPEF
+files.
+
+.. list-table:: Commands (4 threads, beside a sign-off of the top)
+   :header-rows: 1
+
+   * - Command
+     - Time
+     - Result
+   * - ``make checks THREADS=4``
+     - 3 min 0 s, and 2 min 52 s after ``make -t``
+     - every check passed, with the figures of ``clean_signoff``
+   * - ``make handoff THREADS=4``
+     - 2 min 23 s
+     - all three folders, 16, 29 and 7 files with the MANIFESTs
+   * - ``make budgets-doc``
+     - 8 s after the folders
+     - ``doc/budgets.inc``
+
+.. list-table:: Flat timing summaries (ps; endpoints timed for setup and for hold, none failing)
+   :header-rows: 1
+
+   * - Session
+     - Setup WNS
+     - Hold WNS
+     - Endpoints
+     - Timed
+   * - func-ss
+     - 61.3
+     - 26.8
+     - 110,791
+     - 110,760 and 110,745
+   * - func-ff
+     - 289.7
+     - 12.9
+     - 110,791
+     - 110,760 and 110,745
+   * - shift-ss
+     - 599.8
+     - 32.7
+     - 110,789
+     - 110,354 and 110,341
+   * - shift-ff
+     - 789.1
+     - 12.9
+     - 110,789
+     - 110,354 and 110,341
+
+Every TNS is 0. The partition budgets hold in all four placements, with the least slack across an edge at
+244.9 ps for setup into ``u_part_sw`` (func-ss) and 62.3 ps for hold into ``u_part_se`` (shift-ff). The drop
+reports give the judged figures again from the voltage files: 6.69 mV on ``VDD`` and 3.24 mV on ``VSS`` in the
+partition, and 9.49 mV at ``u_part_sw``, 12.72 mV at ``u_part_se`` and 3.79 mV at the PLL at the top.
+
+Each step was seen to stop on a missing input: ``make -n handoff CHECKS_BUILD=/tmp/nochecks`` and the same with
+the top's sign-off report pointed at a missing file stopped on make's missing target, the drop script stopped on a sign-off folder
+without ``ir/``, and a timing file stopped on a session older than the top's netlist.
+
+Not done
+--------
+
+* ``make -n signoff`` is no dry run. Its recipe is one shell line that calls make, so make runs it, and it
+  started the partition's whole sign-off into ``build/signoff/sgm_part``. That run was stopped after 30 minutes,
+  and the folder no longer holds the run of ``clean_signoff2``, so the hand-off stops on the missing report until
+  the partition is signed off again. The folders written before were not touched.
+* Since 92cef03 the GDS stream script is newer than both GDS files, and since ed6e3cb the top's feed points are
+  no longer those of its sign-off run. The hand-off refuses both levels until they are built and signed off
+  again, and the drop script refuses the top's report until then.
+* The flat timing check runs the slow and fast corners only, so the timing folder has no typical corner.
+* The hand-off's own run of ``make signoff`` with ``SIGNOFF_RUN`` set by the target has not been made.
