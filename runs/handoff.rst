@@ -199,7 +199,7 @@ files.
      - every check passed, with the figures of ``clean_signoff``
    * - ``make handoff THREADS=4``
      - 2 min 23 s
-     - all three folders, 16, 29 and 7 files with the MANIFESTs
+     - all three folders, 17, 29 and 7 files with the MANIFESTs
    * - ``make budgets-doc``
      - 8 s after the folders
      - ``doc/budgets.inc``
