@@ -183,7 +183,7 @@ $(PLL_HANDOFF)/MANIFEST: $(PLL_FILES) scripts/handoff_manifest.py
 # They are read from make checks and the two sign-off runs, which the hand-off never runs: a report that
 # is missing stops it, and so does a flat timing session older than the layout files that it read.
 # SIGNOFF_RUN names the run of the layout in build/, and make signoff names its own.
-SIGNOFF_RUN  ?= clean_signoff2 (375b260)
+SIGNOFF_RUN  ?= build/ at $(shell git rev-parse --short HEAD)
 FLAT_INPUTS  := $(foreach session,$(FLAT_NAMES),$(FLAT_DIR)/$(session)/inputs.rpt $(FLAT_DIR)/$(session)/summary.rpt)
 
 budget_args = --part $(PART) --top $(TOP) --part-sdc $(filter %.sdc,$(PART_FILES)) --top-sdc $(filter %.sdc,$(TOP_FILES)) \
