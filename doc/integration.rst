@@ -112,7 +112,7 @@ Bumps
 
 The drop analysis assumes the bump map below, and the SoC's map must give the block at least this much. A bump
 is modelled as nine feed points along each M9 strap of its rail that passes under its pad, since the pad's vias
-cover the whole overlap. That gives 1,497 feed points on ``VDD`` and 1,558 on ``VSS``
+cover the whole overlap. That gives 1,458 feed points on ``VDD`` and 1,558 on ``VSS``
 (``scripts/bump_sources.py`` writes them into ``signoff/sgm_engine.toml`` from the top's DEF).
 
 .. list-table:: Assumed bumps
@@ -123,8 +123,8 @@ cover the whole overlap. That gives 1,497 feed points on ``VDD`` and 1,558 on ``
      - Centres (um)
      - Pad
    * - ``VDD``
-     - 64
-     - x and y each at 25, 75, ... 375
+     - 62
+     - x and y each at 25, 75, ... 375, except (175, 175) and (225, 175)
      - 16 um square
    * - ``VSS``
      - 64
@@ -141,9 +141,9 @@ Each rail has a 50 um pitch, and the two rails are offset by half a pitch in bot
 ``VDDPLL`` and two ``VSS`` pins on M9 at its north edge. The top carries ``VDDPLL`` north from them on two M9
 straps, and the abstract gives their parts at x = 188.048 to 190.048 um and 218.048 to 220.048 um, from
 y = 161.84 to 176.84 um, as the ``VDDPLL`` pin. The two ``VDDPLL`` pads must overlap these shapes. Centred on
-them, the pads would overlap those of the assumed ``VDD`` bumps at (175, 175) and (225, 175) um, so the SoC's
-map has to place the ``VDDPLL`` pads off centre (for example the east one with its centre at y = 159 um) or move
-those two ``VDD`` bumps. The drop figures below count both ``VDD`` bumps.
+them, the pads would overlap those of two sites of the ``VDD`` grid, at (175, 175) and (225, 175) um, so the
+assumed map leaves those two ``VDD`` bumps out, and the SoC's map must do the same or move them. The drop
+figures below count 62 ``VDD`` bumps.
 
 Power and drop
 ~~~~~~~~~~~~~~
@@ -192,7 +192,7 @@ static analysis with ideal supplies at the feed points above. Currents are the p
      - partition coordinates (46.899, 17.28)
 
 The 339.7 mW of the whole block are the four partitions at 81.7 mW each (55.5 mW of it in their SRAMs), 9.9 mW
-in the spine and the PLL's 3.0 mW, which is the analog team's figure and not a measurement.
+in the spine and the PLL's 3.0 mW, which is the specification's figure for the black box and not a measurement.
 
 The drops of the two levels add on the core rail, so its 3% is shared out as 1% inside a partition and 2% at the
 top (:doc:`plan`, section Power). The ``VDDPLL`` rail's 2% lies wholly at the top. Across both levels ``VDD``
