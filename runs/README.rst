@@ -239,3 +239,45 @@ Overflow is the global router's, and a dash means the stage was not reached.
      - --
      - 0 judged markers (337 of 1,681 windows), no M8.S.8
      - VSS drop 1.82%, VDD 1.36%
+   * - :doc:`release` (``rel_part``)
+     - 0d80e11
+     - ``sgm_part``
+     - whole sign-off with ``--release`` on the working build, SIGNOFF PASS
+     - +113.4
+     - 0
+     - +12.3 (FF)
+     - --
+     - 0 judged markers (68 of 340 windows)
+     - die 163.89 x 196.29 um
+   * - :doc:`release` (``rel_top``)
+     - 0d80e11
+     - ``sgm_engine``
+     - whole sign-off with ``--release`` on the working build, SIGNOFF FAIL on ``levels`` and ``record``
+       (a partition run into the folder that they read)
+     - +70.4
+     - 0
+     - +12.5 (FF)
+     - --
+     - 0 judged markers (337 of 1,681 windows)
+     - die 408.1 x 408.9 um
+   * - :doc:`release` (``ir_bumps``)
+     - ed6e3cb
+     - ``sgm_engine``
+     - drop only, 62 ``VDD`` bumps (1,458 feed points)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - VDD drop 1.3566%, VSS 1.8167%
+   * - :doc:`release` (``release_1_0``)
+     - 534589b
+     - both
+     - release 1.0: ``make signoff`` with ``--release`` from a clean checkout, every step passed; SIGNOFF PASS
+       at both levels (29 and 30 checks)
+     - +70.4
+     - 0
+     - +12.5 (FF)
+     - --
+     - 0 judged markers (337 of 1,681 windows)
+     - VSS drop 1.82%, VDD 1.36%

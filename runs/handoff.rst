@@ -249,8 +249,19 @@ Not done
   started the partition's whole sign-off into ``build/signoff/sgm_part``. That run was stopped after 30 minutes,
   and the folder no longer holds the run of ``clean_signoff2``, so the hand-off stops on the missing report until
   the partition is signed off again. The folders written before were not touched.
-* Since 92cef03 the GDS stream script is newer than both GDS files, and since ed6e3cb the top's feed points are
-  no longer those of its sign-off run. The hand-off refuses both levels until they are built and signed off
-  again, and the drop script refuses the top's report until then.
 * The flat timing check runs the slow and fast corners only, so the timing folder has no typical corner.
-* The hand-off's own run of ``make signoff`` with ``SIGNOFF_RUN`` set by the target has not been made.
+
+The two items that stood here before the release run are closed by it: the hand-off refused both levels after
+92cef03 and ed6e3cb until they were built and signed off again, and the target's own ``SIGNOFF_RUN`` had not
+been tried in a whole ``make signoff``.
+
+Release run (``release_1_0``)
+-----------------------------
+
+The hand-off step of release 1.0 (``runs/release.rst``), ``make handoff-pll handoff-part handoff-top
+"SIGNOFF_RUN=make signoff at 534589b"`` in a clean clone of 534589b after both sign-off runs, the checks and the
+gate-level simulations, passed in 1.5 minutes and wrote all three folders in full, each MANIFEST naming commit
+534589b without ``-dirty``: ``sgm_engine`` with its views, six SDC files, budgets, ``ir/`` and ``timing/`` for
+func-ss, func-ff, shift-ss and shift-ff, ``sgm_part`` with its views, six SDC files, budgets and ``ir/``, and
+``sgm_pll``. ``make budgets-doc
+SIGNOFF_RUN="release_1_0 (534589b)"`` then wrote ``doc/budgets.inc`` in 4 s.
