@@ -8,10 +8,10 @@ fabric. All signal ports are on the south edge. The ports and registers are spec
 the sizes and budgets are derived in :doc:`plan`.
 
 Every measured figure below names the run and the commit that produced it. The runs are recorded in ``runs/``.
-The last complete run is ``clean_signoff2`` at 375b260, a ``make signoff`` from a clean checkout in which both
-levels gave SIGNOFF PASS and the checks, the gate-level simulations and the hand-off all passed. Flat timing and
-the clock checks of that run equal those of the ``checks`` run on the top of ce53449, which are quoted here
-under that name.
+The figures are those of release 1.0, run ``release_1_0`` at 534589b: a ``make signoff`` with the sign-off's
+release bars (``--release``) from a clean checkout with an empty build folder, in which both levels gave
+SIGNOFF PASS and the project's checks (``make checks``), the gate-level simulations (``make gate-sims``) and
+the hand-off all passed. Where a figure comes from another run, that run is named.
 
 Outline and pins
 ----------------
@@ -21,7 +21,7 @@ macro of ``SIZE 408.1 BY 408.9`` with its origin at the south-west corner of the
 obstructed over the whole die except a 2 um band along the edge, where the wires are kept as drawn so that a
 router can reach each pin. The SoC therefore routes nothing over the block below the bump layer.
 
-.. list-table:: Instances inside the block (final DEF of 375b260)
+.. list-table:: Instances inside the block (final DEF of ``release_1_0``, 534589b)
    :header-rows: 1
 
    * - Instance
@@ -92,9 +92,9 @@ by about 0.6 um.
 The clock and reset group lies between the two masters, so ``core_clk_out`` leaves the block next to both AXI
 groups that the bridge clocks with it.
 
-The table was read from the abstract that ``make handoff`` wrote at bd618c1 for the top of 978b412. Its 543
-signal pins are identical in name, layer and position to those of the final DEF of 375b260 that
-``clean_signoff2`` signed off, and the M9 straps, which carry the supply pins, are unchanged since 978b412.
+The table was read from the abstract that ``make handoff`` wrote at bd618c1 for the top of 978b412. The final
+DEF of ``release_1_0`` (534589b) places the same 543 signal pins in the same five groups, over the same ranges
+and on the same three layers, and the M9 straps, which carry the supply pins, are unchanged since 978b412.
 
 Supplies
 --------
@@ -151,7 +151,7 @@ Power and drop
 Power is the sign-off's figure for the engine bench's workload run at the typical corner, and the drop is its
 static analysis with ideal supplies at the feed points above. Currents are the powers divided by 0.7 V.
 
-.. list-table:: Supply figures (``clean_signoff2``, 375b260)
+.. list-table:: Supply figures (``release_1_0``, 534589b)
    :header-rows: 1
 
    * - Rail
@@ -163,7 +163,7 @@ static analysis with ideal supplies at the feed points above. Currents are the p
    * - ``VDD`` at the top
      - 336.7 mW
      - 481 mA, about 7.5 mA a bump
-     - 1.36% (9.49 mV)
+     - 1.36% (9.50 mV)
      - 2%
      - in ``u_part_sw`` at (84.105, 98.664)
    * - ``VSS`` at the top
@@ -196,7 +196,7 @@ in the spine and the PLL's 3.0 mW, which is the specification's figure for the b
 
 The drops of the two levels add on the core rail, so its 3% is shared out as 1% inside a partition and 2% at the
 top (:doc:`plan`, section Power). The ``VDDPLL`` rail's 2% lies wholly at the top. Across both levels ``VDD``
-drops 0.955% + 1.356% = 2.311% (``checks``, ce53449, and the same in ``clean_signoff2``) and ``VSS``
+drops 0.955% + 1.357% = 2.312% (``release_1_0``, 534589b, the drop split of ``make checks``) and ``VSS``
 0.46% + 1.82% = 2.28%, both within 3%.
 
 Clocks
@@ -244,7 +244,7 @@ Exported clock and the bridge
 
 ``core_clk`` leaves the block on ``core_clk_out`` through its own buffer chain, outside the balanced tree. It must
 reach the port within 120 ps of the PLL's output at the slow corner. Its latest arrival there is 78.4 ps and its
-earliest 69.8 ps (``checks``, ce53449). The bridge must clock its AXI flops from ``core_clk_out``.
+earliest 69.8 ps (``release_1_0``, 534589b, ``make checks``). The bridge must clock its AXI flops from ``core_clk_out``.
 
 Our tree is balanced to the bridge's edge, which we take as the exported clock's arrival at the port plus the
 bridge's own tree. The functional SDC models it as ``bridge_clk`` and times both AXI ports against it, with the
@@ -264,19 +264,19 @@ tree set by the corner that the session names.
      - 538.4 ps
      - 500.1 to 509.5 ps
      - +114.9 and +135.0 ps
-     - ``checks``, ce53449
+     - ``release_1_0``, 534589b
    * - TT
      - 330 ps
      - not timed flat
      - not timed flat
      - at least +21.3 ps, the top's worst hold at TT
-     - ``clean_signoff2``, 375b260
+     - ``release_1_0``, 534589b
    * - FF
      - 260 ps
-     - ``core_clk_out`` + 260 ps
-     - not recorded
+     - 321.0 ps
+     - 279.8 to 287.4 ps
      - +25.8 and +90.2 ps
-     - ``checks``, ce53449
+     - ``release_1_0``, 534589b
 
 Times are from the PLL's output. Every AXI path has at least the worst setup slack of its flat session, +61.3 ps
 at SS and +289.7 ps at FF. The 460 ps are the slow-corner figure, and the other two assume that the bridge's
@@ -334,7 +334,7 @@ RTL, power-up goes as follows:
    after ``hresetn`` rises is taken.
 #. The PLL locks, and the core leaves reset two or three ``core_clk`` cycles after lock and ``rst_n`` are both
    high, when ``bridge_rst_n`` rises. In the gate-level run, with the PLL model locking 50 reference cycles after
-   PLL_CTRL's reset, that was at 497.25 ns (``gate_sims``, 28cbddd).
+   PLL_CTRL's reset, that was at 497.25 ns (``release_1_0``, 534589b, ``make gate-sims``).
 #. The register side sees STATUS.CORE_RESET fall two to three ``hclk`` cycles later, and a START is accepted
    from then on.
 
@@ -363,7 +363,7 @@ reset by its own means during test if it needs it there. Shift runs at 100 MHz, 
 ``ref_clk`` and ``hclk``. No chain changes clock, so the two need no phase relation (the gate-level run drove them
 in phase).
 
-.. list-table:: Top chains (``gate_sims``, ce53449)
+.. list-table:: Top chains (``release_1_0``, 534589b, ``make gate-sims``)
    :header-rows: 1
 
    * - Chain
@@ -382,7 +382,7 @@ in phase).
      - 239
 
 A load therefore takes 6,580 shift cycles, 65.8 us at 100 MHz. All 52,878 scan flops are on a chain
-(``gate_sims``, 978b412). The six flops outside scan are the two stages of each reset synchronizer
+(``release_1_0``, 534589b). The six flops outside scan are the two stages of each reset synchronizer
 (``u_clock_reset.u_core_reset``, ``u_regs.u_core_reset_flag`` and ``u_regs.u_rst_n_sync``), because the kit's
 set/reset flop has no scan version.
 Every scan flop has only an inverted output, so a chain's polarity at ``scan_out`` depends on its path, and the
@@ -390,8 +390,8 @@ pattern generator has to trace it from the final netlist, as the gate-level run 
 
 The shift mode is timed by ``constraints/sgm_engine/shift.sdc``, with both clocks at 10 ns, ``scan_en`` and
 ``test_mode`` at 1, the scan ports against their budgets and the bus ports cut. The top's sign-off in this mode
-gave +606.7 ps of setup at SS and +12.5 ps of hold at FF (``clean_signoff2``, 375b260), and flat timing of both
-levels +599.8 and +32.7 ps at SS and +789.1 and +12.9 ps at FF (``checks``, ce53449).
+gave +606.7 ps of setup at SS and +12.5 ps of hold at FF, and flat timing of both levels +599.8 and +32.7 ps
+at SS and +789.1 and +12.9 ps at FF (``release_1_0``, 534589b).
 
 Memory
 ------
@@ -440,7 +440,7 @@ Timing views and hand-off files
 
 ``make handoff`` writes one folder for each level and one for the PLL under ``build/handoff``, each with a
 MANIFEST that lists every file with its size, its origin and the commit it was built at. The hand-off step of
-``clean_signoff2`` (375b260) wrote all three folders in full.
+``release_1_0`` (534589b) wrote all three folders in full.
 
 .. list-table:: Hand-off folder of ``sgm_engine``
    :header-rows: 1
@@ -460,9 +460,24 @@ MANIFEST that lists every file with its size, its origin and the commit it was b
      - Parasitics of the top's nets.
    * - ``sgm_engine_func_slow.sdc`` and five more
      - Constraints, one file for each mode (``func``, ``shift``) and corner.
+   * - ``sgm_engine_budgets.txt``
+     - The top's port budgets (AXI against the bridge's clock at each corner, AHB-Lite, scan in shift), the
+       insertion delay shares against the 595 ps cap and the 100 ps skew, the exported clock's 120 ps, the drop
+       split and the macro powers assumed. Section Budgets below holds the same tables.
+   * - ``ir/sgm_engine_ir.txt``, ``ir/sgm_engine_drop.png``
+     - The sign-off's static drop of each rail with its worst place, the split across the two levels, the feed
+       points assumed (the bump pitch and the two ``VDDPLL`` bumps), and a drop map of each rail.
+   * - ``timing/flat-MODE-CORNER/summary.txt``, ``setup.rpt``, ``hold.rpt``
+     - Flat timing of both levels for each mode (``func``, ``shift``) at SS and at FF: the netlists and
+       parasitics read, the partitions' four placements, the worst and total slack and the endpoints timed and
+       failing, and the worst setup and hold paths as plain timing reports.
+   * - ``MANIFEST``
+     - Every file with its size, what it is for, its corner and mode, its origin and the commit it was built at.
 
 The folder of ``sgm_part`` holds the same views of the partition, whose netlist and SPEF a flat analysis of the
-block needs. The folder of ``sgm_pll`` holds its LEF, its three Liberty views and its behavioural model in place
+block needs, with its own budgets (every port group's input and output delays, the clock they refer to, how
+they were derived, and the slack across the partition's edge in all four placements) and its drop report and
+map. It has no ``timing/`` folder, since flat timing is run on the whole block. The folder of ``sgm_pll`` holds its LEF, its three Liberty views and its behavioural model in place
 of a netlist. It has no GDS, SPEF or SDC, since the PLL is a black box here and the top's constraints time its
 pins. The SRAM macros' views come from the kit.
 
@@ -496,9 +511,9 @@ SPEF
 
 ``sgm_engine.spef`` holds the top's nets, and ``sgm_part.spef`` is read once for each partition instance (as
 ``read_spef -path`` does in the project's flat checks). One set of RC rules serves the slow and the fast corner,
-so one file serves every corner. Flat timing with both files passed at SS and FF in both modes (``checks``,
-ce53449). The typical corner was timed only by each level's own sign-off, where the top gave +225.0 ps of setup
-and +21.3 ps of hold (``clean_signoff2``, 375b260).
+so one file serves every corner. Flat timing with both files passed at SS and FF in both modes
+(``release_1_0``, 534589b). The typical corner was timed only by each level's own sign-off, where the top gave +225.0 ps of
+setup and +21.3 ps of hold (``release_1_0``, 534589b).
 
 Budgets
 -------
@@ -512,9 +527,9 @@ Known limits
   typical view with a cell derate of 0.90 early and 1.10 late, twice the 5% of the other cells, in the
   constraints of both levels.
 * The DRC deck ran on 337 of the block's 1,681 windows of 10 um and on 68 of the partition's 340, as the
-  sign-off samples them (``clean_signoff2``, 375b260). The rest of the die has not been checked by it. The same
-  run found 508,880 markers in 15 rules that stock blocks break too and that the sign-off does not judge, and
-  the chip's own DRC will see them.
+  sign-off samples them (``release_1_0``, 534589b). The rest of the die has not been checked by it. The same run found
+  511,028 markers at the top and 29,277 in the partition, in 15 and 11 rules that stock blocks break too and
+  that the sign-off does not judge, and the chip's own DRC will see them.
 * The drop analysis feeds each partition's current into its supply pins at the pins' middle, and the top's M7
   straps over each partition stand 0.47 um either side of that point. The top's 1.36% and 1.82% rest on this
   model of the partitions' current. The drop is static, the power comes from a simulation without cell delays
@@ -524,7 +539,8 @@ Known limits
 * The AXI timing holds only for a bridge whose tree is close to 460, 330 and 260 ps at SS, TT and FF (section
   Exported clock and the bridge).
 * The GDS holds no layout for the PLL and the SRAM macros, and the DRC deck took them as their LEF pins.
-* The release bars of the sign-off have not been applied to either level.
+* Flat timing of both levels (and so the hand-off's ``timing/`` folder) covers SS and FF only. TT was timed by
+  each level's own sign-off, the top's with the partitions as their Liberty views.
 * The partition's drop of 0.96% is close to its 1% share, and its global route is let through with up to four
   gcell edges over the router's reserve, beside the vector store.
 * The partition's flow reads its constraints before any parasitics, so its port budgets' reference pins are
