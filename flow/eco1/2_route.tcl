@@ -1,0 +1,72 @@
+# ECO 1 route of the changed nets alone, in a session of its own read from the edit's DEF
+#
+# The router moves neighbouring wires and clock trunks even when they are fixed, so every other
+# net is made special here, its wiring copied shape by shape into special wires, which the router
+# only avoids. The routed changed nets are then spliced into the edit's DEF by scripts/eco_splice.py.
+
+source flow/top/settings.tcl
+source flow/top/route_settings.tcl
+
+foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(BLOCK_LEFS)] {
+    read_lef $lef
+}
+read_def $::env(IN_DEF)
+
+set block [ord::get_db_block]
+set changed_file [open $::env(BUILD_DIR)/changed_nets.txt]
+set changed [split [string trim [read $changed_file]] \n]
+close $changed_file
+foreach name $changed {
+    if {[$block findNet $name] eq "NULL"} {
+        error "ECO route: no net $name"
+    }
+}
+
+# Held nets
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+set held 0
+set held_shapes 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [lsearch -exact $changed [$net getName]] >= 0} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set special [odb::dbSWire_create $net ROUTED]
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                lassign [$shape getViaXY] x y
+                odb::dbSBox_create $special $via $x $y NONE
+            } else {
+                set box [$shape getBox]
+                odb::dbSBox_create $special [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+            }
+            incr held_shapes
+        }
+        odb::dbWire_destroy $wire
+    }
+    $net setSpecial
+    incr held
+}
+puts "ECO route: $held nets held as special wiring, $held_shapes shapes"
+
+# Route
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+global_route -verbose
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+    -output_drc $::env(BUILD_DIR)/reports/2_route.drc.rpt -droute_time_limit $route_time_limit -verbose 1
+
+foreach name $changed {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL"} {
+        error "ECO route: $name was not routed"
+    }
+    puts [format "ECO route: %s %.3f um" $name [expr {double([$wire getLength]) / [$block getDbUnitsPerMicron]}]]
+}
+write_def $::env(OUT_DEF)
