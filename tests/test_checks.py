@@ -433,3 +433,48 @@ def test_drop_split_missing_report(figures):
     code, text = drop_split(figures)
     assert code == 1
     assert "top_signoff.json is missing" in text
+
+
+# ECO wiring
+
+ECO_CASES = {"start": "eco_start.def", "final": "eco_final.def", "nets": "eco_nets.txt"}
+
+
+def eco_wiring(tmp_path, final=None):
+    final = final or os.path.join(CASES, ECO_CASES["final"])
+    return run("check_eco_wiring.py", "--start", os.path.join(CASES, ECO_CASES["start"]), "--final", final,
+               "--changed", os.path.join(CASES, ECO_CASES["nets"]), "--hold", "clk",
+               "--report", tmp_path / "wiring.txt")
+
+
+def test_eco_wiring_passes(tmp_path):
+    code, output = eco_wiring(tmp_path)
+    assert code == 0, output
+    assert "rerouted: 2 (out, reset)" in output
+    assert "clock nets: 1 at the start, 1 with their wiring unchanged" in output
+
+
+@pytest.mark.parametrize("old, new, says", [
+    ("( 100 100 ) ( 900 * )\n      NEW M2 ( 900 100 ) VIA12 ;\n    - out ( PIN out ) ( gate",
+     "( 100 120 ) ( 900 * )\n      NEW M2 ( 900 120 ) VIA12 ;\n    - out ( PIN out ) ( gate", "clock net clk was rerouted"),
+    ("( 300 300 ) ( 600 * )", "( 300 300 ) ( 640 * )", "net data was rerouted"),
+    ("( flop QN ) ( buffer A )", "( flop QN ) ( gate A )", "net data connects other pins"),
+    ("FOLLOWPIN ( 0 0 ) ( 10000 0 )", "FOLLOWPIN ( 0 0 ) ( 9000 0 )", "special net VDD differs"),
+    ("    - gate_in ( buffer Y )", "    - stray ( buffer Y )", "net stray is new but not one of the ECO's nets"),
+])
+def test_eco_wiring_fails(tmp_path, old, new, says):
+    final = tmp_path / "final.def"
+    shutil.copy(os.path.join(CASES, ECO_CASES["final"]), final)
+    edit(final, old, new)
+    code, output = eco_wiring(tmp_path, final)
+    assert code == 1, output
+    assert f"FAIL: {says}" in output
+
+
+def test_eco_wiring_refuses_a_broken_def(tmp_path):
+    final = tmp_path / "final.def"
+    shutil.copy(os.path.join(CASES, ECO_CASES["final"]), final)
+    edit(final, "END NETS", "")
+    code, output = eco_wiring(tmp_path, final)
+    assert code != 0
+    assert "no end" in output or "no NETS section" in output
