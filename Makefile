@@ -10,6 +10,14 @@ PART_BUILD  := build/part
 TOP_BUILD   := build/top
 PYTHON      ?= python3
 
+# The top as released, which make signoff signs off and the checks, the gate-level simulations and
+# the hand-off read: ECO 1 on the routed 1.0 top (release 1.1). TOP_RELEASE names its sign-off
+# configuration, and TOP_RELEASE=sgm_engine points all of them back at the 1.0 top.
+TOP_RELEASE               ?= $(TOP)_eco1
+release_final_$(TOP)      := $(TOP_BUILD)/final
+release_final_$(TOP)_eco1 := build/eco1/final
+TOP_RELEASE_FINAL         ?= $(release_final_$(TOP_RELEASE))
+
 THREADS     ?= 4
 
 # Kit: every threshold flavour at a corner (SS, TT or FF), and the macros
@@ -51,7 +59,7 @@ TOP_SOURCES := $(RTL_COMMON) $(RTL_SPINE) $(wildcard rtl/part/$(PART).sv) $(if $
 TOP_SDC     := constraints/$(TOP)/func.sdc
 
 .PHONY: all synth synth-part synth-top floorplan scan pdn place-global place-detail cts views \
-        part equivalence-part early-part early-top check-floorplan lint-signoff lint-part lint-top test-model sim-part ci ci-part clean-part
+        part equivalence-part early-part early-top check-floorplan lint-signoff lint-part lint-top lint-eco1 test-model sim-part ci ci-part clean-part
 
 all: part
 
@@ -214,13 +222,15 @@ early-part: $(PART_BUILD)/5_scan_stitch.odb
 early-top: $(TOP_BUILD)/synth/$(TOP).v
 	signoff run signoff/$(TOP).toml --early $(or $(TOP_PLACED_DEF),$(TOP_BUILD)/synth/$(TOP).v) -j $(THREADS)
 
-lint-signoff: lint-part lint-top
+lint-signoff: lint-part lint-top lint-eco1
 # The benches pass, so their mutants run too; each run has a folder of its own, since runs side
 # by side must not empty each other's.
 lint-part:
 	signoff run signoff/$(PART).toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/$(PART).source
 lint-top:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/$(TOP).source
+lint-eco1: eco1-sources
+	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/$(TOP)_eco1.source
 
 test-model:
 	$(PYTHON) -m pytest -q tests
@@ -230,8 +240,9 @@ sim-part:
 	mkdir -p $(PART_BUILD)/sim
 	$(call simulate,sgm_part_tb,$(RTL_PART) $(wildcard models/fakeram*.v) tb/sgm_part_tb.sv,+test=workload +period_ns=1.0,$(PART_BUILD)/sim/workload.log)
 
-# CI: sign-off's source checks, the model, the partition through global placement with its
-# checks, equivalence of that netlist, and the early sign-off of both levels
+# CI: sign-off's source checks of both levels and of ECO 1's patched sources, the model, the
+# partition through global placement with its checks, equivalence of that netlist, and the early
+# sign-off of both levels
 ci-part: place-global check-floorplan equivalence-part early-part
 
 ci: lint-signoff test-model ci-part early-top

@@ -6,9 +6,9 @@ CHECKS_MK := 1
 CHECKS_BUILD        ?= build/checks
 
 # Inputs
-CHECK_TOP_NETLIST   ?= $(TOP_BUILD)/final/$(TOP).v
-CHECK_TOP_SPEF      ?= $(TOP_BUILD)/final/$(TOP).spef
-CHECK_TOP_DEF       ?= $(TOP_BUILD)/final/$(TOP).def
+CHECK_TOP_NETLIST   ?= $(TOP_RELEASE_FINAL)/$(TOP).v
+CHECK_TOP_SPEF      ?= $(TOP_RELEASE_FINAL)/$(TOP).spef
+CHECK_TOP_DEF       ?= $(TOP_RELEASE_FINAL)/$(TOP).def
 CHECK_PART_NETLIST  ?= $(PART_BUILD)/final/$(PART).v
 CHECK_PART_SPEF     ?= $(PART_BUILD)/final/$(PART).spef
 CHECK_PART_DEF      ?= $(PART_BUILD)/final/$(PART).def
@@ -18,7 +18,7 @@ CHECK_PLL_LEF       ?= views/sgm_pll.lef
 CHECK_PLL_LIB_ss    ?= views/sgm_pll_slow.lib
 CHECK_PLL_LIB_ff    ?= views/sgm_pll_fast.lib
 CHECK_PART_SIGNOFF  ?= build/signoff/$(PART)/report.json
-CHECK_TOP_SIGNOFF   ?= build/signoff/$(TOP)/report.json
+CHECK_TOP_SIGNOFF   ?= build/signoff/$(TOP_RELEASE)/report.json
 CHECK_PARTS         ?= u_part_nw u_part_sw u_part_ne u_part_se
 CHECK_MODES         ?= func shift
 CHECK_CORNERS       ?= ss ff
@@ -28,6 +28,15 @@ CHECK_LIBS_ff        = $(FAST_LIBS) $(MACRO_LIBS) $(CHECK_PLL_LIB_ff)
 # The functional SDC scales the bridge's tree by the corner that sign-off names, so the sessions name it too.
 CHECK_ROLE_ss       := slow
 CHECK_ROLE_ff       := fast
+
+# Constraints of a mode at the top: the 1.0 file, then the release's own additions. The flows read
+# one file, so where a release adds to a mode the two are joined into one under $(CHECKS_BUILD).
+top_mode_sdcs = constraints/$(TOP)/$(1).sdc $(if $(filter-out $(TOP),$(TOP_RELEASE)),$(wildcard constraints/$(TOP_RELEASE)/$(1).sdc))
+top_mode_sdc  = $(strip $(if $(word 2,$(call top_mode_sdcs,$(1))),$(CHECKS_BUILD)/constraints/$(TOP_RELEASE)_$(1).sdc,$(call top_mode_sdcs,$(1))))
+
+$(CHECKS_BUILD)/constraints/$(TOP_RELEASE)_%.sdc: constraints/$(TOP)/%.sdc constraints/$(TOP_RELEASE)/%.sdc
+	mkdir -p $(@D)
+	cat $^ > $@
 
 # Targets of the requirements and the plan
 INSERTION_LIMIT_PS  := 595
@@ -54,11 +63,11 @@ checks: check-flat-timing check-insertion check-partition-floorplan check-slvt c
 
 # One session for each mode and corner, with one corner's Liberty loaded
 flat-sessions: $(FLAT_SESSIONS)
-$(FLAT_SESSIONS): flat-%:
+$(FLAT_SESSIONS): flat-%: $(foreach mode,$(CHECK_MODES),$(call top_mode_sdc,$(mode)))
 	rm -rf $(FLAT_DIR)/$* && mkdir -p $(FLAT_DIR)
 	DESIGN=$(TOP) PART=$(PART) TOP_NETLIST=$(CHECK_TOP_NETLIST) TOP_SPEF=$(CHECK_TOP_SPEF) \
 	PART_NETLIST=$(CHECK_PART_NETLIST) PART_SPEF=$(CHECK_PART_SPEF) \
-	SDC_FILE=constraints/$(TOP)/$(firstword $(subst -, ,$*)).sdc \
+	SDC_FILE=$(call top_mode_sdc,$(firstword $(subst -, ,$*))) \
 	CHECK_LIBS="$(CHECK_LIBS_$(lastword $(subst -, ,$*)))" SIGNOFF_ROLE=$(CHECK_ROLE_$(lastword $(subst -, ,$*))) \
 	CHECK_DIR=$(FLAT_DIR)/$* \
 	CHECK_CLOCK=core_clk CHECK_EXPORTED_PORT=core_clk_out CHECK_PART_CLOCK_PIN=clk CHECK_SRAMS="$(MACROS)" \

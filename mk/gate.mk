@@ -13,8 +13,9 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 include tools/sim.mk
 
 GATE_BUILD        ?= build/gate
+TOP_RELEASE_FINAL ?= build/eco1/final
 GATE_PART_NETLIST ?= build/part/final/sgm_part.v
-GATE_TOP_NETLIST  ?= build/top/final/sgm_engine.v
+GATE_TOP_NETLIST  ?= $(TOP_RELEASE_FINAL)/sgm_engine.v
 GATE_XCHECK_ARGS  ?=
 
 # The kit has Verilog models of its regular threshold cells only, so the other flavours get shims.

@@ -14,6 +14,12 @@ PLL_HANDOFF   := $(HANDOFF)/$(PLL)
 VIEW_CORNERS  := slow typical fast
 MODES         := func shift
 
+# Sign-off configuration and run of each level, at the top those of its release
+level_config_$(PART)  = signoff/$(PART).toml
+level_config_$(TOP)   = signoff/$(TOP_RELEASE).toml
+level_signoff_$(PART) = $(patsubst %/,%,$(dir $(CHECK_PART_SIGNOFF)))
+level_signoff_$(TOP)  = $(patsubst %/,%,$(dir $(CHECK_TOP_SIGNOFF)))
+
 # Libraries of one corner (slow, typical or fast): the cells, the SRAMs, and at the top the
 # partition's and the PLL's views of that corner
 part_corner_libs = $(call corner_libs,$(VIEW_CORNER_$(1))) $(MACRO_LIBS)
@@ -46,6 +52,10 @@ corner_words_typical := typical corner (TT)
 corner_words_fast    := fast corner (FF)
 corner_words_ss      := slow corner (SS)
 corner_words_ff      := fast corner (FF)
+release_note_$(TOP)      := The top is that of release 1.0, signed off under signoff/$(TOP).toml.
+release_note_$(TOP)_eco1 := The top is that of release 1.1, the routed top of release 1.0 with ECO 1. The ECO drives \
+  bridge_rst_n through one AND gate of rst_n and the core's reset, so that the port follows rst_n in test mode. The \
+  top is signed off under signoff/$(TOP)_eco1.toml.
 HANDOFF_NOTE := Names give the mode and the corner: func is the functional mode (core_clk at 1 GHz) and shift \
   the scan shift mode (core_clk and hclk at 100 MHz); slow, typical and fast are the kit's SS, TT and FF libraries, \
   which the flat timing sessions name ss and ff.
@@ -55,18 +65,22 @@ HANDOFF_NOTE := Names give the mode and the corner: func is the functional mode 
 handoff: handoff-part handoff-pll handoff-top
 
 # The hand-off takes each level's layout as it stands and never rebuilds it: a folder is refused
-# while that layout is older than its sources (make finish views, top-finish or signoff first).
+# while that layout is older than its sources (make finish views, eco1-finish or signoff first).
 handoff_level_part  := $(PART)
 handoff_level_top   := $(TOP)
 handoff_level_pll   := $(PLL)
 handoff_layout_part := $(addprefix $(PART_FINAL)/$(PART),.odb .gds .v .spef) $(PART_VIEWS)/$(PART).lef \
                        $(VIEW_CORNERS:%=$(PART_VIEWS)/$(PART)_%.lib)
-handoff_layout_top  := $(addprefix $(TOP_FINAL)/$(TOP),.odb .gds .v .spef)
+handoff_layout_top  := $(addprefix $(TOP_RELEASE_FINAL)/$(TOP),.odb .gds .v .spef)
 handoff_layout_pll  := views/$(PLL).lef $(VIEW_CORNERS:%=views/$(PLL)_%.lib)
 
+# Lines that name $(MAKE) run even under make -n, so they hold nothing but make itself.
 handoff-part handoff-top handoff-pll: handoff-%:
-	@$(MAKE) -q $(handoff_layout_$*) || { echo "handoff-$*: $(handoff_layout_$*) must be built first"; exit 1; }
+	@$(MAKE) -q $(handoff_layout_$*) || $(MAKE) handoff-refused-$*
 	$(MAKE) $(HANDOFF)/$(handoff_level_$*)/MANIFEST
+
+handoff-refused-%:
+	@echo "handoff-$*: $(handoff_layout_$*) must be built first"; exit 1
 
 # Partition
 # Layout, netlist and parasitics of the final database, and the views that the top was built with
@@ -104,30 +118,32 @@ $(PART_HANDOFF)/MANIFEST: $(PART_FILES) $(PART_REPORTS) scripts/handoff_manifest
 	    "write_sdc of constraints/$(PART)/$(call sdc_mode,$(stem)).sdc at the $(call sdc_corner,$(stem)) corner")
 
 # Top
-$(addprefix $(TOP_HANDOFF)/$(TOP),.gds .v .spef): $(TOP_HANDOFF)/%: $(TOP_FINAL)/%
+# The release's layout (TOP_RELEASE_FINAL) and constraints
+$(addprefix $(TOP_HANDOFF)/$(TOP),.gds .v .spef): $(TOP_HANDOFF)/%: $(TOP_RELEASE_FINAL)/%
 	mkdir -p $(@D)
 	cp $< $@
 
-$(TOP_HANDOFF)/$(TOP).lef: $(TOP_FINAL)/$(TOP).odb flow/handoff/abstract.tcl
+$(TOP_HANDOFF)/$(TOP).lef: $(TOP_RELEASE_FINAL)/$(TOP).odb flow/handoff/abstract.tcl
 	mkdir -p $(@D) $(HANDOFF_LOGS)
 	IN_DB=$< OUT_LEF=$@ $(call layout,flow/handoff/abstract.tcl,$(HANDOFF_LOGS)/$(TOP)_lef.log)
 
-$(TOP_HANDOFF)/$(TOP)_%.lib: $(TOP_FINAL)/$(TOP).odb $(TOP_FINAL)/$(TOP).spef $(PART_VIEWS)/$(PART)_%.lib \
-                             views/$(PLL)_%.lib flow/handoff/timing_model.tcl
+$(TOP_HANDOFF)/$(TOP)_%.lib: $(TOP_RELEASE_FINAL)/$(TOP).odb $(TOP_RELEASE_FINAL)/$(TOP).spef $(PART_VIEWS)/$(PART)_%.lib \
+                             views/$(PLL)_%.lib $(call top_mode_sdc,func) flow/handoff/timing_model.tcl
 	mkdir -p $(@D) $(HANDOFF_LOGS)
-	VIEW=$* DESIGN=$(TOP) VIEW_LIBS="$(call top_corner_libs,$*)" SIGNOFF_ROLE=$* IN_DB=$< SPEF_FILE=$(TOP_FINAL)/$(TOP).spef \
-	SDC_FILE=$(TOP_SDC) OUT_LIB=$@ READ_SDC=$(HANDOFF_LOGS)/$(TOP)_$*_read.sdc \
+	VIEW=$* DESIGN=$(TOP) VIEW_LIBS="$(call top_corner_libs,$*)" SIGNOFF_ROLE=$* IN_DB=$< SPEF_FILE=$(TOP_RELEASE_FINAL)/$(TOP).spef \
+	SDC_FILE=$(call top_mode_sdc,func) OUT_LIB=$@ READ_SDC=$(HANDOFF_LOGS)/$(TOP)_$*_read.sdc \
 	  $(call layout,flow/handoff/timing_model.tcl,$(HANDOFF_LOGS)/$(TOP)_$*_lib.log)
 
-$(TOP_HANDOFF)/$(TOP)_%.sdc: $(TOP_FINAL)/$(TOP).odb $(TOP_FINAL)/$(TOP).spef flow/handoff/sdc.tcl \
-                             $(VIEW_CORNERS:%=$(PART_VIEWS)/$(PART)_%.lib)
+$(TOP_HANDOFF)/$(TOP)_%.sdc: $(TOP_RELEASE_FINAL)/$(TOP).odb $(TOP_RELEASE_FINAL)/$(TOP).spef flow/handoff/sdc.tcl \
+                             $(VIEW_CORNERS:%=$(PART_VIEWS)/$(PART)_%.lib) $(foreach mode,$(MODES),$(call top_mode_sdc,$(mode)))
 	mkdir -p $(@D) $(HANDOFF_LOGS)
 	VIEW_LIBS="$(call top_corner_libs,$(call sdc_corner,$*))" SIGNOFF_ROLE=$(call sdc_corner,$*) \
-	IN_DB=$< SPEF_FILE=$(TOP_FINAL)/$(TOP).spef SDC_FILE=constraints/$(TOP)/$(call sdc_mode,$*).sdc OUT_SDC=$@ \
+	IN_DB=$< SPEF_FILE=$(TOP_RELEASE_FINAL)/$(TOP).spef SDC_FILE=$(call top_mode_sdc,$(call sdc_mode,$*)) OUT_SDC=$@ \
 	  $(call layout,flow/handoff/sdc.tcl,$(HANDOFF_LOGS)/$(TOP)_$*_sdc.log)
 
 $(TOP_HANDOFF)/MANIFEST: $(TOP_FILES) $(TOP_REPORTS) scripts/handoff_manifest.py
-	$(PYTHON) scripts/handoff_manifest.py $(@D) --title "$(TOP) hand-off views" --note "$(HANDOFF_NOTE)" \
+	$(PYTHON) scripts/handoff_manifest.py $(@D) --title "$(TOP) hand-off views" --note "$(release_note_$(TOP_RELEASE))" \
+	  --note "$(HANDOFF_NOTE)" \
 	  --about $(TOP).gds "layout of the engine, every layer, with the partitions merged in and the SRAMs and the PLL as empty cells" \
 	  --about $(TOP).lef "abstract of the engine for the SoC: pins, with the wires within 2 um of the edge as drawn" \
 	  --about $(TOP).v "netlist of the routed top, with the partitions and the PLL as instances" \
@@ -139,12 +155,12 @@ $(TOP_HANDOFF)/MANIFEST: $(TOP_FILES) $(TOP_REPORTS) scripts/handoff_manifest.py
 	  $(call report_about,$(TOP)) \
 	  $(call report_origins,$(TOP)) \
 	  $(foreach session,$(FLAT_NAMES),$(call timing_manifest,$(session),$(firstword $(subst -, ,$(session))),$(lastword $(subst -, ,$(session))))) \
-	  $(foreach suffix,.gds .v .spef,--origin $(TOP)$(suffix) $(TOP_FINAL)/$(TOP)$(suffix)) \
-	  --origin $(TOP).lef "write_abstract_lef of $(TOP_FINAL)/$(TOP).odb, by flow/handoff/abstract.tcl" \
+	  $(foreach suffix,.gds .v .spef,--origin $(TOP)$(suffix) $(TOP_RELEASE_FINAL)/$(TOP)$(suffix)) \
+	  --origin $(TOP).lef "write_abstract_lef of $(TOP_RELEASE_FINAL)/$(TOP).odb, by flow/handoff/abstract.tcl" \
 	  $(foreach corner,$(VIEW_CORNERS),--origin $(TOP)_$(corner).lib \
-	    "write_timing_model of $(TOP_FINAL)/$(TOP).odb, by flow/handoff/timing_model.tcl in a session of its own") \
+	    "write_timing_model of $(TOP_RELEASE_FINAL)/$(TOP).odb, by flow/handoff/timing_model.tcl in a session of its own") \
 	  $(foreach stem,$(MODE_CORNERS),--origin $(TOP)_$(stem).sdc \
-	    "write_sdc of constraints/$(TOP)/$(call sdc_mode,$(stem)).sdc at the $(call sdc_corner,$(stem)) corner")
+	    "write_sdc of $(subst $(space), and ,$(strip $(call top_mode_sdcs,$(call sdc_mode,$(stem))))) at the $(call sdc_corner,$(stem)) corner")
 
 # PLL
 # A black box: its views as the top read them, and its simulation model in place of a netlist
@@ -189,7 +205,7 @@ FLAT_INPUTS  := $(foreach session,$(FLAT_NAMES),$(FLAT_DIR)/$(session)/inputs.rp
 budget_args = --part $(PART) --top $(TOP) --part-sdc $(filter %.sdc,$(PART_FILES)) --top-sdc $(filter %.sdc,$(TOP_FILES)) \
   --part-lef $(PART_HANDOFF)/$(PART).lef --top-lef $(TOP_HANDOFF)/$(TOP).lef \
   --part-constraints constraints/$(PART)/interface.sdc --part-def $(CHECK_PART_DEF) --top-def $(CHECK_TOP_DEF) \
-  --part-config signoff/$(PART).toml --top-config signoff/$(TOP).toml \
+  --part-config $(level_config_$(PART)) --top-config $(level_config_$(TOP)) \
   --part-signoff $(CHECK_PART_SIGNOFF) --top-signoff $(CHECK_TOP_SIGNOFF) \
   --sessions $(FLAT_DIR) --modes $(CHECK_MODES) --corners $(CHECK_CORNERS) --parts $(CHECK_PARTS) \
   --insertion $(CHECKS_BUILD)/insertion.txt --insertion-session $(firstword $(FLAT_NAMES)) \
@@ -202,7 +218,7 @@ $(PART_HANDOFF)/$(PART)_budgets.txt: $(filter %.sdc %.lef,$(PART_FILES)) constra
 
 $(TOP_HANDOFF)/$(TOP)_budgets.txt: $(filter %.sdc %.lef,$(TOP_FILES)) $(CHECK_PART_SIGNOFF) $(CHECK_TOP_SIGNOFF) \
                                    $(CHECKS_BUILD)/insertion.txt $(CHECKS_BUILD)/ir_split.txt doc/plan.rst \
-                                   signoff/$(PART).toml signoff/$(TOP).toml scripts/handoff_budgets.py
+                                   $(level_config_$(PART)) $(level_config_$(TOP)) scripts/handoff_budgets.py
 	$(PYTHON) scripts/handoff_budgets.py $(budget_args) --top-out $@
 
 # The budget tables of the integration notes, from the current build
@@ -210,15 +226,15 @@ budgets-doc: handoff-part handoff-top
 	$(PYTHON) scripts/handoff_budgets.py $(budget_args) --doc doc/budgets.inc
 
 # Drop of each rail from the sign-off run's voltage files, and a map of it
-ir_args = --level $(1) --signoff $(patsubst %/,%,$(dir $(2))) --config signoff/$(1).toml --def $(3) \
+ir_args = --level $(1) --signoff $(patsubst %/,%,$(dir $(2))) --config $(level_config_$(1)) --def $(3) \
   --ir-split $(CHECKS_BUILD)/ir_split.txt --run "$(SIGNOFF_RUN)" --out $(HANDOFF)/$(1)/ir
 
 $(addprefix $(PART_HANDOFF)/ir/$(PART),_ir.txt _drop.png) &: $(CHECK_PART_SIGNOFF) $(CHECKS_BUILD)/ir_split.txt \
-                                                             signoff/$(PART).toml scripts/handoff_ir.py
+                                                             $(level_config_$(PART)) scripts/handoff_ir.py
 	$(PYTHON) scripts/handoff_ir.py $(call ir_args,$(PART),$(CHECK_PART_SIGNOFF),$(CHECK_PART_DEF)) --lef $(MACRO_LEFS)
 
 $(addprefix $(TOP_HANDOFF)/ir/$(TOP),_ir.txt _drop.png) &: $(CHECK_TOP_SIGNOFF) $(CHECKS_BUILD)/ir_split.txt \
-                                                           signoff/$(TOP).toml scripts/handoff_ir.py
+                                                           $(level_config_$(TOP)) scripts/handoff_ir.py
 	$(PYTHON) scripts/handoff_ir.py $(call ir_args,$(TOP),$(CHECK_TOP_SIGNOFF),$(CHECK_TOP_DEF)) \
 	  --lef $(MACRO_LEFS) $(PART_VIEWS)/$(PART).lef views/$(PLL).lef
 
@@ -252,9 +268,11 @@ $(mode_words_func) with the power of the typical corner" \
   --about ir/$(1)_drop.png "drop map of each rail"
 report_origins = --origin $(1)_budgets.txt "scripts/handoff_budgets.py, from this folder's SDC files and abstract, \
 $(if $(filter $(PART),$(1)),constraints/$(PART)/interface.sdc and $(FLAT_DIR)/*/boundary_*.rpt,$(CHECKS_BUILD)/insertion.txt, \
-$(CHECKS_BUILD)/ir_split.txt, doc/plan.rst and signoff/*.toml) of run $(SIGNOFF_RUN)" \
+$(CHECKS_BUILD)/ir_split.txt, doc/plan.rst, $(level_config_$(PART)), $(level_config_$(TOP)), $(CHECK_PART_SIGNOFF) \
+and $(CHECK_TOP_SIGNOFF)) of run $(SIGNOFF_RUN)" \
   $(foreach file,ir/$(1)_ir.txt ir/$(1)_drop.png,--origin $(file) "scripts/handoff_ir.py, from \
-build/signoff/$(1)/report.json and build/signoff/$(1)/ir/*.voltage.csv of run $(SIGNOFF_RUN), and $(CHECKS_BUILD)/ir_split.txt")
+$(level_signoff_$(1))/report.json and $(level_signoff_$(1))/ir/*.voltage.csv of run $(SIGNOFF_RUN), and \
+$(CHECKS_BUILD)/ir_split.txt")
 timing_manifest = --about timing/$(1)/summary.txt "flat timing, $(mode_words_$(2)), $(corner_words_$(3)): inputs, \
 placements, worst and total slack, endpoints timed and failing" \
   --about timing/$(1)/setup.rpt "worst setup paths, $(mode_words_$(2)), $(corner_words_$(3))" \
@@ -272,28 +290,15 @@ SIGNOFF_OUT     := build/signoff
 SIGNOFF_FLAGS   ?=
 SIGNOFF_SUMMARY := $(SIGNOFF_OUT)/steps.txt
 
+# The release's own build, behind the 1.0 top's
+release_targets_$(TOP)_eco1 := eco1-finish
+
+# The steps run in a script, which calls make itself, since make runs every line that names $(MAKE)
+# even under make -n, and a dry run would start the whole sign-off.
 signoff:
-	@mkdir -p $(SIGNOFF_OUT); : > $(SIGNOFF_SUMMARY); failed=0; \
-	step() { label=$$1; shift; echo "== $$label: $$*"; \
-	  if "$$@"; then result=passed; else result=FAILED; failed=1; fi; \
-	  echo "$$result  $$label" >> $(SIGNOFF_SUMMARY); test $$result = passed; }; \
-	not_run() { echo "FAILED  $$1 (not run: $$2)" >> $(SIGNOFF_SUMMARY); failed=1; }; \
-	step "$(PART) to GDS, views and SPEF" $(MAKE) finish views $(PART_FINAL)/$(PART).spef && part_built=1; \
-	if [ -n "$$part_built" ]; then \
-	  step "$(TOP) to GDS and SPEF" $(MAKE) $(TOP_FINAL)/$(TOP).gds $(TOP_FINAL)/$(TOP).spef && top_built=1; \
-	else not_run "$(TOP) to GDS" "the partition did not build"; fi; \
-	if [ -n "$$part_built" ]; then \
-	  step "$(PART) sign-off" signoff run signoff/$(PART).toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT)/$(PART); \
-	else not_run "$(PART) sign-off" "no build"; fi; \
-	if [ -n "$$top_built" ]; then \
-	  step "$(TOP) sign-off" signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT)/$(TOP); \
-	else not_run "$(TOP) sign-off" "no build"; fi; \
-	step "checks" $(MAKE) checks; \
-	step "gate-level simulations" $(MAKE) gate-sims; \
-	folders="handoff-pll$${part_built:+ handoff-part}$${top_built:+ handoff-top}"; \
-	step "hand-off views" $(MAKE) $$folders "SIGNOFF_RUN=make signoff at $$(git rev-parse --short HEAD)"; \
-	if [ -z "$$part_built" ]; then not_run "$(PART) hand-off views" "no build"; fi; \
-	if [ -z "$$top_built" ]; then not_run "$(TOP) hand-off views" "no build"; fi; \
-	echo; cat $(SIGNOFF_SUMMARY); exit $$failed
+	PART=$(PART) TOP=$(TOP) RELEASE=$(TOP_RELEASE) THREADS=$(THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" \
+	SIGNOFF_OUT=$(SIGNOFF_OUT) SIGNOFF_SUMMARY=$(SIGNOFF_SUMMARY) PART_TARGETS="finish views $(PART_FINAL)/$(PART).spef" \
+	TOP_TARGETS="$(TOP_FINAL)/$(TOP).gds $(TOP_FINAL)/$(TOP).spef" RELEASE_TARGETS="$(release_targets_$(TOP_RELEASE))" \
+	  bash scripts/signoff_steps.sh
 
 endif
