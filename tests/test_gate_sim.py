@@ -16,6 +16,7 @@ TOP_NETLIST = next((path for path in TOP_NETLISTS if os.path.exists(path)), None
 
 sys.path.insert(0, os.path.join(ROOT, "scripts"))
 
+import gate_sim  # noqa: E402
 import scan_chains  # noqa: E402
 
 SMALL = os.path.join(CASES, "sgm_part_small.v")
@@ -225,3 +226,88 @@ def test_reset_never_asserted_fails_top():
     text = report(build, "xcheck", "top")
     assert "FAIL: bridge_rst_n never rose" in text, text
     assert re.search(r"FAIL: \w+: unknown in", text), text
+
+
+# Judging bridge_rst_n against rst_n in the top's shift, on written logs
+
+FOLLOW_CYCLES = 3100
+
+
+def shift_log(name, top="sgm_engine", output=None, keep=None):
+    """Judge a one-chain shift log whose bridge_rst_n is `output(cycle, rst_n)`, with the lines `keep` passes."""
+    folder = os.path.join(WORK, name)
+    os.makedirs(folder, exist_ok=True)
+    chains = {"top": top, "errors": [], "scan_flops": 3,
+              "chains": [{"index": 0, "scan_in": "scan_in[0]", "scan_out": "scan_out[0]", "flops": 3}]}
+    bits = [(cycle * 7 // 3) % 2 for cycle in range(FOLLOW_CYCLES)]
+    stimulus = os.path.join(folder, "stimulus.hex")
+    with open(stimulus, "w") as handle:
+        handle.write("".join(f"{bit}\n" for bit in bits))
+
+    edges = gate_sim.follow_edges(gate_sim.LEVELS["top"]["follow"], FOLLOW_CYCLES)
+    output = output or (lambda cycle, level: level)
+    lines = []
+    for cycle in range(FOLLOW_CYCLES + 1):
+        lines.append(f"SHIFT {cycle} {bits[cycle - 3] if cycle >= 3 else 0}")
+        level = gate_sim.follow_expected(edges, cycle)
+        lines.append(f"FOLLOW sample {cycle} {20 + 10 * cycle + 1:.3f} rst_n {level} "
+                     f"bridge_rst_n {output(cycle, level)}")
+        for edge_cycle, kind in edges:
+            if edge_cycle == cycle:
+                level = 0 if kind == "fall" else 1
+                lines.append(f"FOLLOW {kind} {cycle} {20 + 10 * cycle + 2:.3f} rst_n {level} "
+                             f"bridge_rst_n {output(cycle, level)}")
+    lines.append("SHIFT DONE")
+    log = os.path.join(folder, "sim.log")
+    with open(log, "w") as handle:
+        handle.write("".join(line + "\n" for line in lines if keep is None or keep(line)))
+
+    path = os.path.join(folder, "report.txt")
+    status = gate_sim.scan_check(chains, stimulus, log, path, "written log", None)
+    return status, open(path).read()
+
+
+def test_follow_passes():
+    status, text = shift_log("follow_pass")
+    assert status == 0, text
+    assert re.search(r"^    0  scan_in\[0\] .* pass$", text, re.M), text
+    assert ("samples 3101 of 3101 cycles, rst_n low in 29 and high in 3072, bridge_rst_n differs in 0 of 3107 "
+            "checks") in text
+    assert "RESULT: PASS" in text
+
+
+def test_follow_held_high_fails():
+    status, text = shift_log("follow_high", output=lambda cycle, level: 1)
+    assert status != 0
+    assert re.search(r"^    0  scan_in\[0\] .* pass$", text, re.M), text
+    assert re.search(r"^fall +1000 +10022.000 +0 +1  fail$", text, re.M), text
+    assert ("FAIL: bridge_rst_n does not follow rst_n with test_mode high: it differs in 32 of 3107 checks (32 "
+            "with rst_n low), first at cycle 1000 (fall, 10022.000 ns) where rst_n is 0 and bridge_rst_n "
+            "is 1") in text
+    assert "RESULT: FAIL" in text
+
+
+def test_follow_unknown_fails():
+    status, text = shift_log("follow_unknown", output=lambda cycle, level: "x" if cycle == 2500 else level)
+    assert status != 0
+    assert ("it differs in 1 of 3107 checks (0 with rst_n low), first at cycle 2500 (sample, "
+            "25021.000 ns)") in text, text
+
+
+def test_follow_missing_section_fails():
+    status, text = shift_log("follow_missing", keep=lambda line: not line.startswith("FOLLOW"))
+    assert status != 0
+    assert "FAIL: no bridge_rst_n checks in the log, so bridge_rst_n was not compared with rst_n" in text
+    assert "RESULT: FAIL" in text
+
+
+def test_follow_missing_edge_fails():
+    status, text = shift_log("follow_no_rise", keep=lambda line: not line.startswith("FOLLOW rise 3020 "))
+    assert status != 0
+    assert "FAIL: bridge_rst_n was not checked after rst_n rose at cycle 3020" in text, text
+
+
+def test_partition_shift_has_no_follow():
+    status, text = shift_log("follow_part", top="sgm_part", keep=lambda line: not line.startswith("FOLLOW"))
+    assert status == 0, text
+    assert "bridge_rst_n" not in text
