@@ -5,6 +5,10 @@ The plan was reviewed twice before design work, each time by working concrete ca
 its budgets. Findings R1 to R20 come from the first review and S1 to S6 from the second. Every fix is now in
 :doc:`plan` and :doc:`interface`, and the runs named below are described in the plan's section Verification.
 
+Release 1.1 fixes C1, a case that release 1.0 fails, and E1 to E5 come from the review of that change. Their
+fixes are in the change, its constraints and its sign-off configuration, and ``release_1_1`` is the release run
+of 1.1.
+
 .. list-table::
    :header-rows: 1
    :widths: 36 9 30 25
@@ -157,3 +161,46 @@ its budgets. Findings R1 to R20 come from the first review and S1 to S6 from the
      - serious
      - Two stack buffers per image, swapped only between jobs (:doc:`interface`, section Memory formats).
      - no bench run, since the rule binds the SoC's capture path, which chip integration confirms
+   * - C1. In scan test, with ``test_mode`` high, release 1.0 keeps ``bridge_rst_n`` high whatever ``rst_n``
+       does, since the core's reset synchronizer is held released. The tester can neither hold the bridge in
+       reset nor pulse its reset.
+     - serious
+     - ``bridge_rst_n`` is ``rst_n & core_rst_n``, one AND gate at the port, so it follows ``rst_n`` in test mode
+       and acts as before in functional mode (:doc:`interface`, section Resets).
+     - engine bench, ``pll`` run (test-mode phase), and the gate-level scan shift simulation of the ECO's
+       netlist, in ``release_1_1``
+   * - E1. A bench phase with ``scan_en`` high would fail the gate-level runs on the final netlist, whose scan
+       flops then take their scan inputs, while the RTL has no scan and keeps its state.
+     - minor
+     - The bench's test-mode phase keeps ``scan_en`` low and enters test mode only after the core reset has
+       acted. Shift is left to the project's scan shift simulation.
+     - engine bench, ``pll`` run, at RTL and in the gate-level runs of the ECO's netlist, and the scan shift
+       simulation, in ``release_1_1``
+   * - E2. A mux selected by ``test_mode`` would release a runt. ``test_mode`` reaches both the mux's select
+       and the synchronizer's OR gate, so when test mode ends with ``rst_n`` low the output is briefly high,
+       while ``core_clk_out`` switches at the same edge. No simulation without delays and no equivalence check
+       sees it.
+     - serious
+     - The AND of C1, whose output stays low through both edges of ``test_mode`` while ``rst_n`` is low.
+     - equivalence of the ECO's netlist with ``test_mode`` free (E5), which compares the gate with the RTL, in
+       ``release_1_1``. No run can show the runt itself, since none carries delays.
+   * - E3. A shift-mode bound from ``rst_n`` to ``bridge_rst_n`` in the shared shift constraints matches nothing
+       in release 1.0, where ``bridge_rst_n`` is constant in test mode. It would fail 1.0's exceptions check and
+       make 1.0's flow run again.
+     - minor
+     - The bound is in the ECO's own constraints, ``constraints/sgm_engine_eco1/shift.sdc``, which only the
+       ECO's sign-off configuration lists.
+     - exceptions check of the ECO's sign-off run in shift mode, in ``release_1_1``, with release 1.0's
+       constraints unchanged
+   * - E4. A goal on the frozen check's ``nets_rerouted`` cannot be met by a plain incremental route. The router
+       moves neighbouring wires and clock trunks, and ``bridge_rst_n`` sits beside ``core_clk_out``.
+     - serious
+     - The changed nets are routed with every other net held as special wiring, and spliced into the released
+       routing. The project checks that the wiring of the exported clock and of every clock net is unchanged.
+     - the ECO's wiring check of ``make checks`` and the frozen check of the ECO's sign-off run, in
+       ``release_1_1``
+   * - E5. Equivalence with ``test_mode`` held at 0 cannot see the change, since the new gate differs from
+       release 1.0 only in test mode.
+     - serious
+     - The ECO's ``[[inserted]]`` entry holds only ``scan_en``, and ``test_mode`` stays free.
+     - equivalence and RTL checks of the ECO's sign-off run, in ``release_1_1``

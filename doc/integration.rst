@@ -5,7 +5,8 @@ Seosan-SGM reaches the SoC as one hard block, ``sgm_engine``, of 408.1 x 408.9 u
 ``sgm_part``, the spine and the PLL, so the SoC places one macro, feeds it three supplies and two clocks, and
 connects a 256-bit AXI4 read master, a 64-bit AXI4 write master and an AHB-Lite slave to the NoC bridge and the
 fabric. All signal ports are on the south edge. The ports and registers are specified in :doc:`interface`, and
-the sizes and budgets are derived in :doc:`plan`.
+the sizes and budgets are derived in :doc:`plan`. The notes describe release 1.1, which differs from release 1.0
+only in ``bridge_rst_n`` while ``test_mode`` is high (sections Resets and Test).
 
 Every measured figure below names the run and the commit that produced it. The runs are recorded in ``runs/``.
 The figures are those of release 1.0, run ``release_1_0`` at 534589b: a ``make signoff`` with the sign-off's
@@ -49,52 +50,17 @@ router can reach each pin. The SoC therefore routes nothing over the block below
      - R0
      - 36 x 48
 
-The spine runs from x = 166.05 to 242.05 um between the two columns of partitions. All 543 signal pins sit on
-the spine's south edge at y = 0, in a band from x = 167.04 to 241.06 um, grouped by interface. Each pin is a
-short stub at the edge on M3, M5 or M7, taken in turn (M3, M5, M7, M3 and so on), so each layer carries 181
-pins about 0.41 um apart. The stubs are 18 nm wide on M3, 24 nm on M5 and 32 nm on M7. The groups are separated
-by about 0.6 um.
+The spine runs from x = 166.05 to 242.05 um between the two columns of partitions, and every signal pin sits
+on its south edge, grouped by interface. Each pin is a short stub at the edge on M3, M5 or M7, taken in turn
+(M3, M5, M7, M3 and so on). The table below is read from the hand-off's abstract, like the budget tables of
+section Budgets.
 
-.. list-table:: Pin groups along the south edge (abstract of the hand-off)
-   :header-rows: 1
-
-   * - Group
-     - Ports, west to east
-     - Pins
-     - x (um)
-     - Layers
-   * - AXI read master
-     - ``rd_axi_ar*`` (47), then ``rd_axi_r*`` (261)
-     - 308
-     - 167.040 to 207.912
-     - M3, M5, M7
-   * - Clock and reset
-     - ``bridge_rst_n`` (M7), ``core_clk_out`` (M3), ``ref_clk`` (M5), ``rst_n`` (M7)
-     - 4
-     - 208.512 to 208.928
-     - M3, M5, M7
-   * - AXI write master
-     - ``wr_axi_aw*`` (47), ``wr_axi_b*`` (4), ``wr_axi_w*`` (75)
-     - 126
-     - 209.484 to 226.144
-     - M3, M5, M7
-   * - AHB-Lite and fabric
-     - ``ahb_*`` (82), ``hclk`` (M5), ``hresetn`` (M7), ``irq`` (M3)
-     - 85
-     - 226.728 to 237.942
-     - M3, M5, M7
-   * - Test
-     - ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``, ``test_mode``
-     - 20
-     - 238.512 to 241.056
-     - M3, M5, M7
+.. include:: budgets.inc
+   :start-after: .. pin groups
+   :end-before: .. budget tables
 
 The clock and reset group lies between the two masters, so ``core_clk_out`` leaves the block next to both AXI
 groups that the bridge clocks with it.
-
-The table was read from the abstract that ``make handoff`` wrote at bd618c1 for the top of 978b412. The final
-DEF of ``release_1_0`` (534589b) places the same 543 signal pins in the same five groups, over the same ranges
-and on the same three layers, and the M9 straps, which carry the supply pins, are unchanged since 978b412.
 
 Supplies
 --------
@@ -317,10 +283,12 @@ Resets
      - two ``core_clk`` edges after both are high
      - the bridge's AXI ports
 
-``bridge_rst_n`` is the output of the core's reset synchronizer. The bridge's AXI ports must be reset with it,
-so that a burst cut short by a core reset is dropped on both sides. The SDC takes it as an asynchronous reset at
-the bridge and bounds only its delay, to 1,000 ps. Every AXI valid output is low while the core is in reset, and the
-first can rise in the cycle after ``bridge_rst_n`` rises, and only if a job was started.
+In release 1.1 ``bridge_rst_n`` is the output of the core's reset synchronizer ANDed with ``rst_n`` at the port,
+and in release 1.0 it is the synchronizer's output alone. With ``test_mode`` low the two differ only in that 1.1
+asserts one gate earlier, so the table holds for both. The bridge's AXI ports must be reset with it, so that a
+burst cut short by a core reset is dropped on both sides. The SDC takes it as an asynchronous reset at the bridge
+and bounds only its delay, to 1,000 ps. Every AXI valid output is low while the core is in reset, and the first
+can rise in the cycle after ``bridge_rst_n`` rises, and only if a job was started.
 
 ``hresetn`` and PLL_CTRL's reset act at ``hclk`` edges, so ``hclk`` must run while they are asserted. From the
 RTL, power-up goes as follows:
@@ -351,17 +319,21 @@ Test
      - Use
    * - ``test_mode``
      - Static. Puts the PLL in bypass, so ``core_clk`` is ``ref_clk``, holds the PLL's setup pins at their reset
-       values and releases the outputs of the three reset synchronizers.
+       values and releases the outputs of the three reset synchronizers. In release 1.1 ``bridge_rst_n`` then
+       follows ``rst_n``.
    * - ``scan_en``
      - Shift enable. Selects every scan input and opens every clock gate. Low in functional mode.
    * - ``scan_in[8:0]``, ``scan_out[8:0]``
      - Nine chains, 0 to 7 on ``core_clk`` and 8 on ``hclk``.
 
 ``test_mode`` may change only while ``rst_n`` and ``hresetn`` are both low. While it is high, ``rst_n`` no longer
-resets the core and ``bridge_rst_n`` stays high whatever ``rst_n`` does, so the SoC has to hold the bridge in
-reset by its own means during test if it needs it there. Shift runs at 100 MHz, with the tester driving both
-``ref_clk`` and ``hclk``. No chain changes clock, so the two need no phase relation (the gate-level run drove them
-in phase).
+resets the core. In release 1.1 ``bridge_rst_n`` follows ``rst_n`` there and stays low through both edges of
+``test_mode``, so the tester can hold the bridge in reset or pulse its reset through ``rst_n``. The SoC needs no
+reset of its own for the bridge during test, as long as the tester controls ``rst_n``. With release 1.0's views
+``bridge_rst_n`` stays high in test mode whatever ``rst_n`` does, and the SoC has to hold the bridge in reset by
+its own means during test if it needs it there. Shift runs at 100 MHz, with the tester driving both ``ref_clk``
+and ``hclk``. No chain changes clock, so the two need no phase relation (the gate-level run drove them in
+phase).
 
 .. list-table:: Top chains (``release_1_0``, 534589b, ``make gate-sims``)
    :header-rows: 1
@@ -389,9 +361,11 @@ Every scan flop has only an inverted output, so a chain's polarity at ``scan_out
 pattern generator has to trace it from the final netlist, as the gate-level run does.
 
 The shift mode is timed by ``constraints/sgm_engine/shift.sdc``, with both clocks at 10 ns, ``scan_en`` and
-``test_mode`` at 1, the scan ports against their budgets and the bus ports cut. The top's sign-off in this mode
-gave +606.7 ps of setup at SS and +12.5 ps of hold at FF, and flat timing of both levels +599.8 and +32.7 ps
-at SS and +789.1 and +12.9 ps at FF (``release_1_0``, 534589b).
+``test_mode`` at 1, the scan ports against their budgets and the bus ports cut. Release 1.1 reads
+``constraints/sgm_engine_eco1/shift.sdc`` after it, which bounds the path from ``rst_n`` to ``bridge_rst_n`` to
+1,000 ps like the block's other asynchronous reset paths. The top's sign-off in this mode gave +606.7 ps of
+setup at SS and +12.5 ps of hold at FF, and flat timing of both levels +599.8 and +32.7 ps at SS and +789.1
+and +12.9 ps at FF (``release_1_0``, 534589b).
 
 Memory
 ------
@@ -519,6 +493,7 @@ Budgets
 -------
 
 .. include:: budgets.inc
+   :start-after: .. budget tables
 
 Known limits
 ------------

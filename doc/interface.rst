@@ -7,6 +7,9 @@ clock and reset pins. This document gives what is seen at those ports and regist
 hardened partition ``sgm_part``, fully enough to verify the design from. The arithmetic that turns images into
 disparities is given in the plan (:doc:`plan`, section Arithmetic).
 
+The document describes release 1.1. It differs from release 1.0 only in ``bridge_rst_n`` while ``test_mode`` is
+high, and release 1.0's behaviour is given beside it for the 1.0 views.
+
 Memory formats
 --------------
 
@@ -60,7 +63,8 @@ registers, except the ready inputs, which select between a register and its skid
    * - ``bridge_rst_n``
      - out
      - 1
-     - The synchronized core reset. The SoC resets the bridge's AXI ports with it.
+     - The synchronized core reset, and from release 1.1 also low while ``rst_n`` is low. The SoC resets the
+       bridge's AXI ports with it. In test mode it follows ``rst_n`` (release 1.1) or stays high (release 1.0).
    * - ``hclk``
      - in
      - 1
@@ -336,7 +340,13 @@ Resets
        it, and IRQ_STATUS.DONE is set when it rises if the register side is out of reset by then. The core sees
        the reset through a synchronizer and drops its acknowledge, so no request is taken twice.
    * - ``test_mode`` change
-     - Only with ``rst_n`` and ``hresetn`` both low.
+     - Only with ``rst_n`` and ``hresetn`` both low. In release 1.1 ``bridge_rst_n`` is therefore low at both
+       edges of ``test_mode``.
+   * - ``rst_n`` in test mode
+     - The reset synchronizers are held released, so the core and PLL_CTRL are not reset. In release 1.1
+       ``bridge_rst_n`` follows ``rst_n``, and a tester can hold the bridge in reset or pulse its reset with it.
+       In release 1.0 ``bridge_rst_n`` stays high whatever ``rst_n`` does, and the SoC must hold the bridge in
+       reset by its own means.
 
 No port accepts a transfer while the logic behind it is in reset. While the core is in reset the read and write
 masters hold ``rd_axi_arvalid``, ``rd_axi_rready``, ``wr_axi_awvalid``, ``wr_axi_wvalid`` and ``wr_axi_bready``

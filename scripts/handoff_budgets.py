@@ -41,10 +41,11 @@ def number(value):
 
 # Tables
 class Table:
-    def __init__(self, title, header, wrap=None):
+    def __init__(self, title, header, wrap=None, literals=()):
         self.title = title
         self.header = header
         self.wrap = wrap or {}
+        self.literals = set(literals)
         self.rows = []
         self.intro = []
         self.notes = []
@@ -79,21 +80,21 @@ class Table:
         lines += [f".. list-table:: {rst_text(self.title)}", "   :header-rows: 1", ""]
         for row in [self.header] + self.rows:
             for index, cell in enumerate(row):
-                lines.append(f"   {'* -' if index == 0 else '  -'} {rst_text(cell)}")
+                lines.append(f"   {'* -' if index == 0 else '  -'} {rst_text(cell, self.literals)}")
         for note in self.notes:
             lines.append("")
             lines += textwrap.wrap(rst_text(note), 110, break_long_words=False, break_on_hyphens=False)
         return "\n".join(lines)
 
 
-def rst_text(text):
+def rst_text(text, literals=()):
     """Names and paths as literals, and the rest escaped where reStructuredText would read markup."""
     if text in ("", "-"):
         return "\\-"
     words = []
     for token in re.split(r"(\s+|[,;()])", text):
         core = token.rstrip(".:")
-        if "_" in core or "[" in core or "/" in core:
+        if "_" in core or "[" in core or "/" in core or core in literals:
             words.append(f"``{core}``{token[len(core):]}")
         else:
             words.append(token.replace("*", "\\*").replace("|", "\\|"))
@@ -183,20 +184,80 @@ def read_sdcs(paths, level):
     return found
 
 
+# Any other statement inside a pin stops the reading, so that no pin drops out of the tables unseen.
+PIN_KEYWORDS = {"DIRECTION", "USE", "SHAPE", "PORT", "LAYER", "RECT", "END"}
+
+
+def lef_abstract(path):
+    """Size of the LEF's macro and its signal pins, each with its direction and its rectangles."""
+    macro = None
+    size = None
+    pins = []
+    pin = None
+    layer = None
+    in_obstruction = False
+    closed = False
+    for line_number, line in enumerate(read(path).splitlines(), 1):
+        words = line.replace(";", " ").split()
+        if not words or words[0].startswith("#"):
+            continue
+        where = f"{path}:{line_number}"
+        if in_obstruction:
+            in_obstruction = words != ["END"]
+        elif pin is not None:
+            if words[0] not in PIN_KEYWORDS:
+                raise BudgetError(f"{where}: pin {pin['name']}: cannot read '{line.strip()}'")
+            if words == ["END", pin["name"]]:
+                if pin["use"] not in ("POWER", "GROUND"):
+                    if not pin["direction"] or not pin["shapes"]:
+                        raise BudgetError(f"{where}: pin {pin['name']} has no direction or no shape")
+                    pins.append(pin)
+                pin, layer = None, None
+            elif words[0] in ("DIRECTION", "USE") and len(words) == 2:
+                pin[words[0].lower()] = words[1]
+            elif words[0] == "LAYER" and len(words) == 2:
+                layer = words[1]
+            elif words[0] == "RECT":
+                try:
+                    x1, y1, x2, y2 = (float(word) for word in words[1:])
+                except ValueError:
+                    raise BudgetError(f"{where}: pin {pin['name']}: cannot read '{line.strip()}'") from None
+                if layer is None:
+                    raise BudgetError(f"{where}: pin {pin['name']} has a rectangle before any layer")
+                pin["shapes"].append((layer, min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
+            elif words[0] == "END" and len(words) > 1:
+                raise BudgetError(f"{where}: pin {pin['name']} ends as {words[1]}")
+        elif words[0] == "MACRO" and len(words) == 2:
+            macro = words[1]
+        elif words[0] in ("ORIGIN", "SIZE"):
+            try:
+                first, second = float(words[1]), float(words[-1])
+            except (IndexError, ValueError):
+                raise BudgetError(f"{where}: cannot read '{line.strip()}'") from None
+            if words[0] == "ORIGIN" and (first or second):
+                raise BudgetError(f"{where}: the macro's origin is not at 0 0")
+            if words[0] == "SIZE":
+                size = (first, second)
+        elif words[0] == "PIN" and len(words) == 2:
+            if any(known["name"] == words[1] for known in pins):
+                raise BudgetError(f"{where}: pin {words[1]} is given twice")
+            pin = {"name": words[1], "direction": None, "use": "SIGNAL", "shapes": []}
+        elif words[0] == "OBS":
+            in_obstruction = True
+        elif macro and words == ["END", macro]:
+            closed = True
+    if pin is not None:
+        raise BudgetError(f"{path}: pin {pin['name']} is cut off before its END")
+    if in_obstruction or not closed:
+        raise BudgetError(f"{path}: the macro is cut off before its END")
+    if size is None or not pins:
+        raise BudgetError(f"{path}: no SIZE or no signal pins")
+    return size, pins
+
+
 def lef_pins(path):
     """(name, direction) of every signal pin of the LEF's macro, in its order."""
-    pins = []
-    for name, body in re.findall(r"^\s*PIN (\S+)\s*$(.*?)^\s*END \1\s*$", read(path), re.M | re.S):
-        use = re.search(r"USE (\w+)", body)
-        direction = re.search(r"DIRECTION (\w+)", body)
-        if use and use.group(1) in ("POWER", "GROUND"):
-            continue
-        if not direction:
-            raise BudgetError(f"{path}: pin {name} has no direction")
-        pins.append((name, direction.group(1).lower()))
-    if not pins:
-        raise BudgetError(f"{path}: no signal pins")
-    return pins
+    return [(pin["name"], pin["direction"].lower()) for pin in lef_abstract(path)[1]]
 
 
 def buses(ports):
@@ -719,6 +780,115 @@ def top_tables(args, part_report, top_report):
             power_table(args, part_report, top_report)]
 
 
+# Pins of the top's abstract
+PIN_GROUPS = (("AXI read master", ("rd_axi_*",)), ("AXI write master", ("wr_axi_*",)),
+              ("Clock and reset", ("ref_clk", "core_clk_out", "rst_n", "bridge_rst_n")),
+              ("AHB-Lite and fabric", ("ahb_*", "hclk", "hresetn", "irq")), ("Test", ("scan_*", "test_mode")))
+PORT_FAMILIES = re.compile(r"^((?:rd|wr)_axi_(?:ar|aw|r|w|b)|ahb_)")
+
+
+def edge_stub(pin, size):
+    """Side, layer, position along the edge and the stub's width and depth, from the pin's shape at the edge."""
+    width, height = size
+    stubs = []
+    for layer, x1, y1, x2, y2 in pin["shapes"]:
+        for side, touches, low, high, depth in (("south", abs(y1) < 1e-6, x1, x2, y2 - y1),
+                                                ("north", abs(y2 - height) < 1e-6, x1, x2, y2 - y1),
+                                                ("west", abs(x1) < 1e-6, y1, y2, x2 - x1),
+                                                ("east", abs(x2 - width) < 1e-6, y1, y2, x2 - x1)):
+            if touches:
+                stubs.append((side, layer, low, high, depth))
+    if len({(side, layer) for side, layer, low, high, depth in stubs}) != 1:
+        raise BudgetError(f"pin {pin['name']}: {len(stubs)} shapes at the edge where one is expected")
+    side, layer, low, high, depth = stubs[0]
+    return {"name": pin["name"], "side": side, "layer": layer, "low": low, "high": high,
+            "width": high - low, "depth": depth}
+
+
+def pin_group(name):
+    for group, patterns in PIN_GROUPS:
+        if any(glob(pattern).match(name) for pattern in patterns):
+            return group
+    return "Other"
+
+
+def port_words(stubs):
+    """Ports of one row in edge order: a bus channel with its pin count, a bus, or a port with its layer."""
+    families = {}
+    for stub in stubs:
+        family = PORT_FAMILIES.match(stub["name"])
+        key = family.group(1) + "*" if family else re.sub(r"\[\d+\]$", "", stub["name"])
+        families.setdefault(key, []).append(stub)
+    words = []
+    for key, members in families.items():
+        if key.endswith("*"):
+            words.append(f"{key} ({len(members)})")
+        elif len(members) == 1 and members[0]["name"] == key:
+            words.append(f"{key} ({members[0]['layer']})")
+        else:
+            words.append(buses(member["name"] for member in members))
+    return ", ".join(words)
+
+
+def layer_key(layer):
+    found = re.match(r"^([A-Za-z]+)(\d+)$", layer)
+    return (found.group(1), int(found.group(2))) if found else (layer, 0)
+
+
+def pin_table(args):
+    size, pins = lef_abstract(args.top_lef)
+    sides = ("south", "east", "north", "west")
+    try:
+        stubs = [edge_stub(pin, size) for pin in pins]
+    except BudgetError as error:
+        raise BudgetError(f"{args.top_lef}: {error}") from None
+    stubs.sort(key=lambda stub: (sides.index(stub["side"]), stub["low"]))
+
+    rows = []
+    for stub in stubs:
+        group = pin_group(stub["name"])
+        if not rows or rows[-1][0] != group or rows[-1][1][-1]["side"] != stub["side"]:
+            rows.append((group, []))
+        rows[-1][1].append(stub)
+    used_sides = [side for side in sides if any(stub["side"] == side for stub in stubs)]
+    order = ("west to east" if set(used_sides) <= {"south", "north"}
+             else "south to north" if set(used_sides) <= {"east", "west"} else "along the edge")
+    header = ["Group", f"Ports, {order}", "Pins", "Side", "Span (um)", "Layers"]
+    table = Table(f"{args.top} signal pins by group", header, {1: 50}, [stub["name"] for stub in stubs])
+    for group, members in rows:
+        layers = sorted({stub["layer"] for stub in members}, key=layer_key)
+        table.add(group, port_words(members), len(members), members[0]["side"],
+                  f"{members[0]['low']:.3f} to {max(stub['high'] for stub in members):.3f}", ", ".join(layers))
+
+    layers = sorted({stub["layer"] for stub in stubs}, key=layer_key)
+    shapes = []
+    for layer in layers:
+        on_layer = [stub for stub in stubs if stub["layer"] == layer]
+        widths = sorted({round(stub["width"] * 1000) for stub in on_layer})
+        depths = sorted({round(stub["depth"] * 1000) for stub in on_layer})
+        shapes.append(f"{' or '.join(map(str, widths))} nm wide and {' or '.join(map(str, depths))} nm deep on "
+                      f"{layer} ({len(on_layer)} pins)")
+    pitches = []
+    for group, members in rows:
+        for layer in layers:
+            lows = [stub["low"] for stub in members if stub["layer"] == layer]
+            pitches += [later - earlier for earlier, later in zip(lows, lows[1:])]
+    gaps = [rows[index + 1][1][0]["low"] - max(stub["high"] for stub in rows[index][1])
+            for index in range(len(rows) - 1) if rows[index][1][0]["side"] == rows[index + 1][1][0]["side"]]
+    axes = [f"in {'x' if side in ('south', 'north') else 'y'} on the {side} edge" for side in used_sides]
+    table.notes.append(
+        f"Read from the hand-off's abstract ({args.top_lef}, {number(size[0])} x {number(size[1])} um) on the layout "
+        f"of run {args.run}. It has {len(stubs)} signal pins, and each is a stub at the edge, "
+        f"{', '.join(shapes[:-1]) + ' and ' if len(shapes) > 1 else ''}{shapes[-1]}. A span runs from the first stub's "
+        f"west or south end to the last one's far end, {' and '.join(axes)}.")
+    if pitches:
+        spacing = (f"Within a group, pins on one layer are {min(pitches):.3f} to {max(pitches):.3f} um apart "
+                   f"({sum(pitches) / len(pitches):.3f} on average)")
+        spacing += (f", and neighbouring groups are {min(gaps):.3f} to {max(gaps):.3f} um apart." if gaps else ".")
+        table.notes.append(spacing)
+    return table
+
+
 # Sign-off runs
 def signoff_report(path, def_file):
     report = json.loads(read(path))
@@ -766,6 +936,7 @@ def main(argv=None):
 
     levels = []
     try:
+        pins = pin_table(args) if args.doc else None
         part_report = signoff_report(args.part_signoff, args.part_def)
         if args.part_out or args.doc:
             levels.append((args.part, partition_tables(args), args.part_out))
@@ -783,8 +954,11 @@ def main(argv=None):
     if args.doc:
         sources = [args.sessions, args.insertion, args.ir_split, args.part_signoff, args.top_signoff]
         lines = textwrap.wrap(f".. Generated by scripts/handoff_budgets.py (make budgets-doc) from the hand-off's SDC "
-                              f"files, {', '.join(sources)}, on the layout of run {args.run}.", 110,
+                              f"files, {args.top_lef}, {', '.join(sources)}, on the layout of run {args.run}.", 110,
                               subsequent_indent="   ") + [""]
+
+        # The integration notes include the pins and the budgets in two sections, cut at these comments.
+        lines += [".. pin groups", "", pins.rst(), "", ".. budget tables", ""]
         for level, tables, out in levels:
             title = f"{'Partition' if level == args.part else 'Top'} (``{level}``)"
             lines += [title, "~" * len(title), ""]
