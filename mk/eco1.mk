@@ -36,7 +36,8 @@ $(ECO1_BUILD)/synth/$(TOP).v: $(ECO1_BUILD)/rtl.sum $(TOP_SDC) tools/synth.tcl t
 
 # Layout, on the released top's routed database
 ECO1_START := $(TOP_FINAL)/$(TOP).odb
-ECO1_GATE := ECO_GATE_CELL=AND2x2_ASAP7_75t_R ECO_GATE_NAME=eco1_bridge_reset_and ECO_CORE_NET=eco1_bridge_reset_core
+ECO1_GATE := ECO_GATE_CELL=AND2x2_ASAP7_75t_R ECO_GATE_NAME=eco1_bridge_reset_and ECO_BUFFER_NAME=eco1_bridge_reset_buffer \
+             ECO_CORE_NET=eco1_bridge_reset_core ECO_GATE_NET=eco1_bridge_reset_gate
 
 eco1-edit: $(ECO1_BUILD)/1_edit.odb
 $(ECO1_BUILD)/1_edit.odb: $(ECO1_START) flow/eco1/1_edit.tcl flow/top/settings.tcl flow/top/route_settings.tcl
