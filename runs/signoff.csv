@@ -15,6 +15,22 @@ sgm_engine,setup_slack_ns,0.070439
 sgm_engine,synth_cells,28388
 sgm_engine,timed_endpoints,31624
 sgm_engine,wire_length_um,272018
+sgm_engine_eco1,bench_cycles,16057
+sgm_engine_eco1,bench_engine_mpx_per_s,300
+sgm_engine_eco1,cell_area_um2,5465.52
+sgm_engine_eco1,core_area_um2,29215
+sgm_engine_eco1,die_area_um2,166872
+sgm_engine_eco1,excepted_endpoints,1589
+sgm_engine_eco1,exceptions,25
+sgm_engine_eco1,hold_slack_ns,0.012494
+sgm_engine_eco1,max_delays_ns,1
+sgm_engine_eco1,multicycles,2
+sgm_engine_eco1,period_ns,10
+sgm_engine_eco1,power_mw,339.686
+sgm_engine_eco1,setup_slack_ns,0.07044
+sgm_engine_eco1,synth_cells,28401
+sgm_engine_eco1,timed_endpoints,31625
+sgm_engine_eco1,wire_length_um,272036
 sgm_part,bench_cycles,15566
 sgm_part,bench_tile_mpx_per_s,100
 sgm_part,cell_area_um2,7815.2
