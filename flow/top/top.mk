@@ -87,14 +87,14 @@ top-place-detail: $(TOP_BUILD)/6_place_detail.odb
 top-cts: $(TOP_BUILD)/7_cts.odb
 top: top-place-detail
 
-# Pictures of the finished top, drawn from its merged GDS so that the partitions show their cells
-# and SRAMs: full size and the README's small copy
+# Pictures of the released top (TOP_RELEASE_FINAL), drawn from its merged GDS so that the partitions
+# show their cells and SRAMs: full size and the README's small copy
 TOP_IMAGE       := doc/images/$(TOP)_layout.png
 TOP_SMALL_IMAGE := doc/images/$(TOP)_small.png
 top-image: $(TOP_IMAGE)
-$(TOP_IMAGE): $(TOP_FINAL)/$(TOP).gds scripts/draw_layout.py
+$(TOP_IMAGE): $(TOP_RELEASE_FINAL)/$(TOP).gds scripts/draw_layout.py
 	mkdir -p $(dir $@)
-	GDS_FILE=$(TOP_FINAL)/$(TOP).gds IMAGE=$@ LEFS="$(MACRO_LEFS) views/sgm_pll.lef" \
+	GDS_FILE=$(TOP_RELEASE_FINAL)/$(TOP).gds IMAGE=$@ LEFS="$(MACRO_LEFS) views/sgm_pll.lef" \
 	  klayout -zz -r scripts/draw_layout.py > $(TOP_BUILD)/image.log 2>&1 || (tail -20 $(TOP_BUILD)/image.log; exit 1)
 	convert $@ -resize 640x -colors 64 PNG8:$(TOP_SMALL_IMAGE)
 	convert $@ -colors 64 PNG8:$@
