@@ -12,7 +12,10 @@ Every measured figure below names the run and the commit that produced it. The r
 The figures are those of release 1.0, run ``release_1_0`` at 534589b: a ``make signoff`` with the sign-off's
 release bars (``--release``) from a clean checkout with an empty build folder, in which both levels gave
 SIGNOFF PASS and the project's checks (``make checks``), the gate-level simulations (``make gate-sims``) and
-the hand-off all passed. Where a figure comes from another run, that run is named.
+the hand-off all passed. Where a figure comes from another run, that run is named. The release run of 1.1,
+``release_1_1`` at 07b07a0, gave every figure below again but two: flat hold at func-ss of +24.9 ps for +26.8,
+and the exported clock's early arrival of 69.9 ps for 69.8. The pin table and the budget tables are generated
+from its hand-off folders.
 
 Outline and pins
 ----------------

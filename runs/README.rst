@@ -281,3 +281,50 @@ Overflow is the global router's, and a dash means the stage was not reached.
      - --
      - 0 judged markers (337 of 1,681 windows)
      - VSS drop 1.82%, VDD 1.36%
+   * - :doc:`eco1` (``eco1_trial``)
+     - bc8620f
+     - ``sgm_engine_eco1``
+     - ECO 1, first layout (the AND on the port nets): every check but DRC and the mutants; SIGNOFF FAIL on
+       ``electrical`` (no port buffer at ``bridge_rst_n`` and ``rst_n``) and ``frozen`` (an except list of
+       fill cells that the check does not count)
+     - +70.4
+     - 0
+     - +12.5 (FF)
+     - --
+     - --
+     - 1 cell added, 3 nets rerouted
+   * - :doc:`eco1` (``eco1_record``)
+     - fcdfec2
+     - ``sgm_engine_eco1``
+     - ECO 1 with a port buffer behind the gate: the recorded figures with ``--record``, frozen, electrical,
+       equivalence, RTL, LVS and gate-level checks; all passed but ``gatesim`` (a partition assertion from a
+       random start)
+     - +70.4
+     - 0
+     - +12.5 (FF)
+     - --
+     - --
+     - 2 cells added, 4 nets rerouted, no cell moved
+   * - :doc:`eco1` (``eco1_gatesim``)
+     - 6d7da03
+     - ``sgm_engine_eco1``
+     - design, bench and gate-level runs with the partition's assertions patched: 24 of 24 gate-level runs
+       passed
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - :doc:`eco1` (``release_1_1``)
+     - 07b07a0
+     - both
+     - release 1.1: ``make signoff`` with ``--release`` from a clean checkout, building the partition, the 1.0
+       top and ECO 1; every step passed; SIGNOFF PASS for ``sgm_part`` (28 checks) and ``sgm_engine_eco1``
+       (30), the lock not applicable outside the project's folder
+     - +70.4
+     - 0
+     - +12.5 (FF)
+     - --
+     - 0 judged markers (337 of 1,681 windows)
+     - 2 cells added, 4 nets rerouted; VSS drop 1.82%, VDD 1.36%

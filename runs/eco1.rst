@@ -109,6 +109,13 @@ layout did not. It is the fault that 29093bf mended in the SRAM wrappers, and it
 netlist byte for byte, and the ``levels`` check still takes the partition's own run (a probe,
 ``levels_probe2``, passed with the patched copy).
 
+A DRC run of the ECO's layout alone (``eco1_drc``, ``--only drc`` on 4 threads beside the other runs) had
+judged 58 of its 337 windows after 50 minutes and was stopped, to leave the cores to the release run. In its
+place a scratch probe (not part of the project) cut the same 22 x 14 um around the two cells and their nets
+out of the 1.0 and the ECO GDS and ran the deck on each: 3,319 and 3,315 markers, the same in every rule but
+M4.S.5 (38 and 34). A clip's cut edges make markers of their own, so only the difference tells: no rule
+gained a marker where the ECO changed the layout.
+
 Project checks on the ECO's layout
 ----------------------------------
 
@@ -123,3 +130,107 @@ The flow's own timing after the finish reads setup +21.7 ps at SS where the 1.0 
 same paths, with every cell on them a little slower. Its database is read from DEF, and why that session
 reads lower was not looked into. The SPEF written from the ECO's database equals 1.0's within 0.004% of total
 capacitance, and flat timing and the sign-off (+70.4 ps) read the same slack as for 1.0.
+
+Release run (``release_1_1``)
+-----------------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` ran in a fresh clone of 07b07a0 with an empty ``build/`` (a
+link to a new folder under ``/var/cache``), with one CI run beside it for its first 23 minutes. It started at
+19:55:31 UTC on 2026-12-21 and every step passed in 7,541 s (125 min 41 s):
+
+.. code-block:: text
+
+   passed  sgm_part to GDS, views and SPEF
+   passed  sgm_engine to GDS and SPEF
+   passed  sgm_engine_eco1 to GDS and SPEF
+   passed  sgm_part sign-off        SIGNOFF PASS sgm_part: 28 passed
+   passed  sgm_engine_eco1 sign-off SIGNOFF PASS sgm_engine_eco1: 30 passed
+   passed  checks
+   passed  gate-level simulations
+   passed  hand-off views
+
+The three layouts were built in 16 min 7 s. The 1.0 top's final DEF equals that of ``release_1_0`` byte for
+byte, and the ECO's DEF and netlist equal those of the working build. The ECO's sign-off took 4,678 s, most of
+it in DRC and the mutants:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 287 s       compared only with scan_en = 0
+   PASS  slack        42 of 42 items passed, 332 s
+   PASS  frozen       6 of 6 items passed, 366 s       cells_added 2, cells_removed 0, cells_moved 0, nets_rerouted 4
+   PASS  rtl          6 of 6 items passed, 1038 s      compared only with scan_en = 0
+   PASS  exceptions   3 of 3 items passed, 1055 s
+   PASS  gatesim      24 of 24 items passed, 1790 s
+   PASS  ir           3 of 3 items passed, 2069 s      drop/VDD 1.3566 %, drop/VDDPLL 0.54086 %, drop/VSS 1.8167 %
+   PASS  mutants      2 of 2 items passed, 3610 s      survivors 10, 96, 112
+   PASS  drc          3 of 3 items passed, 4678 s      337 of 1681 windows; 511028 unjudged markers in 15 rules
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS sgm_engine_eco1: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+Both levels printed ``N/A lock: there is no ../shared/lock, so nothing was compared``, since the clone stood
+outside the folder that holds the lock. ``signoff lock`` and ``--only lock`` of all three configurations passed
+in the working checkout at the same commit (LOCK PASS, 35 locked files). The partition's 28 checks are
+``release_1_0``'s 29 without the lock, with the same figures.
+
+The checks, simulations and hand-off:
+
+.. code-block:: text
+
+   func-ss: setup WNS 61.3 ps, TNS 0.0 ps; hold WNS 24.9 ps, TNS 0.0 ps
+   func-ff: setup WNS 289.7 ps, TNS 0.0 ps; hold WNS 12.9 ps, TNS 0.0 ps
+   shift-ss: setup WNS 599.8 ps, TNS 0.0 ps; hold WNS 32.7 ps, TNS 0.0 ps
+   shift-ff: setup WNS 789.1 ps, TNS 0.0 ps; hold WNS 12.9 ps, TNS 0.0 ps
+   latest ... at 516.8 ps, earliest ... at 462.6 ps; exported clock at core_clk_out: 78.4 ps late, 69.9 ps early
+   func-ss: 388 registers, late arrival 500.1 to 509.5, bridge edge 538.4 late
+   utilization 55.17%; engine 242016 cells, SLVT 1.43 %; both VDD 2.312 % (limit 3.000)
+   ECO wiring: rerouted: 2 (bridge_rst_n, net2710), 2 new; clock nets: 352 at the start, 352 with their
+               wiring unchanged; held nets: core_clk_out unchanged; special nets: 3, all unchanged
+   Scan shift of sgm_engine: bridge_rst_n differs in 0 of 6651 checks; RESULT: PASS
+   Control outputs of sgm_engine after reset: bridge_rst_n rose at 497.250 ns; RESULT: PASS
+
+The hand-off wrote all three folders, the top's from the ECO's layout and configuration. ``make budgets-doc
+SIGNOFF_RUN="release_1_1 (07b07a0)"`` then wrote ``doc/budgets.inc`` with the pin table and budgets of this run,
+and ``make top-image`` drew the README's picture from the ECO's GDS (8 pixels of the full-size picture differ
+from 1.0's, at the two cells).
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - Figure
+     - ``release_1_0`` (534589b)
+     - ``release_1_1`` (07b07a0)
+   * - Top's sign-off
+     - ``sgm_engine``, 30 passed
+     - ``sgm_engine_eco1``, 30 passed (frozen in, lock not applicable)
+   * - Setup at SS, hold at FF (sign-off)
+     - +70.4 ps, +12.5 ps
+     - +70.4 ps, +12.5 ps
+   * - Cells at synthesis, timed endpoints, exceptions
+     - 28,388, 31,624, 24
+     - 28,401, 31,625, 25 (the shift-mode bound of the ECO)
+   * - Power, drop on ``VDD`` and ``VSS`` at the top
+     - 339.69 mW, 1.3566%, 1.8167%
+     - 339.69 mW, 1.3566%, 1.8167%
+   * - Flat timing, func-ss setup and hold
+     - +61.3 ps, +26.8 ps
+     - +61.3 ps, +24.9 ps
+   * - Latest leaf, spread, exported clock late and early
+     - 516.8 ps, 54.1 ps, 78.4 and 69.8 ps
+     - 516.8 ps, 54.1 ps, 78.4 and 69.9 ps
+   * - Cells of the engine (SLVT share)
+     - 242,014 (1.43%)
+     - 242,016 (1.43%)
+   * - ``bridge_rst_n`` in the scan shift simulation
+     - stays high (32 of 6,651 checks differ)
+     - follows ``rst_n`` (0 of 6,651 differ)
+
+The flat hold at func-ss moved from +26.8 to +24.9 ps on an AXI read-data input into the read master
+(``rd_axi_rdata[204]`` to ``u_read_master.beat_data[204]``), which the ECO does not touch; the path's
+budget counts from a register that the constraints choose by the clock's mean arrival, and why the slack moved
+was not looked into further. The early exported clock moved by 0.1 ps.
+
+Not run or not judged: the lock in the clean clone (above); DRC outside the 337 sampled windows, as in every
+run; no delays in any gate-level simulation, so a runt at ``bridge_rst_n`` (design review E2) is excluded by the
+AND's logic alone and not by any run.
