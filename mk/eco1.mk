@@ -48,16 +48,16 @@ $(ECO1_BUILD)/1_edit.odb: $(ECO1_START) flow/eco1/1_edit.tcl flow/top/settings.t
 # The changed nets are routed in a session of their own and spliced into the edit's DEF.
 eco1-route: $(ECO1_BUILD)/2_route.def
 $(ECO1_BUILD)/2_route.def: private THREADS := $(ROUTE_THREADS)
-$(ECO1_BUILD)/2_route.def: $(ECO1_BUILD)/1_edit.odb flow/eco1/2_route.tcl scripts/eco_splice.py $(PART_LEF)
+$(ECO1_BUILD)/2_route.def: $(ECO1_BUILD)/1_edit.odb flow/eco/route_changed.tcl scripts/eco_splice.py $(PART_LEF)
 	mkdir -p $(ECO1_BUILD)/reports
-	BUILD_DIR=$(ECO1_BUILD) IN_DEF=$(ECO1_BUILD)/1_edit.def OUT_DEF=$(ECO1_BUILD)/2_route_nets.def \
-	BLOCK_LEFS="$(PART_LEF) views/sgm_pll.lef" $(call layout,flow/eco1/2_route.tcl,$(ECO1_BUILD)/2_route.log)
+	LEVEL=top BUILD_DIR=$(ECO1_BUILD) IN_DEF=$(ECO1_BUILD)/1_edit.def OUT_DEF=$(ECO1_BUILD)/2_route_nets.def \
+	BLOCK_LEFS="$(PART_LEF) views/sgm_pll.lef" $(call layout,flow/eco/route_changed.tcl,$(ECO1_BUILD)/2_route.log)
 	$(PYTHON) scripts/eco_splice.py --base $(ECO1_BUILD)/1_edit.def --routed $(ECO1_BUILD)/2_route_nets.def \
 	  --nets $(ECO1_BUILD)/changed_nets.txt --out $@
 
 # The final database, DEF, netlist, GDS and SPEF
 ECO1_FINAL := $(ECO1_BUILD)/final
-$(addprefix $(ECO1_FINAL)/$(TOP),.odb .def .v) &: $(ECO1_BUILD)/2_route.def flow/eco1/3_finish.tcl \
+$(addprefix $(ECO1_FINAL)/$(TOP),.odb .def .v) &: $(ECO1_BUILD)/2_route.def flow/eco1/3_finish.tcl flow/eco/finish_timing.tcl \
                                                  constraints/sgm_engine_eco1/shift.sdc $(TOP_ROUTE)
 	mkdir -p $(ECO1_FINAL)
 	$(call top_env,$<,$(ECO1_FINAL)/$(TOP).odb) BUILD_DIR=$(ECO1_BUILD) IN_DEF=$< \
@@ -77,8 +77,11 @@ eco1-finish: $(ECO1_FINAL)/$(TOP).gds $(ECO1_FINAL)/$(TOP).spef $(ECO1_BUILD)/sy
 
 # Check of the ECO's wiring against the released layout, one of make checks: only the ECO's nets
 # were rerouted, and the exported clock, every clock net and the supplies kept their wiring.
+# It stays on release 1.1's layout in the releases built on it.
 .PHONY: check-eco1-wiring
+ifneq ($(TOP_RELEASE),$(TOP))
 checks: check-eco1-wiring
+endif
 check-eco1-wiring:
 	mkdir -p $(CHECKS_BUILD)
 	$(PYTHON) scripts/check_eco_wiring.py --start $(TOP_FINAL)/$(TOP).def --final $(ECO1_FINAL)/$(TOP).def \

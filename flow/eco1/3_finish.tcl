@@ -3,6 +3,7 @@
 source flow/top/settings.tcl
 source flow/top/route_settings.tcl
 source flow/common/checks.tcl
+source flow/eco/finish_timing.tcl
 source tools/route_hooks.tcl
 
 foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(BLOCK_LEFS)] {
@@ -34,9 +35,7 @@ write_def $final.def
 write_verilog $final.v
 
 # Timing on extracted wires
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-report_corners "ECO finish"
-write_timing_reports 3_finish
+report_finish_timing 3_finish "ECO finish"
 foreach scene $scenes {
     report_checks -path_delay max -scene $scene -through [get_pins $::env(ECO_GATE_NAME)/Y] \
         -format full_clock_expanded -digits 1 > $::env(BUILD_DIR)/reports/3_finish.gate_$scene.rpt

@@ -4,6 +4,7 @@ source flow/top/settings.tcl
 source flow/top/route_settings.tcl
 source flow/common/checks.tcl
 source flow/top/route_timing.tcl
+source flow/eco/finish_timing.tcl
 source tools/route_hooks.tcl
 read_db $::env(IN_DB)
 constrain_behind_tree
@@ -31,7 +32,5 @@ write_def $final.def
 write_verilog $final.v
 
 # Timing on extracted wires
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-report_corners "Routed"
-write_timing_reports 11_finish
+report_finish_timing 11_finish "Routed"
 report_design_area

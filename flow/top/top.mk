@@ -62,7 +62,7 @@ $(TOP_BUILD)/10_detail_route.odb: private THREADS := $(ROUTE_THREADS)
 $(TOP_BUILD)/10_detail_route.odb: $(TOP_BUILD)/9_global_route.odb flow/top/10_detail_route.tcl $(TOP_ROUTE)
 	$(call top_env,$<,$@) $(call layout,flow/top/10_detail_route.tcl,$(TOP_BUILD)/10_detail_route.log)
 
-$(TOP_FINAL)/$(TOP).odb: $(TOP_BUILD)/10_detail_route.odb flow/top/11_finish.tcl $(TOP_ROUTE)
+$(TOP_FINAL)/$(TOP).odb: $(TOP_BUILD)/10_detail_route.odb flow/top/11_finish.tcl flow/eco/finish_timing.tcl $(TOP_ROUTE)
 	mkdir -p $(TOP_FINAL)
 	$(call top_env,$<,$@) $(call layout,flow/top/11_finish.tcl,$(TOP_BUILD)/11_finish.log)
 

@@ -1,11 +1,11 @@
-# ECO 1 route of the changed nets alone, in a session of its own read from the edit's DEF
+# Route of an ECO's changed nets alone, in a session of its own read from the edit's DEF
 #
 # The router moves neighbouring wires and clock trunks even when they are fixed, so every other
 # net is made special here, its wiring copied shape by shape into special wires, which the router
 # only avoids. The routed changed nets are then spliced into the edit's DEF by scripts/eco_splice.py.
 
-source flow/top/settings.tcl
-source flow/top/route_settings.tcl
+source flow/$::env(LEVEL)/settings.tcl
+source flow/$::env(LEVEL)/route_settings.tcl
 
 foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(BLOCK_LEFS)] {
     read_lef $lef
