@@ -316,7 +316,8 @@ def scan_check(chains, stimulus_path, log_path, report_path, netlist_name, secon
                      f"{compared:>8}  {result}")
     lines.append("")
     lines.append(f"shift cycles {len(stimulus)} at {SHIFT_PERIOD_NS:g} ns, chains {len(rows)}, flops on chains "
-                 f"{sum(row[4] for row in rows)}, scan flops {chains['scan_flops']}")
+                 f"{sum(row[4] for row in rows)}, scan flops {chains['scan_flops']}, "
+                 f"spare flops outside scan {len(chains.get('spare_flops', []))}")
     if seconds is not None:
         lines.append(f"simulation {seconds:.1f} s")
     for chain in chains["chains"]:

@@ -637,7 +637,9 @@ def trace_chains(design, top, scan_in="scan_in", scan_out="scan_out", scan_enabl
     for name, count in chained.items():
         if count > 1:
             errors.append(f"flop {name} lies on {count} chains")
-    scan_flops, plain_flops = all_flops(design, module)
+    # Spare flops stand outside scan until a metal-only change joins one to a chain, so they are
+    # counted apart. Every other scan flop must be on a chain.
+    scan_flops, plain_flops, spare_flops = all_flops(design, module)
     unchained = sorted(set(scan_flops) - set(chained))
     if unchained:
         errors.append(f"{len(unchained)} scan flops are on no chain, first {unchained[0]}")
@@ -647,23 +649,41 @@ def trace_chains(design, top, scan_in="scan_in", scan_out="scan_out", scan_enabl
         "scan_flops": len(scan_flops),
         "unchained_scan_flops": unchained,
         "plain_flops": plain_flops,
+        "spare_flops": sorted(set(spare_flops) - set(chained)),
         "errors": errors,
     }
 
 
+SPARE_FLOP = re.compile(r"(^|\.)spare_g\d+_sdfh$")
+
+
+def is_tied_spare(design, module, instance, name, cell):
+    """A spare flop: named as one, with its clock, data, scan input and scan enable on a tie cell."""
+    if not SPARE_FLOP.search(name):
+        return False
+    drivers = design.driver_map(module)
+    for pin in ("CLK", "D", "SI", "SE"):
+        source = drivers.get(design.pin_net(module, instance, pin))
+        if source is None or source[0] != "cell" or \
+                not base_cell(module.instances[source[1]][0]).startswith("TIELO"):
+            return False
+    return True
+
+
 def all_flops(design, module, prefix=""):
-    scan, plain_flops = [], []
+    scan, plain_flops, spares = [], [], []
     for instance, (cell, _) in module.instances.items():
+        name = prefix + plain(instance)
         if cell in design.modules:
-            inner_scan, inner_plain = all_flops(design, design.modules[cell], prefix + plain(instance) + ".")
+            inner_scan, inner_plain, inner_spares = all_flops(design, design.modules[cell], name + ".")
             scan += inner_scan
             plain_flops += inner_plain
+            spares += inner_spares
         elif cell_role(cell) == "flop":
-            scan.append(prefix + plain(instance))
+            (spares if is_tied_spare(design, module, instance, name, cell) else scan).append(name)
         elif cell_role(cell) == "plain flop":
-            name = prefix + plain(instance)
             plain_flops.append({"name": name, "cell": cell, "sync_first_stage": is_sync_first_stage(name, cell)})
-    return scan, plain_flops
+    return scan, plain_flops, spares
 
 
 def load(netlists, models, top):
@@ -698,6 +718,8 @@ def report(result):
     lines.append("")
     lines.append(f"scan flops {result['scan_flops']}, on no chain {len(result['unchained_scan_flops'])}, "
                  f"flops outside scan {len(result['plain_flops'])}")
+    lines.append(f"spare flops {len(result['spare_flops'])}, outside scan by design: clock, data, scan input and "
+                 f"scan enable on their group's tie cell; full scan counts the functional flops alone")
     for flop in result["plain_flops"]:
         lines.append(f"  outside scan: {flop['name']} ({flop['cell']})")
     for error in result["errors"]:

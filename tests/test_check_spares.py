@@ -1,0 +1,178 @@
+import os
+import subprocess
+import sys
+
+import pytest
+
+ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
+SCRIPTS = os.path.join(ROOT, "scripts")
+
+# A small level in the dump's format: a 60 x 50 um die with an SRAM and its halo, a placement
+# blockage, a grid of cells and three spare groups that reach all of them.
+UNITS = 1000
+PINS = {"tie": ([], "L"), "inv1": (["A"], "Y"), "inv2": (["A"], "Y"), "buf": (["A"], "Y"),
+        "nand2": (["A", "B"], "Y"), "nor2": (["A", "B"], "Y"), "and2": (["A", "B"], "Y"),
+        "or2": (["A", "B"], "Y"), "xor2": (["A", "B"], "Y"), "aoi21": (["A1", "A2", "B"], "Y"),
+        "oai21": (["A1", "A2", "B"], "Y"), "sdfh": (["CLK", "D", "SE", "SI"], "QN")}
+CELLS = {"tie": "TIELOx1", "inv1": "INVx1", "inv2": "INVx2", "buf": "BUFx2", "nand2": "NAND2x1",
+         "nor2": "NOR2x1", "and2": "AND2x2", "or2": "OR2x2", "xor2": "XOR2x2", "aoi21": "AOI21x1",
+         "oai21": "OAI21x1", "sdfh": "SDFHx1"}
+GROUPS = [(14, 12), (44, 12), (22, 38)]
+RAM = (40, 30, 55, 45)
+BLOCKAGE = (3, 35, 12, 45)
+
+
+def dbu(*values):
+    return " ".join(str(round(value * UNITS)) for value in values)
+
+
+def level_dump(groups=GROUPS):
+    lines = ["design level", f"units {UNITS}", f"die {dbu(0, 0, 60, 50)}"]
+    cells = 0
+    for x in range(4, 60, 8):
+        for y in range(4, 50, 7):
+            inside = any(box[0] - 1 <= x <= box[2] + 1 and box[1] - 1 <= y <= box[3] + 1 for box in (RAM, BLOCKAGE))
+            if not inside:
+                lines.append(f"inst cell_{x}_{y} NAND2x1_ASAP7_75t_R CORE PLACED R0 {dbu(x, y, x + 0.486, y + 0.27)} 0")
+                cells += 1
+    lines.append(f"inst tap_0 TAPCELL_ASAP7_75t_R CORE_WELLTAP FIRM R0 {dbu(0.5, 0.5, 0.608, 0.77)} 0")
+    lines.append(f"block u_ram fakeram7_64x256 FIRM {dbu(*RAM)} {dbu(1, 1, 1, 1)}")
+    lines.append(f"blockage {dbu(*BLOCKAGE)} 0 0.0")
+    pins = []
+    nets = []
+    for group, (gx, gy) in enumerate(groups):
+        tie_net = f"spare_g{group:02d}_low"
+        nets += [f"net {tie_net} 1", f"netpin {tie_net} spare_g{group:02d}_tie L OUTPUT"]
+        for index, kind in enumerate(CELLS):
+            name = f"spare_g{group:02d}_{kind}"
+            x, y = gx - 3 + index % 6, gy + 0.27 * (index // 6)
+            lines.append(f"inst {name} {CELLS[kind]}_ASAP7_75t_R {'CORE_TIELOW' if kind == 'tie' else 'CORE'} "
+                         f"PLACED R0 {dbu(x, y, x + 0.486, y + 0.27)} 1")
+            cells += 1
+            inputs, output = PINS[kind]
+            for pin in inputs:
+                pins.append(f"pin {name} {pin} INPUT {tie_net}")
+                nets.append(f"netpin {tie_net} {name} {pin} INPUT")
+            pins.append(f"pin {name} {output} OUTPUT {tie_net if kind == 'tie' else '-'}")
+    return "\n".join(lines + pins + nets + [f"end {cells + 1}"]) + "\n"
+
+
+@pytest.fixture
+def level(tmp_path):
+    (tmp_path / "summary.txt").write_text("cells                  3300  (110% of the 3000 planned)\n")
+    (tmp_path / "level.dump").write_text(level_dump())
+    return tmp_path
+
+
+def check(folder, *options):
+    result = subprocess.run([sys.executable, os.path.join(SCRIPTS, "check_spares.py"),
+                             "--dump", str(folder / "level.dump"), "--summary", str(folder / "summary.txt"),
+                             "--fraction", "0.01", "--edge-um", "2.0", "--report", str(folder / "report.txt"),
+                             *options], capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+def edit(folder, old, new):
+    path = folder / "level.dump"
+    text = path.read_text()
+    assert old in text, old
+    path.write_text(text.replace(old, new))
+
+
+def change_inst(folder, name, start, *values):
+    path = folder / "level.dump"
+    lines = path.read_text().splitlines()
+    for number, line in enumerate(lines):
+        words = line.split()
+        if words[:2] == ["inst", name]:
+            words[start:start + len(values)] = values
+            lines[number] = " ".join(words)
+    path.write_text("\n".join(lines) + "\n")
+
+
+def move(folder, name, x, y):
+    change_inst(folder, name, 6, *dbu(x, y, x + 0.486, y + 0.27).split())
+
+
+def test_good_level(level):
+    code, text = check(level)
+    assert code == 0, text
+    assert "33 spares and 3 tie cells in 3 groups, 33 spares needed" in text
+    assert "3 spare flops (SDFH), outside scan by design" in text
+    assert text.rstrip().endswith("PASS")
+    assert (level / "report.txt").read_text() == text
+
+
+def test_spare_list(level):
+    out = level / "spares.csv"
+    result = subprocess.run([sys.executable, os.path.join(SCRIPTS, "spare_list.py"), "--dump",
+                             str(level / "level.dump"), "--layout", "level.odb", "--out", str(out)],
+                            capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout + result.stderr
+    lines = out.read_text().splitlines()
+    assert lines[0].startswith("# Spare cells of level, generated by scripts/spare_list.py")
+    assert lines[1] == "instance,cell,group,x_um,y_um,orientation"
+    assert lines[2] == "spare_g00_tie,TIELOx1_ASAP7_75t_R,0,11.243,12.135,R0"
+    assert len(lines) == 2 + 36
+
+
+def test_group_removed(level):
+    (level / "level.dump").write_text(level_dump(GROUPS[:1] + GROUPS[2:]).replace("spare_g02", "spare_g01"))
+    code, text = check(level, "--fraction", "0.005")
+    assert code == 1
+    assert "FAIL inverter:" in text and "cells out of reach" in text
+    assert "fewer than" not in text
+
+
+BAD = [
+    ("output", lambda folder: edit(folder, "pin spare_g01_inv2 Y OUTPUT -", "pin spare_g01_inv2 Y OUTPUT net_7"),
+     "spare_g01_inv2: output Y is connected to net_7"),
+    ("kind", lambda folder: edit(folder, "inst spare_g02_xor2 ", "inst spare_g02_xnor2 "),
+     "group 2: no xor2"),
+    ("dont_touch", lambda folder: change_inst(folder, "spare_g01_buf", 10, "0"),
+     "spare_g01_buf: no dont_touch"),
+    ("halo", lambda folder: move(folder, "spare_g01_nor2", 39.4, 35),
+     "spare_g01_nor2: in u_ram or its halo"),
+    ("blockage", lambda folder: move(folder, "spare_g02_and2", 6, 40),
+     "spare_g02_and2: in placement blockage"),
+    ("edge", lambda folder: move(folder, "spare_g00_tie", 1.0, 12),
+     "spare_g00_tie: within 2 um of the die edge"),
+    ("lvt", lambda folder: edit(folder, "spare_g00_inv1 INVx1_ASAP7_75t_R", "spare_g00_inv1 INVx1_ASAP7_75t_L"),
+     "spare_g00_inv1: INVx1_ASAP7_75t_L instead of INVx1_ASAP7_75t_R, not RVT"),
+    ("extra_load", lambda folder: edit(folder, "net spare_g00_low 1",
+                                       "net spare_g00_low 1\nnetpin spare_g00_low cell_4_4 B INPUT"),
+     "spare_g00_low: extra load cell_4_4/B"),
+    ("other_net", lambda folder: edit(folder, "pin spare_g01_sdfh SE INPUT spare_g01_low",
+                                      "pin spare_g01_sdfh SE INPUT scan_en"),
+     "spare_g01_sdfh: input SE on scan_en, not on spare_g01_low"),
+    ("unplaced", lambda folder: edit(folder, "spare_g02_oai21 OAI21x1_ASAP7_75t_R CORE PLACED",
+                                     "spare_g02_oai21 OAI21x1_ASAP7_75t_R CORE UNPLACED"),
+     "spare_g02_oai21: not placed (UNPLACED)"),
+    ("unparsable", lambda folder: edit(folder, "blockage ", "blockage at "), "cannot read 'blockage at"),
+    ("cut_short", lambda folder: (folder / "level.dump").write_text(level_dump().split("\nend ")[0] + "\n"),
+     "no 'end' line"),
+    ("empty", lambda folder: (folder / "level.dump").write_text(""), "no 'design' line"),
+    ("missing", lambda folder: os.remove(folder / "level.dump"), "level.dump is missing"),
+    ("summary", lambda folder: (folder / "summary.txt").write_text("cell count unknown\n"), "gives no cell count"),
+    ("too_few", lambda folder: (folder / "summary.txt").write_text("cells 3301\n"),
+     "33 spares, fewer than the 34 needed"),
+]
+
+
+@pytest.mark.parametrize("fault, change, reason", BAD, ids=[fault for fault, _, _ in BAD])
+def test_bad_level(level, fault, change, reason):
+    change(level)
+    code, text = check(level)
+    assert code == 1
+    assert any(reason in line for line in text.splitlines() if line.startswith("FAIL ")), text
+    assert text.rstrip().endswith("FAIL")
+
+
+def test_no_spares(level):
+    text = "".join(line + "\n" for line in level_dump().splitlines()
+                   if "spare_" not in line and not line.startswith("end"))
+    cells = sum(1 for line in text.splitlines() if line.startswith("inst "))
+    (level / "level.dump").write_text(text + f"end {cells}\n")
+    code, text = check(level)
+    assert code == 1
+    assert "FAIL no spares" in text
