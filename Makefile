@@ -10,13 +10,37 @@ PART_BUILD  := build/part
 TOP_BUILD   := build/top
 PYTHON      ?= python3
 
-# The top as released, which make signoff signs off and the checks, the gate-level simulations and
-# the hand-off read: ECO 1 on the routed 1.0 top (release 1.1). TOP_RELEASE names its sign-off
-# configuration, and TOP_RELEASE=sgm_engine points all of them back at the 1.0 top.
-TOP_RELEASE               ?= $(TOP)_eco1
-release_final_$(TOP)      := $(TOP_BUILD)/final
-release_final_$(TOP)_eco1 := build/eco1/final
-TOP_RELEASE_FINAL         ?= $(release_final_$(TOP_RELEASE))
+# The release that make signoff builds and signs off, and that the checks, the gate-level simulations
+# and the hand-off read: 1.2 (spare groups at both levels, the default), 1.1 (ECO 1 on the routed
+# 1.0 top) or 1.0. Each level's release names its sign-off configuration and its final layout.
+RELEASE ?= 1.2
+release_part_1.0 := $(PART)
+release_part_1.1 := $(PART)
+release_part_1.2 := $(PART)_spares
+release_top_1.0  := $(TOP)
+release_top_1.1  := $(TOP)_eco1
+release_top_1.2  := $(TOP)_spares
+PART_RELEASE     ?= $(release_part_$(RELEASE))
+TOP_RELEASE      ?= $(release_top_$(RELEASE))
+ifeq ($(PART_RELEASE)$(TOP_RELEASE),)
+$(error RELEASE=$(RELEASE) is none of 1.0, 1.1 and 1.2)
+endif
+
+release_final_$(PART)          := $(PART_BUILD)/final
+release_final_$(PART)_spares   := build/part_spares/final
+release_views_$(PART)          := $(PART_BUILD)/views
+release_views_$(PART)_spares   := build/part_spares/views
+release_final_$(TOP)           := $(TOP_BUILD)/final
+release_final_$(TOP)_eco1      := build/eco1/final
+release_final_$(TOP)_spares    := build/top_spares/final
+PART_RELEASE_FINAL ?= $(release_final_$(PART_RELEASE))
+PART_RELEASE_VIEWS ?= $(release_views_$(PART_RELEASE))
+TOP_RELEASE_FINAL  ?= $(release_final_$(TOP_RELEASE))
+
+# Constraints that a release adds to the 1.0 top's modes: ECO 1's shift bound, kept by 1.2
+release_sdc_$(TOP)_eco1   := constraints/$(TOP)_eco1
+release_sdc_$(TOP)_spares := constraints/$(TOP)_eco1
+TOP_RELEASE_SDC ?= $(release_sdc_$(TOP_RELEASE))
 
 THREADS     ?= 4
 

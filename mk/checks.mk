@@ -9,15 +9,15 @@ CHECKS_BUILD        ?= build/checks
 CHECK_TOP_NETLIST   ?= $(TOP_RELEASE_FINAL)/$(TOP).v
 CHECK_TOP_SPEF      ?= $(TOP_RELEASE_FINAL)/$(TOP).spef
 CHECK_TOP_DEF       ?= $(TOP_RELEASE_FINAL)/$(TOP).def
-CHECK_PART_NETLIST  ?= $(PART_BUILD)/final/$(PART).v
-CHECK_PART_SPEF     ?= $(PART_BUILD)/final/$(PART).spef
-CHECK_PART_DEF      ?= $(PART_BUILD)/final/$(PART).def
-CHECK_PART_LEF      ?= $(PART_BUILD)/views/$(PART).lef
-CHECK_PART_LIB      ?= $(PART_BUILD)/views/$(PART)_slow.lib
+CHECK_PART_NETLIST  ?= $(PART_RELEASE_FINAL)/$(PART).v
+CHECK_PART_SPEF     ?= $(PART_RELEASE_FINAL)/$(PART).spef
+CHECK_PART_DEF      ?= $(PART_RELEASE_FINAL)/$(PART).def
+CHECK_PART_LEF      ?= $(PART_RELEASE_VIEWS)/$(PART).lef
+CHECK_PART_LIB      ?= $(PART_RELEASE_VIEWS)/$(PART)_slow.lib
 CHECK_PLL_LEF       ?= views/sgm_pll.lef
 CHECK_PLL_LIB_ss    ?= views/sgm_pll_slow.lib
 CHECK_PLL_LIB_ff    ?= views/sgm_pll_fast.lib
-CHECK_PART_SIGNOFF  ?= build/signoff/$(PART)/report.json
+CHECK_PART_SIGNOFF  ?= build/signoff/$(PART_RELEASE)/report.json
 CHECK_TOP_SIGNOFF   ?= build/signoff/$(TOP_RELEASE)/report.json
 CHECK_PARTS         ?= u_part_nw u_part_sw u_part_ne u_part_se
 CHECK_MODES         ?= func shift
@@ -29,12 +29,13 @@ CHECK_LIBS_ff        = $(FAST_LIBS) $(MACRO_LIBS) $(CHECK_PLL_LIB_ff)
 CHECK_ROLE_ss       := slow
 CHECK_ROLE_ff       := fast
 
-# Constraints of a mode at the top: the 1.0 file, then the release's own additions. The flows read
-# one file, so where a release adds to a mode the two are joined into one under $(CHECKS_BUILD).
-top_mode_sdcs = constraints/$(TOP)/$(1).sdc $(if $(filter-out $(TOP),$(TOP_RELEASE)),$(wildcard constraints/$(TOP_RELEASE)/$(1).sdc))
+# Constraints of a mode at the top: the 1.0 file, then the release's own additions (TOP_RELEASE_SDC).
+# The flows read one file, so where a release adds to a mode the two are joined into one under
+# $(CHECKS_BUILD).
+top_mode_sdcs = constraints/$(TOP)/$(1).sdc $(if $(TOP_RELEASE_SDC),$(wildcard $(TOP_RELEASE_SDC)/$(1).sdc))
 top_mode_sdc  = $(strip $(if $(word 2,$(call top_mode_sdcs,$(1))),$(CHECKS_BUILD)/constraints/$(TOP_RELEASE)_$(1).sdc,$(call top_mode_sdcs,$(1))))
 
-$(CHECKS_BUILD)/constraints/$(TOP_RELEASE)_%.sdc: constraints/$(TOP)/%.sdc constraints/$(TOP_RELEASE)/%.sdc
+$(CHECKS_BUILD)/constraints/$(TOP_RELEASE)_%.sdc: constraints/$(TOP)/%.sdc $(TOP_RELEASE_SDC)/%.sdc
 	mkdir -p $(@D)
 	cat $^ > $@
 

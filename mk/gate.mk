@@ -13,8 +13,9 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 include tools/sim.mk
 
 GATE_BUILD        ?= build/gate
-TOP_RELEASE_FINAL ?= build/eco1/final
-GATE_PART_NETLIST ?= build/part/final/sgm_part.v
+TOP_RELEASE_FINAL  ?= build/top_spares/final
+PART_RELEASE_FINAL ?= build/part_spares/final
+GATE_PART_NETLIST ?= $(PART_RELEASE_FINAL)/sgm_part.v
 GATE_TOP_NETLIST  ?= $(TOP_RELEASE_FINAL)/sgm_engine.v
 GATE_XCHECK_ARGS  ?=
 

@@ -15,7 +15,7 @@ VIEW_CORNERS  := slow typical fast
 MODES         := func shift
 
 # Sign-off configuration and run of each level, at the top those of its release
-level_config_$(PART)  = signoff/$(PART).toml
+level_config_$(PART)  = signoff/$(PART_RELEASE).toml
 level_config_$(TOP)   = signoff/$(TOP_RELEASE).toml
 level_signoff_$(PART) = $(patsubst %/,%,$(dir $(CHECK_PART_SIGNOFF)))
 level_signoff_$(TOP)  = $(patsubst %/,%,$(dir $(CHECK_TOP_SIGNOFF)))
@@ -23,7 +23,7 @@ level_signoff_$(TOP)  = $(patsubst %/,%,$(dir $(CHECK_TOP_SIGNOFF)))
 # Libraries of one corner (slow, typical or fast): the cells, the SRAMs, and at the top the
 # partition's and the PLL's views of that corner
 part_corner_libs = $(call corner_libs,$(VIEW_CORNER_$(1))) $(MACRO_LIBS)
-top_corner_libs  = $(call part_corner_libs,$(1)) $(PART_VIEWS)/$(PART)_$(1).lib views/$(PLL)_$(1).lib
+top_corner_libs  = $(call part_corner_libs,$(1)) $(PART_RELEASE_VIEWS)/$(PART)_$(1).lib views/$(PLL)_$(1).lib
 
 # One SDC for each mode and corner, named LEVEL_MODE_CORNER.sdc, since sign-off reads each mode once
 # a corner with the corner named, and the top's functional mode gives the bridge's tree a delay for
@@ -33,8 +33,11 @@ sdc_mode      = $(word 1,$(subst _, ,$(1)))
 sdc_corner    = $(word 2,$(subst _, ,$(1)))
 
 level_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .spef $(VIEW_CORNERS:%=_%.lib) $(MODE_CORNERS:%=_%.sdc))
-PART_FILES  := $(call level_files,$(PART))
-TOP_FILES   := $(call level_files,$(TOP))
+# A release with spare groups lists them at each level
+PART_SPARE_LIST := $(if $(filter $(PART)_spares,$(PART_RELEASE)),$(PART_HANDOFF)/$(PART)_spares.csv)
+TOP_SPARE_LIST  := $(if $(filter $(TOP)_spares,$(TOP_RELEASE)),$(TOP_HANDOFF)/$(TOP)_spares.csv)
+PART_FILES  := $(call level_files,$(PART)) $(PART_SPARE_LIST)
+TOP_FILES   := $(call level_files,$(TOP)) $(TOP_SPARE_LIST)
 PLL_FILES   := $(addprefix $(PLL_HANDOFF)/,$(PLL).lef $(VIEW_CORNERS:%=$(PLL)_%.lib) $(PLL).v README.txt)
 
 # Reports beside the views: budgets, drop and, at the top, flat timing of each session of make checks
@@ -56,6 +59,11 @@ release_note_$(TOP)      := The top is that of release 1.0, signed off under sig
 release_note_$(TOP)_eco1 := The top is that of release 1.1, the routed top of release 1.0 with ECO 1. The ECO drives \
   bridge_rst_n through one AND gate of rst_n and the core's reset, so that the port follows rst_n in test mode. The \
   top is signed off under signoff/$(TOP)_eco1.toml.
+release_note_$(TOP)_spares := The top is that of release 1.2, the top of release 1.1 with spare groups in the spine, \
+  and holds the partition of release 1.2. The top is signed off under signoff/$(TOP)_spares.toml.
+release_note_$(PART)        := The partition is that of release 1.0, signed off under signoff/$(PART).toml.
+release_note_$(PART)_spares := The partition is that of release 1.2, the routed partition of release 1.0 with spare \
+  groups. It is signed off under signoff/$(PART)_spares.toml.
 HANDOFF_NOTE := Names give the mode and the corner: func is the functional mode (core_clk at 1 GHz) and shift \
   the scan shift mode (core_clk and hclk at 100 MHz); slow, typical and fast are the kit's SS, TT and FF libraries, \
   which the flat timing sessions name ss and ff.
@@ -69,8 +77,8 @@ handoff: handoff-part handoff-pll handoff-top
 handoff_level_part  := $(PART)
 handoff_level_top   := $(TOP)
 handoff_level_pll   := $(PLL)
-handoff_layout_part := $(addprefix $(PART_FINAL)/$(PART),.odb .gds .v .spef) $(PART_VIEWS)/$(PART).lef \
-                       $(VIEW_CORNERS:%=$(PART_VIEWS)/$(PART)_%.lib)
+handoff_layout_part := $(addprefix $(PART_RELEASE_FINAL)/$(PART),.odb .gds .v .spef) $(PART_RELEASE_VIEWS)/$(PART).lef \
+                       $(VIEW_CORNERS:%=$(PART_RELEASE_VIEWS)/$(PART)_%.lib)
 handoff_layout_top  := $(addprefix $(TOP_RELEASE_FINAL)/$(TOP),.odb .gds .v .spef)
 handoff_layout_pll  := views/$(PLL).lef $(VIEW_CORNERS:%=views/$(PLL)_%.lib)
 
@@ -84,22 +92,22 @@ handoff-refused-%:
 
 # Partition
 # Layout, netlist and parasitics of the final database, and the views that the top was built with
-$(addprefix $(PART_HANDOFF)/$(PART),.gds .v .spef): $(PART_HANDOFF)/%: $(PART_FINAL)/%
+$(addprefix $(PART_HANDOFF)/$(PART),.gds .v .spef): $(PART_HANDOFF)/%: $(PART_RELEASE_FINAL)/%
 	mkdir -p $(@D)
 	cp $< $@
 
-$(addprefix $(PART_HANDOFF)/$(PART),.lef $(VIEW_CORNERS:%=_%.lib)): $(PART_HANDOFF)/%: $(PART_VIEWS)/%
+$(addprefix $(PART_HANDOFF)/$(PART),.lef $(VIEW_CORNERS:%=_%.lib)): $(PART_HANDOFF)/%: $(PART_RELEASE_VIEWS)/%
 	mkdir -p $(@D)
 	cp $< $@
 
-$(PART_HANDOFF)/$(PART)_%.sdc: $(PART_FINAL)/$(PART).odb $(PART_FINAL)/$(PART).spef flow/handoff/sdc.tcl
+$(PART_HANDOFF)/$(PART)_%.sdc: $(PART_RELEASE_FINAL)/$(PART).odb $(PART_RELEASE_FINAL)/$(PART).spef flow/handoff/sdc.tcl
 	mkdir -p $(@D) $(HANDOFF_LOGS)
 	VIEW_LIBS="$(call part_corner_libs,$(call sdc_corner,$*))" SIGNOFF_ROLE=$(call sdc_corner,$*) \
-	IN_DB=$< SPEF_FILE=$(PART_FINAL)/$(PART).spef SDC_FILE=constraints/$(PART)/$(call sdc_mode,$*).sdc OUT_SDC=$@ \
+	IN_DB=$< SPEF_FILE=$(PART_RELEASE_FINAL)/$(PART).spef SDC_FILE=constraints/$(PART)/$(call sdc_mode,$*).sdc OUT_SDC=$@ \
 	  $(call layout,flow/handoff/sdc.tcl,$(HANDOFF_LOGS)/$(PART)_$*_sdc.log)
 
 $(PART_HANDOFF)/MANIFEST: $(PART_FILES) $(PART_REPORTS) scripts/handoff_manifest.py
-	$(PYTHON) scripts/handoff_manifest.py $(@D) --title "$(PART) hand-off views" --note "$(HANDOFF_NOTE)" \
+	$(PYTHON) scripts/handoff_manifest.py $(@D) --title "$(PART) hand-off views" --note "$(release_note_$(PART_RELEASE)) $(HANDOFF_NOTE)" \
 	  --about $(PART).gds "layout of the routed partition, every layer, with the SRAMs as empty cells" \
 	  --about $(PART).lef "abstract for the top's placement and routing: pins, blockages and the via cuts near the edge" \
 	  --about $(PART).v "netlist of the routed partition" \
@@ -110,10 +118,11 @@ $(PART_HANDOFF)/MANIFEST: $(PART_FILES) $(PART_REPORTS) scripts/handoff_manifest
 	    "constraints, $(mode_words_$(call sdc_mode,$(stem))), $(corner_words_$(call sdc_corner,$(stem)))") \
 	  $(call report_about,$(PART)) \
 	  $(call report_origins,$(PART)) \
-	  $(foreach suffix,.gds .v .spef,--origin $(PART)$(suffix) $(PART_FINAL)/$(PART)$(suffix)) \
-	  --origin $(PART).lef "$(PART_VIEWS)/$(PART).lef, written by flow/part/8_views.tcl" \
+	  $(if $(PART_SPARE_LIST),$(call spare_manifest,$(PART),$(PART_RELEASE_FINAL))) \
+	  $(foreach suffix,.gds .v .spef,--origin $(PART)$(suffix) $(PART_RELEASE_FINAL)/$(PART)$(suffix)) \
+	  --origin $(PART).lef "$(PART_RELEASE_VIEWS)/$(PART).lef, written by flow/part/8_views.tcl" \
 	  $(foreach corner,$(VIEW_CORNERS),--origin $(PART)_$(corner).lib \
-	    "$(PART_VIEWS)/$(PART)_$(corner).lib, written by flow/part/8_views.tcl in a session of its own") \
+	    "$(PART_RELEASE_VIEWS)/$(PART)_$(corner).lib, written by flow/part/8_views.tcl in a session of its own") \
 	  $(foreach stem,$(MODE_CORNERS),--origin $(PART)_$(stem).sdc \
 	    "write_sdc of constraints/$(PART)/$(call sdc_mode,$(stem)).sdc at the $(call sdc_corner,$(stem)) corner")
 
@@ -127,7 +136,7 @@ $(TOP_HANDOFF)/$(TOP).lef: $(TOP_RELEASE_FINAL)/$(TOP).odb flow/handoff/abstract
 	mkdir -p $(@D) $(HANDOFF_LOGS)
 	IN_DB=$< OUT_LEF=$@ $(call layout,flow/handoff/abstract.tcl,$(HANDOFF_LOGS)/$(TOP)_lef.log)
 
-$(TOP_HANDOFF)/$(TOP)_%.lib: $(TOP_RELEASE_FINAL)/$(TOP).odb $(TOP_RELEASE_FINAL)/$(TOP).spef $(PART_VIEWS)/$(PART)_%.lib \
+$(TOP_HANDOFF)/$(TOP)_%.lib: $(TOP_RELEASE_FINAL)/$(TOP).odb $(TOP_RELEASE_FINAL)/$(TOP).spef $(PART_RELEASE_VIEWS)/$(PART)_%.lib \
                              views/$(PLL)_%.lib $(call top_mode_sdc,func) flow/handoff/timing_model.tcl
 	mkdir -p $(@D) $(HANDOFF_LOGS)
 	VIEW=$* DESIGN=$(TOP) VIEW_LIBS="$(call top_corner_libs,$*)" SIGNOFF_ROLE=$* IN_DB=$< SPEF_FILE=$(TOP_RELEASE_FINAL)/$(TOP).spef \
@@ -135,7 +144,7 @@ $(TOP_HANDOFF)/$(TOP)_%.lib: $(TOP_RELEASE_FINAL)/$(TOP).odb $(TOP_RELEASE_FINAL
 	  $(call layout,flow/handoff/timing_model.tcl,$(HANDOFF_LOGS)/$(TOP)_$*_lib.log)
 
 $(TOP_HANDOFF)/$(TOP)_%.sdc: $(TOP_RELEASE_FINAL)/$(TOP).odb $(TOP_RELEASE_FINAL)/$(TOP).spef flow/handoff/sdc.tcl \
-                             $(VIEW_CORNERS:%=$(PART_VIEWS)/$(PART)_%.lib) $(foreach mode,$(MODES),$(call top_mode_sdc,$(mode)))
+                             $(VIEW_CORNERS:%=$(PART_RELEASE_VIEWS)/$(PART)_%.lib) $(foreach mode,$(MODES),$(call top_mode_sdc,$(mode)))
 	mkdir -p $(@D) $(HANDOFF_LOGS)
 	VIEW_LIBS="$(call top_corner_libs,$(call sdc_corner,$*))" SIGNOFF_ROLE=$(call sdc_corner,$*) \
 	IN_DB=$< SPEF_FILE=$(TOP_RELEASE_FINAL)/$(TOP).spef SDC_FILE=$(call top_mode_sdc,$(call sdc_mode,$*)) OUT_SDC=$@ \
@@ -154,6 +163,7 @@ $(TOP_HANDOFF)/MANIFEST: $(TOP_FILES) $(TOP_REPORTS) scripts/handoff_manifest.py
 	    "constraints, $(mode_words_$(call sdc_mode,$(stem))), $(corner_words_$(call sdc_corner,$(stem)))") \
 	  $(call report_about,$(TOP)) \
 	  $(call report_origins,$(TOP)) \
+	  $(if $(TOP_SPARE_LIST),$(call spare_manifest,$(TOP),$(TOP_RELEASE_FINAL))) \
 	  $(foreach session,$(FLAT_NAMES),$(call timing_manifest,$(session),$(firstword $(subst -, ,$(session))),$(lastword $(subst -, ,$(session))))) \
 	  $(foreach suffix,.gds .v .spef,--origin $(TOP)$(suffix) $(TOP_RELEASE_FINAL)/$(TOP)$(suffix)) \
 	  --origin $(TOP).lef "write_abstract_lef of $(TOP_RELEASE_FINAL)/$(TOP).odb, by flow/handoff/abstract.tcl" \
@@ -161,6 +171,18 @@ $(TOP_HANDOFF)/MANIFEST: $(TOP_FILES) $(TOP_REPORTS) scripts/handoff_manifest.py
 	    "write_timing_model of $(TOP_RELEASE_FINAL)/$(TOP).odb, by flow/handoff/timing_model.tcl in a session of its own") \
 	  $(foreach stem,$(MODE_CORNERS),--origin $(TOP)_$(stem).sdc \
 	    "write_sdc of $(subst $(space), and ,$(strip $(call top_mode_sdcs,$(call sdc_mode,$(stem))))) at the $(call sdc_corner,$(stem)) corner")
+
+# Spare lists, from each level's final database
+spare_manifest = --about $(1)_spares.csv "spare cells for metal-only changes: instance, cell, group, location and orientation" \
+  --origin $(1)_spares.csv "scripts/spare_list.py, from $(2)/$(1).odb as flow/check/spare_dump.tcl reads it"
+spare_list = $(call spare_dump,$(1),$(HANDOFF_LOGS)/$(notdir $(basename $(2))).dump) && \
+  $(PYTHON) scripts/spare_list.py --dump $(HANDOFF_LOGS)/$(notdir $(basename $(2))).dump --layout $(1) --out $(2)
+$(PART_HANDOFF)/$(PART)_spares.csv: $(release_final_$(PART)_spares)/$(PART).odb scripts/spare_list.py flow/check/spare_dump.tcl
+	mkdir -p $(@D) $(HANDOFF_LOGS)
+	$(call spare_list,$<,$@)
+$(TOP_HANDOFF)/$(TOP)_spares.csv: $(release_final_$(TOP)_spares)/$(TOP).odb scripts/spare_list.py flow/check/spare_dump.tcl
+	mkdir -p $(@D) $(HANDOFF_LOGS)
+	$(call spare_list,$<,$@)
 
 # PLL
 # A black box: its views as the top read them, and its simulation model in place of a netlist
@@ -236,7 +258,7 @@ $(addprefix $(PART_HANDOFF)/ir/$(PART),_ir.txt _drop.png) &: $(CHECK_PART_SIGNOF
 $(addprefix $(TOP_HANDOFF)/ir/$(TOP),_ir.txt _drop.png) &: $(CHECK_TOP_SIGNOFF) $(CHECKS_BUILD)/ir_split.txt \
                                                            $(level_config_$(TOP)) scripts/handoff_ir.py
 	$(PYTHON) scripts/handoff_ir.py $(call ir_args,$(TOP),$(CHECK_TOP_SIGNOFF),$(CHECK_TOP_DEF)) \
-	  --lef $(MACRO_LEFS) $(PART_VIEWS)/$(PART).lef views/$(PLL).lef
+	  --lef $(MACRO_LEFS) $(PART_RELEASE_VIEWS)/$(PART).lef views/$(PLL).lef
 
 # Flat timing of each session: its summary, and its setup and hold paths as the check wrote them, each
 # behind the session's inputs and the partitions' places
@@ -290,14 +312,17 @@ SIGNOFF_OUT     := build/signoff
 SIGNOFF_FLAGS   ?=
 SIGNOFF_SUMMARY := $(SIGNOFF_OUT)/steps.txt
 
-# The release's own build, behind the 1.0 top's
-release_targets_$(TOP)_eco1 := eco1-finish
+# Each release's own builds, behind the 1.0 partition's and the 1.0 top's
+release_targets_$(TOP)_eco1        := eco1-finish
+release_targets_$(TOP)_spares      := eco1-finish top-spares-finish
+part_release_targets_$(PART)_spares := part-spares
 
 # The steps run in a script, which calls make itself, since make runs every line that names $(MAKE)
 # even under make -n, and a dry run would start the whole sign-off.
 signoff:
-	PART=$(PART) TOP=$(TOP) RELEASE=$(TOP_RELEASE) THREADS=$(THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" \
-	SIGNOFF_OUT=$(SIGNOFF_OUT) SIGNOFF_SUMMARY=$(SIGNOFF_SUMMARY) PART_TARGETS="finish views $(PART_FINAL)/$(PART).spef" \
+	PART=$(PART) TOP=$(TOP) PART_RELEASE=$(PART_RELEASE) TOP_RELEASE=$(TOP_RELEASE) THREADS=$(THREADS) \
+	SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" SIGNOFF_OUT=$(SIGNOFF_OUT) SIGNOFF_SUMMARY=$(SIGNOFF_SUMMARY) \
+	PART_TARGETS="finish views $(PART_FINAL)/$(PART).spef" PART_RELEASE_TARGETS="$(part_release_targets_$(PART_RELEASE))" \
 	TOP_TARGETS="$(TOP_FINAL)/$(TOP).gds $(TOP_FINAL)/$(TOP).spef" RELEASE_TARGETS="$(release_targets_$(TOP_RELEASE))" \
 	  bash scripts/signoff_steps.sh
 

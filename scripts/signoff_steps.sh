@@ -3,8 +3,9 @@
 # flags and command-line variables from MAKEFLAGS, which make leaves in the environment.
 set -u -o pipefail
 
-: "${PART:?}" "${TOP:?}" "${RELEASE:?}" "${THREADS:?}" "${SIGNOFF_OUT:?}" "${SIGNOFF_SUMMARY:?}"
+: "${PART:?}" "${TOP:?}" "${PART_RELEASE:?}" "${TOP_RELEASE:?}" "${THREADS:?}" "${SIGNOFF_OUT:?}" "${SIGNOFF_SUMMARY:?}"
 : "${PART_TARGETS:?}" "${TOP_TARGETS:?}"
+PART_RELEASE_TARGETS=${PART_RELEASE_TARGETS:-}
 RELEASE_TARGETS=${RELEASE_TARGETS:-}
 SIGNOFF_FLAGS=${SIGNOFF_FLAGS:-}
 
@@ -27,12 +28,21 @@ not_run() {
 }
 
 # Layouts
-# The release is built on the routed 1.0 top. Without a build of its own (TOP_RELEASE=sgm_engine)
-# the release is the 1.0 top.
+# Each release is built on the routed 1.0 layouts: the partition's spare stage on the 1.0
+# partition, and at the top ECO 1 and then the top's spare stage on the 1.0 top. Without builds of
+# their own (release 1.0) the 1.0 layouts are the release.
 part_built=
+part_release_built=
 top_built=
 release_built=
 step "$PART to GDS, views and SPEF" make $PART_TARGETS && part_built=1
+if [ -z "$PART_RELEASE_TARGETS" ]; then
+    part_release_built=$part_built
+elif [ -n "$part_built" ]; then
+    step "$PART_RELEASE to GDS, views and SPEF" make $PART_RELEASE_TARGETS && part_release_built=1
+else
+    not_run "$PART_RELEASE to GDS, views and SPEF" "the 1.0 partition did not build"
+fi
 if [ -n "$part_built" ]; then
     step "$TOP to GDS and SPEF" make $TOP_TARGETS && top_built=1
 else
@@ -40,23 +50,23 @@ else
 fi
 if [ -z "$RELEASE_TARGETS" ]; then
     release_built=$top_built
-elif [ -n "$top_built" ]; then
-    step "$RELEASE to GDS and SPEF" make $RELEASE_TARGETS && release_built=1
+elif [ -n "$top_built" ] && [ -n "$part_release_built" ]; then
+    step "$TOP_RELEASE to GDS and SPEF" make $RELEASE_TARGETS && release_built=1
 else
-    not_run "$RELEASE to GDS and SPEF" "the 1.0 top did not build"
+    not_run "$TOP_RELEASE to GDS and SPEF" "the 1.0 top or the release's partition did not build"
 fi
 
 # Sign-off runs
-# The release's run reads the partition's, so the partition goes first.
-if [ -n "$part_built" ]; then
-    step "$PART sign-off" signoff run "signoff/$PART.toml" $SIGNOFF_FLAGS -j "$THREADS" --out "$SIGNOFF_OUT/$PART"
+# The release's top reads its partition's run, so the partition goes first.
+if [ -n "$part_release_built" ]; then
+    step "$PART_RELEASE sign-off" signoff run "signoff/$PART_RELEASE.toml" $SIGNOFF_FLAGS -j "$THREADS" --out "$SIGNOFF_OUT/$PART_RELEASE"
 else
-    not_run "$PART sign-off" "no build"
+    not_run "$PART_RELEASE sign-off" "no build"
 fi
 if [ -n "$release_built" ]; then
-    step "$RELEASE sign-off" signoff run "signoff/$RELEASE.toml" $SIGNOFF_FLAGS -j "$THREADS" --out "$SIGNOFF_OUT/$RELEASE"
+    step "$TOP_RELEASE sign-off" signoff run "signoff/$TOP_RELEASE.toml" $SIGNOFF_FLAGS -j "$THREADS" --out "$SIGNOFF_OUT/$TOP_RELEASE"
 else
-    not_run "$RELEASE sign-off" "no build"
+    not_run "$TOP_RELEASE sign-off" "no build"
 fi
 
 # Checks and gate-level simulations
@@ -64,10 +74,10 @@ step "checks" make checks
 step "gate-level simulations" make gate-sims
 
 # Hand-off
-folders="handoff-pll${part_built:+ handoff-part}${release_built:+ handoff-top}"
+folders="handoff-pll${part_release_built:+ handoff-part}${release_built:+ handoff-top}"
 step "hand-off views" make $folders "SIGNOFF_RUN=make signoff at $(git rev-parse --short HEAD)"
-[ -n "$part_built" ] || not_run "$PART hand-off views" "no build"
-[ -n "$release_built" ] || not_run "$TOP hand-off views" "no build"
+[ -n "$part_release_built" ] || not_run "$PART_RELEASE hand-off views" "no build"
+[ -n "$release_built" ] || not_run "$TOP_RELEASE hand-off views" "no build"
 
 echo
 cat "$SIGNOFF_SUMMARY"
