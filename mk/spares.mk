@@ -55,10 +55,9 @@ $(PART_SPARES)/2_route.def: private THREADS := $(ROUTE_THREADS)
 $(PART_SPARES)/2_route.def: $(PART_SPARES)/1_edit.odb flow/eco/route_changed.tcl scripts/eco_splice.py scripts/spare_avoid.py
 	$(call spare_route,part,$(PART_SPARES),$(PART_FINAL)/$(PART).odb,$(PART_BUILD)/synth/summary.txt,BLOCK_LEFS="$(MACRO_LEFS)")
 
-$(addprefix $(PART_SPARES_FINAL)/$(PART),.odb .def .v) &: $(PART_SPARES)/2_route.def flow/spares/3_finish.tcl flow/eco/finish_timing.tcl $(ROUTE_COMMON) \
-                                                     constraints/$(PART)_spares/spares.sdc
+$(addprefix $(PART_SPARES_FINAL)/$(PART),.odb .def .v) &: $(PART_SPARES)/2_route.def flow/spares/3_finish.tcl flow/eco/finish_timing.tcl $(ROUTE_COMMON)
 	mkdir -p $(PART_SPARES_FINAL) $(PART_SPARES)/reports
-	LEVEL=part DESIGN=$(PART) BUILD_DIR=$(PART_SPARES) SDC_FILE=$(PART_SDC) SPARE_SDC=constraints/$(PART)_spares/spares.sdc \
+	LEVEL=part DESIGN=$(PART) BUILD_DIR=$(PART_SPARES) SDC_FILE=$(PART_SDC) \
 	IN_DEF=$< OUT_DB=$(PART_SPARES_FINAL)/$(PART).odb \
 	BLOCK_LEFS="$(MACRO_LEFS)" $(call layout,flow/spares/3_finish.tcl,$(PART_SPARES)/3_finish.log)
 
@@ -111,12 +110,12 @@ $(TOP_SPARES)/2_route.def: $(TOP_SPARES)/1_edit.odb flow/eco/route_changed.tcl s
 	$(call spare_route,top,$(TOP_SPARES),$(ECO1_FINAL)/$(TOP).odb,$(ECO1_BUILD)/synth/summary.txt,$(TOP_SPARES_BLOCKS))
 
 $(addprefix $(TOP_SPARES_FINAL)/$(TOP),.odb .def .v) &: $(TOP_SPARES)/2_route.def flow/spares/3_finish.tcl flow/eco/finish_timing.tcl $(TOP_ROUTE) \
-                                                        constraints/sgm_engine_eco1/shift.sdc constraints/$(TOP)_spares/spares.sdc \
+                                                        constraints/sgm_engine_eco1/shift.sdc \
                                                         $(PART_SPARES_VIEWS)/$(PART)_fast.lib
 	mkdir -p $(TOP_SPARES_FINAL) $(TOP_SPARES)/reports
 	LEVEL=top DESIGN=$(TOP) BUILD_DIR=$(TOP_SPARES) SDC_FILE=$(TOP_SDC) SHIFT_SDC_FILE=constraints/$(TOP)/shift.sdc \
 	IN_DEF=$< OUT_DB=$(TOP_SPARES_FINAL)/$(TOP).odb ECO_SHIFT_SDC=constraints/sgm_engine_eco1/shift.sdc \
-	SPARE_SDC=constraints/$(TOP)_spares/spares.sdc $(TOP_SPARES_BLOCKS) \
+	$(TOP_SPARES_BLOCKS) \
 	  $(call layout,flow/spares/3_finish.tcl,$(TOP_SPARES)/3_finish.log)
 
 $(TOP_SPARES_FINAL)/$(TOP).gds: $(TOP_SPARES_FINAL)/$(TOP).odb $(PART_SPARES_FINAL)/$(PART).gds flow/part/stream_gds.py

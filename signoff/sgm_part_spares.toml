@@ -66,11 +66,11 @@ model = ["models/fakeram7_64x256.v"]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/sgm_part/func.sdc", "constraints/sgm_part_spares/spares.sdc"]
+sdc = ["constraints/sgm_part/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/sgm_part/shift.sdc", "constraints/sgm_part_spares/spares.sdc"]
+sdc = ["constraints/sgm_part/shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -24,24 +24,56 @@ if {[info exists ::env(ECO_SHIFT_SDC)]} {
 }
 
 # Spare flops
-# Their clocks are held low by the tie cells, which the spares' own constraints state as a case
-# analysis. The flow's check of unclocked registers and unconstrained endpoints then runs as it
-# does before the tree: at the partition it stops on any finding, and at the top, where the
-# functional mode cuts the scan ports, it stops on any finding that names a spare.
-if {$level eq "part"} {
-    read_constraints $::env(SPARE_SDC)
-    check_constraints
-} else {
-    foreach scene $scenes {
-        set_mode $scene
-        read_constraints $::env(SPARE_SDC)
-        with_output_to_variable text { check_setup -unconstrained_endpoints -no_clock -verbose }
-        set report [open $::env(BUILD_DIR)/reports/3_finish.check_setup_$scene.rpt w]
-        puts -nonewline $report $text
-        close $report
-        if {[regexp -line {^\s*(spare_g\S+)} $text line]} {
-            error "Spare finish: the check names a spare in $scene: $line"
+# The flow's check of unclocked registers and unconstrained endpoints, with scan_en held at 0 as the
+# functional constraints hold it, lists each spare flop's clock pin as unclocked, since the tie
+# cell holds it low. Those pins, found by name and by their tie net, are expected there and nowhere
+# else. Any other finding stops the partition, and at the top, whose functional mode cuts the scan
+# ports, the findings are written to a report as in its placement stage.
+proc check_spare_setup {report strict} {
+    set expected {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_g*_sdfh [$inst getName]]} {
+            set clock [[$inst findITerm CLK] getNet]
+            if {$clock eq "NULL" || ![string match spare_g*_low [$clock getName]]} {
+                error "Spare finish: [$inst getName]/CLK is not on a tie net"
+            }
+            lappend expected [$inst getName]/CLK
         }
+    }
+    set_case_analysis 0 [get_ports scan_en]
+    with_output_to_variable text { check_setup -unconstrained_endpoints -no_clock -verbose }
+    unset_case_analysis [get_ports scan_en]
+    set file [open $report w]
+    puts -nonewline $file $text
+    close $file
+
+    set section ""
+    set unclocked {}
+    foreach line [split $text \n] {
+        if {[regexp {^Warning: There (is|are) \d+ (.*)\.$} $line -> verb what]} {
+            set section $what
+            if {$strict && ![string match "unclocked register/latch pin*" $what]} {
+                error "Spare finish: $line"
+            }
+        } elseif {[regexp {^\s+(\S+)$} $line -> pin]} {
+            if {[string match "unclocked register/latch pin*" $section]} {
+                lappend unclocked $pin
+            } elseif {[string match spare_g* $pin]} {
+                error "Spare finish: $pin is listed with the $section"
+            }
+        }
+    }
+    if {[lsort $unclocked] ne [lsort $expected]} {
+        error "Spare finish: the unclocked pins are not the [llength $expected] spare flops' clock pins: [lrange [lsort $unclocked] 0 4]"
+    }
+    puts "Spare finish: [llength $unclocked] unclocked pins, all spare flops' clock pins on their tie nets"
+}
+if {$level eq "part"} {
+    check_spare_setup $::env(BUILD_DIR)/reports/3_finish.check_setup.rpt 1
+} else {
+    foreach scene {ss ff} {
+        set_mode $scene
+        check_spare_setup $::env(BUILD_DIR)/reports/3_finish.check_setup_$scene.rpt 0
     }
 }
 
