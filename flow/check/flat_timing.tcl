@@ -58,9 +58,12 @@ foreach {line name} [regexp -all -inline -line {^ (\S+)$} $text] {
     if {![llength $pin]} {
         set pin [get_ports -quiet $name]
     }
+    # A pin on no net, such as a spare cell's output, drives nothing.
     set loads unknown
     set net [get_nets -quiet -of_objects $pin]
-    if {[llength $net] == 1} {
+    if {[llength $pin] == 1 && [llength $net] == 0} {
+        set loads 0
+    } elseif {[llength $net] == 1} {
         with_output_to_variable report { report_net $net }
         regexp {Number of loads: (\d+)} $report -> loads
     }
