@@ -311,3 +311,28 @@ def test_partition_shift_has_no_follow():
     status, text = shift_log("follow_part", top="sgm_part", keep=lambda line: not line.startswith("FOLLOW"))
     assert status == 0, text
     assert "bridge_rst_n" not in text
+
+
+# Spare flops
+
+def add_spare_flop(scan_input):
+    spare = (" wire spare_g00_low;\n"
+             " TIELOx1_ASAP7_75t_R spare_g00_tie (.L(spare_g00_low));\n"
+             " SDFHx1_ASAP7_75t_R spare_g00_sdfh (.CLK(spare_g00_low), .D(spare_g00_low),"
+             f" .SE(spare_g00_low), .SI({scan_input}));\n")
+    return lambda text: text.replace("endmodule", spare + "endmodule", 1)
+
+
+def test_tied_spare_flop_counted_apart():
+    path = copy_netlist(SMALL, "spare_tied", add_spare_flop("spare_g00_low"))
+    result = trace_with_models(path)
+    assert result["errors"] == []
+    assert result["spare_flops"] == ["spare_g00_sdfh"]
+    assert "spare flops 1, outside scan by design" in scan_chains.report(result)
+
+
+def test_spare_flop_off_its_tie_net_fails():
+    path = copy_netlist(SMALL, "spare_loose", add_spare_flop("lockup"))
+    result = trace_with_models(path)
+    assert result["spare_flops"] == []
+    assert any(error.startswith("1 scan flops are on no chain, first spare_g00_sdfh") for error in result["errors"])
