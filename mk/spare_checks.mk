@@ -69,8 +69,15 @@ SPARES_MUTATIONS  := output remove_group dont_touch
 spares_reason_output       := is connected to
 spares_reason_remove_group := cells out of reach
 spares_reason_dont_touch   := no dont_touch
-SPARES_BAD_PART   := $(foreach mutation,$(SPARES_MUTATIONS),$(SPARES_BAD)/part_$(mutation).txt)
-SPARES_BAD_TOP    := $(foreach mutation,$(SPARES_MUTATIONS),$(SPARES_BAD)/top_$(mutation).txt)
+SPARES_BAD_PART   := $(foreach mutation,$(SPARES_MUTATIONS) remove_place,$(SPARES_BAD)/part_$(mutation).txt)
+SPARES_BAD_TOP    := $(foreach mutation,$(SPARES_MUTATIONS) remove_place,$(SPARES_BAD)/top_$(mutation).txt)
+
+# The groups that stand where a grid from the outline alone would leave none: at the top the corridor
+# west of the PLL's keep-out, in the partition the strip above the row-buffer SRAMs in its north-west
+# corner. Each is removed in a copy of its own.
+spares_reason_remove_place := cells out of reach
+spares_place_part := --corner nw
+spares_place_top  := --west-of u_clock_reset.u_pll
 
 .PHONY: check-spares-bad-part check-spares-bad-top $(SPARES_BAD)/part_base.txt $(SPARES_BAD)/top_base.txt \
         $(SPARES_BAD_PART) $(SPARES_BAD_TOP)
@@ -83,6 +90,7 @@ $(SPARES_BAD)/part_base.txt $(SPARES_BAD)/top_base.txt: $(SPARES_BAD)/%_base.txt
 	$(call spare_dump,$(spares_db_$*),$(SPARES_BAD)/$*_base.dump)
 	$(call check_spares,$*,$(SPARES_BAD)/$*_base.dump,$@,--needed-group $(SPARES_BAD)/$*_group.txt) > /dev/null || true
 	test -s $(SPARES_BAD)/$*_group.txt || (echo "Spares: no group of $* alone reaches a cell, none to remove"; exit 1)
+	$(PYTHON) scripts/spare_pick.py --dump $(SPARES_BAD)/$*_base.dump $(spares_place_$*) > $(SPARES_BAD)/$*_place.txt
 
 $(SPARES_BAD_PART): $(SPARES_BAD)/part_base.txt
 $(SPARES_BAD_TOP): $(SPARES_BAD)/top_base.txt
@@ -90,8 +98,9 @@ $(SPARES_BAD_PART) $(SPARES_BAD_TOP): level = $(firstword $(subst _, ,$*))
 $(SPARES_BAD_PART) $(SPARES_BAD_TOP): mutation = $(patsubst $(level)_%,%,$*)
 $(SPARES_BAD_PART) $(SPARES_BAD_TOP): $(SPARES_BAD)/%.txt:
 	rm -f $@ $@.new
-	IN_DB=$(spares_db_$(level)) OUT_DB=$(SPARES_BAD)/$*.odb MUTATION=$(mutation) \
-	SPARE_GROUP=$$(cat $(SPARES_BAD)/$(level)_group.txt) $(call layout,flow/check/spare_mutate.tcl,$(SPARES_BAD)/$*_mutate.log)
+	IN_DB=$(spares_db_$(level)) OUT_DB=$(SPARES_BAD)/$*.odb MUTATION=$(subst remove_place,remove_group,$(mutation)) \
+	SPARE_GROUP=$$(cat $(SPARES_BAD)/$(level)_$(if $(filter remove_place,$(mutation)),place,group).txt) \
+	  $(call layout,flow/check/spare_mutate.tcl,$(SPARES_BAD)/$*_mutate.log)
 	IN_DB=$(SPARES_BAD)/$*.odb OUT_DUMP=$(SPARES_BAD)/$*.dump $(call layout,flow/check/spare_dump.tcl,$(SPARES_BAD)/$*_dump.log)
 	rm $(SPARES_BAD)/$*.odb
 	! $(call check_spares,$(level),$(SPARES_BAD)/$*.dump,$@.new) > /dev/null
