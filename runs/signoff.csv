@@ -31,6 +31,22 @@ sgm_engine_eco1,setup_slack_ns,0.07044
 sgm_engine_eco1,synth_cells,28401
 sgm_engine_eco1,timed_endpoints,31625
 sgm_engine_eco1,wire_length_um,272036
+sgm_engine_spares,bench_cycles,16057
+sgm_engine_spares,bench_engine_mpx_per_s,300
+sgm_engine_spares,cell_area_um2,5519.92
+sgm_engine_spares,core_area_um2,29215
+sgm_engine_spares,die_area_um2,166872
+sgm_engine_spares,excepted_endpoints,1589
+sgm_engine_spares,exceptions,25
+sgm_engine_spares,hold_slack_ns,0.012494
+sgm_engine_spares,max_delays_ns,1
+sgm_engine_spares,multicycles,2
+sgm_engine_spares,period_ns,10
+sgm_engine_spares,power_mw,339.689
+sgm_engine_spares,setup_slack_ns,0.070436
+sgm_engine_spares,synth_cells,28401
+sgm_engine_spares,timed_endpoints,31625
+sgm_engine_spares,wire_length_um,272252
 sgm_part,bench_cycles,15566
 sgm_part,bench_tile_mpx_per_s,100
 sgm_part,cell_area_um2,7815.2
@@ -45,3 +61,17 @@ sgm_part,setup_slack_ns,0.113379
 sgm_part,synth_cells,42383
 sgm_part,timed_endpoints,47576
 sgm_part,wire_length_um,326728
+sgm_part_spares,bench_cycles,15566
+sgm_part_spares,bench_tile_mpx_per_s,100
+sgm_part_spares,cell_area_um2,7866.95
+sgm_part_spares,core_area_um2,31396.6
+sgm_part_spares,die_area_um2,32170
+sgm_part_spares,excepted_endpoints,0
+sgm_part_spares,exceptions,2
+sgm_part_spares,hold_slack_ns,0.012319
+sgm_part_spares,period_ns,1
+sgm_part_spares,power_mw,81.7024
+sgm_part_spares,setup_slack_ns,0.113386
+sgm_part_spares,synth_cells,42383
+sgm_part_spares,timed_endpoints,47576
+sgm_part_spares,wire_length_um,326978
