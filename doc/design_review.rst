@@ -9,6 +9,10 @@ Release 1.1 fixes C1, a case that release 1.0 fails, and E1 to E5 come from the 
 fixes are in the change, its constraints and its sign-off configuration, and ``release_1_1`` is the release run
 of 1.1.
 
+Release 1.2 adds spare groups to both levels. SP1 to SP4 and the minor cases SP5 to SP8 come from the review of
+that change, numbered apart from the plan's second review. Their fixes are in the spare stages, their
+constraints and their sign-off configurations, and ``release_1_2`` is the release run of 1.2.
+
 .. list-table::
    :header-rows: 1
    :widths: 36 9 30 25
@@ -204,3 +208,61 @@ of 1.1.
      - serious
      - The ECO's ``[[inserted]]`` entry holds only ``scan_en``, and ``test_mode`` stays free.
      - equivalence and RTL checks of the ECO's sign-off run, in ``release_1_1``
+   * - SP1. Every spare flop fails the frozen check. The check counts an added flop against ``clock_tree``
+       (its cells, places and sinks) even with its clock on a tie net, so a keep list with ``clock_tree`` and
+       no exceptions fails at both levels.
+     - serious
+     - Both ``[frozen]`` tables list the spare flops under ``except`` by the names that the check printed on
+       the first trial layout, with the reason. Flops are kept in every group.
+     - frozen check of both spare sign-off runs, in ``release_1_2``
+   * - SP2. dont_touch is lost on the way to the final database. The route reads the edit's DEF and the
+       finish reads the spliced DEF, and a DEF carries no dont_touch, so every spare would end unprotected,
+       and a check of the DEF cannot see the mark.
+     - serious
+     - The finish sets dont_touch again by query after reading the DEF, and the spare check reads the final
+       database.
+     - spare check of ``make checks`` at both levels, and its run on a copy of each database with one
+       spare's mark cleared (``make check-spares-bad``), in ``release_1_2``
+   * - SP3. A grid set by the reach and the outline alone leaves cells out of reach beside the large
+       blockages. A grid centred on the spine puts its columns over the PLL's keep-out, so a corridor cell
+       is 32 um from the nearest group, and a grid anchored on the partition's core puts no row in the
+       10.7 um strips above and below the row-buffer SRAMs.
+     - serious
+     - The plan takes the grid's pitch and phase from the free rows, moves each point under a blockage to
+       the nearest free row, and adds a group wherever a cell is still out of reach. Each corridor and
+       each strip has groups of its own.
+     - reach items of the spare check at both levels, and its runs with the corridor's group beside the
+       PLL's keep-out and the strip's group above the SRAMs removed, each of which fails it
+       (``make check-spares-bad``), in ``release_1_2``
+   * - SP4. A spare flop that cannot join a chain. Avoiding every cell that synthesis is told not to use
+       bars SDF*, so a later register could never be stitched into scan, and the chain check would list it
+       only as a flop outside scan.
+     - serious
+     - Every group holds an SDFHx1 whose clock, data, scan input and scan enable are on the group's tie net.
+       The synthesis bar on scan flops exists only because the layout flow swaps them in.
+     - kinds item of the spare check, which requires an SDFH in every group, and the scan shift
+       simulations, which count spare flops apart from the functional flops, in ``release_1_2``
+   * - SP5. The partition's abstract takes metal and cuts from a band along every edge, so a spare or a
+       tie wire there would change the LEF under the top's routing.
+     - minor
+     - Spares keep 4 um from every edge of the partition, and the stage compares the new abstract with
+       1.0's and stops on any difference of pins, blockages or cuts.
+     - the partition's spare views in ``release_1_2`` (``scripts/lef_compare.py``)
+   * - SP6. The flow's own timing after ECO 1 read 32 ps below its start, so a spare stage's report could
+       not be judged against the finish it starts from.
+     - minor
+     - Every finish that reports timing hands the extraction to the timer (``flow/eco/finish_timing.tcl``),
+       and the 16.5 ps between the 1.0 finish and sign-off is recorded with its cause (``runs/spares.rst``).
+     - the finish logs of the 1.0 top, ECO 1 and both spare stages in ``release_1_2``
+   * - SP7. A metal-only change that clocks a spare flop from the wrong tree would break the balance or the
+       exported clock.
+     - minor
+     - The integration notes say that a spare flop takes its clock from a leaf net of the balanced
+       ``core_clk`` tree with the gating of the logic it joins, never from ``hclk``'s tree or the exported
+       clock's chain.
+     - no run, since no spare is used in 1.2
+   * - SP8. ECO 1's wiring check would fail against a start that already holds spares.
+     - minor
+     - ECO 1's wiring check stays on 1.1's layouts, and each spare stage has a wiring check of its own
+       between its start and final DEF, with its tie nets as the changed nets.
+     - wiring checks of ``make checks`` in ``release_1_2``

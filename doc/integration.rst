@@ -370,6 +370,79 @@ The shift mode is timed by ``constraints/sgm_engine/shift.sdc``, with both clock
 setup at SS and +12.5 ps of hold at FF, and flat timing of both levels +599.8 and +32.7 ps at SS and +789.1
 and +12.9 ps at FF (``release_1_0``, 534589b).
 
+Spare cells
+-----------
+
+Release 1.2 carries groups of spare cells in both levels, so that a late functional change can be made in the
+metal and via layers alone. Each group is a tie cell and eleven spares, all RVT: two inverters, a buffer, a
+two-input NAND, NOR, AND, OR and XOR, an AOI21, an OAI21 and a scan flop.
+
+.. list-table:: Contents of a spare group
+   :header-rows: 1
+
+   * - Instance
+     - Cell
+   * - ``spare_gNN_tie``
+     - ``TIELOx1_ASAP7_75t_R``, drives every input of the group on the net ``spare_gNN_low``
+   * - ``spare_gNN_inv1``, ``_inv2``
+     - ``INVx1_ASAP7_75t_R``, ``INVx2_ASAP7_75t_R``
+   * - ``spare_gNN_buf``
+     - ``BUFx2_ASAP7_75t_R``
+   * - ``spare_gNN_nand2``, ``_nor2``
+     - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+   * - ``spare_gNN_and2``, ``_or2``, ``_xor2``
+     - ``AND2x2_ASAP7_75t_R``, ``OR2x2_ASAP7_75t_R``, ``XOR2x2_ASAP7_75t_R``
+   * - ``spare_gNN_aoi21``, ``_oai21``
+     - ``AOI21x1_ASAP7_75t_R``, ``OAI21x1_ASAP7_75t_R``
+   * - ``spare_gNN_sdfh``
+     - ``SDFHx1_ASAP7_75t_R``, with ``CLK``, ``D``, ``SI`` and ``SE`` on the tie net
+
+Every output is unconnected, and every spare and tie cell is dont_touch in the final database. The groups
+stand on a grid over each level's free rows, with its pitch and phase taken from the rows that macros, halos and
+the PLL's keep-out leave free, and with more groups where a cell would otherwise be out of reach. Every standard
+cell of a level is within 25 um, centre to centre, of a cell of each kind. The spares keep 4 um from the
+partition's edges, so its abstract is release 1.0's exactly.
+
+.. list-table:: Spare groups (``release_1_2``)
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spares
+     - At least (1% of the synthesized cells)
+     - Grid pitch
+     - Farthest cell from a kind
+   * - ``sgm_part``
+     - 39
+     - 429
+     - 424
+     - 25.98 x 23.49 um
+     - 19.1 um
+   * - ``sgm_engine`` (spine)
+     - 41
+     - 451
+     - 285
+     - 23.89 x 28.87 um
+     - 20.5 um
+
+Each level's hand-off folder lists its spares in ``LEVEL_spares.csv`` (instance, cell, group, location and
+orientation), written from the final database. Each picture shows a level with its groups and their 25 um reach.
+
+.. image:: images/sgm_part_spares.png
+   :width: 45%
+
+.. image:: images/sgm_engine_spares.png
+   :width: 45%
+
+A metal-only change connects spares in M1 to M9 and the vias V1 to V8 between them, and leaves every layer
+below M1 as it is. Inside the partition it keeps to the layers of the partition's routing (M2 to M6, with M1
+in the cells) and out of the 2 um band along its edges, so that the abstract and the top's routing stay valid. It takes a spare's inputs off the tie net and joins its output to the logic, and leaves unused inputs on the
+tie net. A spare flop takes its clock from a leaf net of the balanced ``core_clk`` tree, with the clock gating of
+the logic it joins, never from ``hclk``'s tree or the chain of the exported clock. To keep full scan it joins a
+chain of the same clock through ``SI`` and ``SE``, and the chain's length in the pattern set grows by one. The
+hand-off constraints leave the spare flops' clock pins unclocked, which a check of the constraints lists, and
+such a flop drops out of that list once it is clocked.
+
 Memory
 ------
 

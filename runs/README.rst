@@ -328,3 +328,46 @@ Overflow is the global router's, and a dash means the stage was not reached.
      - --
      - 0 judged markers (337 of 1,681 windows)
      - 2 cells added, 4 nets rerouted; VSS drop 1.82%, VDD 1.36%
+   * - :doc:`spares` (``spares_part_frozen``)
+     - 4b57c8d
+     - ``sgm_part_spares``
+     - the first partition layout with spare groups, ``--only frozen,goals``: the 39 spare flops fail
+       ``clock_tree`` with no ``except``; the goals of the change pass
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 468 cells added, 39 nets rerouted, no cell moved
+   * - :doc:`spares` (``spares_part_record``)
+     - 4b57c8d
+     - ``sgm_part_spares``
+     - the partition with spare groups, whole run with ``--record``: SIGNOFF PASS, 29 checks with ``frozen``
+     - +113.4
+     - 0
+     - +12.3 (FF)
+     - --
+     - 0 judged markers (68 of 340 windows)
+     - 468 cells added, 39 nets rerouted; VDD drop 0.96%
+   * - :doc:`spares` (``spares_top_trial``)
+     - 4b57c8d
+     - ``sgm_engine_spares``
+     - the first top layout with spare groups, ``--only`` frozen, goals, structure, crossings, constrained and
+       exceptions: all passed, goals but for the figures left out
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 492 cells added, 41 nets rerouted, no cell moved
+   * - :doc:`spares` (``spares_top_record``)
+     - 4b57c8d
+     - ``sgm_engine_spares``
+     - the top with spare groups, whole run with ``--record``, on the partition's run above: SIGNOFF PASS, 30
+       checks with ``frozen``
+     - +70.4
+     - 0
+     - +12.5 (FF)
+     - --
+     - 0 judged markers (337 of 1,681 windows)
+     - 492 cells added, 41 nets rerouted; VSS drop 1.82%

@@ -35,7 +35,7 @@ equivalence check. The three layout stages then run on ``build/top/final/sgm_eng
    AND2x2 and a BUFx2 port buffer. Each new cell takes the run of fill cells nearest its target, so no placed
    cell moves. The old port buffer now drives the gate's A, ``net2710`` its B, and the new buffer drives the
    pin. The wires of the four changed nets are removed.
-#. ``flow/eco1/2_route.tcl`` reads the edit's DEF in a session of its own, turns every other net into a
+#. ``flow/eco1/2_route.tcl`` (``flow/eco/route_changed.tcl`` since release 1.2) reads the edit's DEF in a session of its own, turns every other net into a
    special net whose wiring is copied shape by shape into special wires, and routes the four nets alone
    (36,741 nets, 666,886 shapes held). ``scripts/eco_splice.py`` puts the four routed entries into the
    edit's DEF, after checking that their connections match and that no other net was routed.
