@@ -371,3 +371,15 @@ Overflow is the global router's, and a dash means the stage was not reached.
      - --
      - 0 judged markers (337 of 1,681 windows)
      - 492 cells added, 41 nets rerouted; VSS drop 1.82%
+   * - :doc:`spares` (``release_1_2``)
+     - ead5fc9
+     - both
+     - release 1.2: ``make signoff`` with ``--release`` from a clean checkout beside the working one, building the
+       partition, its spare stage, the 1.0 top, ECO 1 and the top's spare stage; every step passed; SIGNOFF PASS
+       for ``sgm_part_spares`` (30 checks) and ``sgm_engine_spares`` (31), LOCK PASS at both levels
+     - +70.4
+     - 0
+     - +12.5 (FF)
+     - --
+     - 0 judged markers (337 of 1,681 windows)
+     - 468 and 492 cells added, 39 and 41 nets rerouted, no cell moved; VSS drop 1.82%

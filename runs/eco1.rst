@@ -128,7 +128,8 @@ waits for the ECO's own sign-off run, since the trial's was on the first layout.
 
 The flow's own timing after the finish reads setup +21.7 ps at SS where the 1.0 finish read +53.9 ps, on the
 same paths, with every cell on them a little slower. Its database is read from DEF, and why that session
-reads lower was not looked into. The SPEF written from the ECO's database equals 1.0's within 0.004% of total
+reads lower was found for release 1.2 (``runs/spares.rst``, finding a): neither finish timed its extracted
+wires. The SPEF written from the ECO's database equals 1.0's within 0.004% of total
 capacitance, and flat timing and the sign-off (+70.4 ps) read the same slack as for 1.0.
 
 Release run (``release_1_1``)
@@ -228,8 +229,8 @@ from 1.0's, at the two cells).
 
 The flat hold at func-ss moved from +26.8 to +24.9 ps on an AXI read-data input into the read master
 (``rd_axi_rdata[204]`` to ``u_read_master.beat_data[204]``), which the ECO does not touch; the path's
-budget counts from a register that the constraints choose by the clock's mean arrival, and why the slack moved
-was not looked into further. The early exported clock moved by 0.1 ps.
+budget counts from a register that the constraints choose by the clock's mean arrival, and the ECO's wires moved
+that mean enough to swap two near-tied registers (``runs/spares.rst``, finding b). The early exported clock moved by 0.1 ps.
 
 Not run or not judged: the lock in the clean clone (above); DRC outside the 337 sampled windows, as in every
 run; no delays in any gate-level simulation, so a runt at ``bridge_rst_n`` (design review E2) is excluded by the

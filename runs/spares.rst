@@ -237,3 +237,129 @@ b. **Flat hold at func-ss, +26.8 to +24.9 ps.** The path is ``rd_axi_rdata[204]`
 
 c. **The lock in the release run.** The release run of 1.2 runs in a clone beside the working checkout, where
    the lock resolves.
+
+Release run (``release_1_2``)
+-----------------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` ran in a fresh clone of ead5fc9 (tagged ``v1.2``) that stood
+beside the working checkout, so that the lock resolved, with an empty ``build/`` (a link to a new folder under
+``/var/cache``), and with one CI run beside it for its first 19 minutes. It started at 01:43:58 UTC on
+2026-12-22 and every step passed in 141 min 3 s:
+
+.. code-block:: text
+
+   passed  sgm_part to GDS, views and SPEF
+   passed  sgm_part_spares to GDS, views and SPEF
+   passed  sgm_engine to GDS and SPEF
+   passed  sgm_engine_spares to GDS and SPEF
+   passed  sgm_part_spares sign-off   SIGNOFF PASS sgm_part_spares: 30 passed
+   passed  sgm_engine_spares sign-off SIGNOFF PASS sgm_engine_spares: 31 passed
+   passed  checks
+   passed  gate-level simulations
+   passed  hand-off views
+
+The five layouts were built in 23 min 23 s, each spare route clean in its second round, as in the trials. The
+1.0 partition's, the 1.0 top's and ECO 1's final DEFs equal ``release_1_1``'s byte for byte, and both spare
+layouts (DEF and netlist) equal the trial layouts that ``spares_part_record`` and ``spares_top_record`` signed
+off. The finishes' own timing at SS:
+
+.. code-block:: text
+
+   part/12_finish.log         Routed SS: setup WNS 115.0 ps TNS 0.0 ps, hold WNS 45.7 ps TNS 0.0 ps
+   part_spares/3_finish.log   Spare finish SS: setup WNS 115.0 ps TNS 0.0 ps, hold WNS 45.7 ps TNS 0.0 ps
+   top/11_finish.log          Routed SS: setup WNS 61.3 ps TNS 0.0 ps, hold WNS 32.7 ps TNS 0.0 ps
+   eco1/3_finish.log          ECO finish SS: setup WNS 61.3 ps TNS 0.0 ps, hold WNS 32.7 ps TNS 0.0 ps
+   top_spares/3_finish.log    Spare finish SS: setup WNS 61.3 ps TNS 0.0 ps, hold WNS 32.7 ps TNS 0.0 ps
+
+Both sign-off runs passed ``lock`` (2 of 2 items, LOCK PASS) in the release run itself. The partition's run
+took 1,273 s; the top's 5,469 s, most of it in DRC and the mutants:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 242 s       compared only with scan_en = 0
+   PASS  slack        42 of 42 items passed, 285 s
+   PASS  frozen       7 of 7 items passed, 333 s       clock_tree: frozen.except allows 41 changes
+   PASS  rtl          6 of 6 items passed, 1034 s
+   PASS  gatesim      24 of 24 items passed, 1612 s
+   PASS  ir           3 of 3 items passed, 2343 s      VSS 1.8167%
+   PASS  mutants      2 of 2 items passed, 3914 s      survivors 10, 96, 112
+   PASS  drc          3 of 3 items passed, 5469 s      337 of 1681 windows
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS sgm_engine_spares: 31 passed; not applicable: antenna, rebuilt, faults
+
+The checks, simulations and hand-off:
+
+.. code-block:: text
+
+   func-ss: setup WNS 61.3 ps, TNS 0.0 ps; hold WNS 26.2 ps, TNS 0.0 ps
+   func-ff: setup WNS 289.7 ps, TNS 0.0 ps; hold WNS 12.9 ps, TNS 0.0 ps
+   shift-ss: setup WNS 599.8 ps, TNS 0.0 ps; hold WNS 32.7 ps, TNS 0.0 ps
+   shift-ff: setup WNS 789.1 ps, TNS 0.0 ps; hold WNS 12.9 ps, TNS 0.0 ps
+   latest ... at 516.8 ps, earliest ... at 462.7 ps; exported clock at core_clk_out: 78.4 ps late, 69.9 ps early
+   func-ss: 388 registers, late arrival 500.1 to 509.6, bridge edge 538.4 late
+   utilization 55.34%; engine 244380 cells, SLVT 1.42 %; both VDD 2.312 % (limit 3.000)
+   sgm_part: 429 spares (424 needed) in 39 groups, worst reach 19.13 um (nand2); PASS
+   sgm_engine: 451 spares (285 needed) in 41 groups, worst reach 20.53 um (xor2); PASS
+   ECO wiring (partition spares): rerouted: 0, 39 new; clock nets 330 of 330 unchanged; special nets 2, all unchanged
+   ECO wiring (top spares): rerouted: 0, 41 new; clock nets 352 of 352 unchanged; core_clk_out unchanged
+   ECO wiring (ECO 1): rerouted: 2 (bridge_rst_n, net2710), 2 new; clock nets 352 of 352 unchanged
+   Scan shift of sgm_part: scan flops 11300, all on chains, spare flops outside scan 39; RESULT: PASS
+   Scan shift of sgm_engine: scan flops 52878, all on chains, spare flops outside scan 197;
+                             bridge_rst_n differs in 0 of 6651 checks; RESULT: PASS
+   Control outputs after reset, both levels: RESULT: PASS
+
+The hand-off wrote all three folders from the spare layouts and configurations, each level's with its spare
+list (``sgm_part_spares.csv``, 468 rows; ``sgm_engine_spares.csv``, 492 rows) named in its MANIFEST. ``make
+budgets-doc SIGNOFF_RUN="release_1_2 (ead5fc9)"``, ``make top-image`` and ``make spare-images`` then wrote
+``doc/budgets.inc`` and the pictures from this run's build. The partition's budget reference registers changed
+with the clock's mean arrival, as finding b describes.
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - Figure
+     - ``release_1_1`` (07b07a0)
+     - ``release_1_2`` (ead5fc9)
+   * - Sign-off of the partition and the top
+     - ``sgm_part`` 28, ``sgm_engine_eco1`` 30 passed (lock not applicable)
+     - ``sgm_part_spares`` 30, ``sgm_engine_spares`` 31 passed (with lock and frozen)
+   * - Spares (tie cells apart), partition and spine
+     - none
+     - 429 in 39 groups, 451 in 41 groups
+   * - Partition: setup at SS, hold at FF, cell area, power
+     - +113.4 ps, +12.3 ps, 7,815.2 um2, 81.702 mW
+     - +113.4 ps, +12.3 ps, 7,866.9 um2, 81.702 mW
+   * - Partition: wire length, utilization, drop on ``VDD``
+     - 326,728 um, 55.17%, 0.955%
+     - 326,978 um, 55.34%, 0.955%
+   * - Top: setup at SS, hold at FF, power, drop on ``VDD`` and ``VSS``
+     - +70.4 ps, +12.5 ps, 339.69 mW, 1.3566%, 1.8167%
+     - +70.4 ps, +12.5 ps, 339.69 mW, 1.3566%, 1.8167%
+   * - Top: cell area, wire length
+     - 5,465.5 um2, 272,036 um
+     - 5,519.9 um2, 272,252 um
+   * - Finishes' own setup at SS: 1.0 top, ECO 1, top's spare stage
+     - +53.9, +21.7 ps, none
+     - +61.3, +61.3, +61.3 ps
+   * - Flat timing, func-ss setup and hold
+     - +61.3 ps, +24.9 ps
+     - +61.3 ps, +26.2 ps
+   * - Latest leaf, spread, exported clock late and early
+     - 516.8 ps, 54.1 ps, 78.4 and 69.9 ps
+     - 516.8 ps, 54.2 ps, 78.4 and 69.9 ps
+   * - Cells of the engine (SLVT share)
+     - 242,016 (1.43%)
+     - 244,380 (1.42%)
+   * - Scan flops on chains, spare flops apart
+     - 52,878, none
+     - 52,878, 197
+
+The spread grew by 0.1 ps as the earliest leaf moved from 462.6 to 462.7 ps, and the flat hold at func-ss
+moved back by 1.3 ps with the reference register of the AXI input budget (finding b); no path changed.
+
+Not run or not judged: DRC outside the sampled windows (68 of 340 in the partition, 337 of 1,681 at the top),
+as in every run; no metal-only change that uses a spare; no delays in any gate-level simulation; the reach is
+measured between cell centres.
