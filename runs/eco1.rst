@@ -170,7 +170,7 @@ it in DRC and the mutants:
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS sgm_engine_eco1: 30 passed; not applicable: lock, antenna, rebuilt, faults
 
-Both levels printed ``N/A lock: there is no ../shared/lock, so nothing was compared``, since the clone stood
+Both levels printed the lock check as not applicable (``N/A lock``), since the clone stood
 outside the folder that holds the lock. ``signoff lock`` and ``--only lock`` of all three configurations passed
 in the working checkout at the same commit (LOCK PASS, 35 locked files). The partition's 28 checks are
 ``release_1_0``'s 29 without the lock, with the same figures.
