@@ -52,6 +52,7 @@ def main():
     parser.add_argument("--base", required=True, help="DEF with the held wiring and the changed nets unrouted")
     parser.add_argument("--routed", required=True, help="DEF of the session that routed the changed nets")
     parser.add_argument("--nets", required=True, help="file with one changed net a line")
+    parser.add_argument("--stubs", help="file of stubs: net, old pin's instance and pin, new pin's instance and pin")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -80,10 +81,47 @@ def main():
             sys.exit(f"eco_splice: net {name} has no wiring in {args.routed}")
         replacements.append((base_entries[name], entry))
 
+    # Stubs: the routed session linked each net's new pins to one old pin on a net of its own,
+    # named after the net with _stub. Its wiring is added to the net's own, which stays as it was.
+    stubs = {}
+    if args.stubs:
+        with open(args.stubs) as handle:
+            for number, line in enumerate(handle, 1):
+                words = line.split()
+                if not words:
+                    continue
+                if len(words) != 5:
+                    sys.exit(f"eco_splice: {args.stubs}:{number}: unparsed line: {line.strip()}")
+                name, anchor, anchor_pin, inst, pin = words
+                pins = stubs.setdefault(name, {(anchor, anchor_pin)})
+                pins.add((inst, pin))
+    stub_names = {f"{name}_stub" for name in stubs}
+    for name, pins in stubs.items():
+        stub = f"{name}_stub"
+        if name not in base_entries or stub not in routed_entries:
+            sys.exit(f"eco_splice: stub of {name} is missing from {args.base if name not in base_entries else args.routed}")
+        unescaped = {(inst.replace("\\", ""), pin) for inst, pin in connections(routed, routed_entries[stub])}
+        if unescaped != {(inst.replace("\\", ""), pin) for inst, pin in pins}:
+            sys.exit(f"eco_splice: {stub} connects other pins in {args.routed} than the stubs list")
+        first, last = routed_entries[stub]
+        text = "\n".join(routed[first:last + 1])
+        if "+ ROUTED" not in text:
+            sys.exit(f"eco_splice: {stub} has no wiring in {args.routed}")
+        added = "NEW" + text.split("+ ROUTED", 1)[1].rstrip().rstrip(";").rstrip()
+        first, last = base_entries[name]
+        entry = base[first:last + 1]
+        if not any("+ ROUTED" in line for line in entry) or not entry[-1].rstrip().endswith(";"):
+            sys.exit(f"eco_splice: net {name} has no wiring to extend in {args.base}")
+        entry[-1] = entry[-1].rstrip()[:-1].rstrip()
+        entry += ["      " + line.strip() for line in added.split("\n")]
+        entry[-1] += " ;"
+        replacements.append(((first, last), entry))
+
     # The other nets of the routed session were special there, so its NETS section holds the
     # changed nets and only unwired others.
     for name, bounds in routed_entries.items():
-        if name not in changed and any("+ ROUTED" in line for line in routed[bounds[0]:bounds[1] + 1]):
+        if name not in changed and name not in stub_names \
+                and any("+ ROUTED" in line for line in routed[bounds[0]:bounds[1] + 1]):
             sys.exit(f"eco_splice: net {name} was routed in {args.routed} but is not a changed net")
 
     for (first, last), entry in sorted(replacements, reverse=True):
@@ -91,8 +129,8 @@ def main():
 
     with open(args.out, "w") as handle:
         handle.write("\n".join(base))
-    lengths = ", ".join(f"{name} {len(entry)} lines" for (_, entry), name in zip(replacements, changed))
-    print(f"eco_splice: {len(changed)} nets spliced into {args.out} ({lengths})")
+    lengths = ", ".join(f"{name} {len(entry)} lines" for (_, entry), name in zip(replacements, changed + list(stubs)))
+    print(f"eco_splice: {len(changed)} nets and {len(stubs)} stubs spliced into {args.out} ({lengths})")
 
 
 if __name__ == "__main__":

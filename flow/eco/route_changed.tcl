@@ -22,6 +22,46 @@ foreach name $changed {
     }
 }
 
+# Stubs
+# A net that only gains pins keeps its wiring, held as any other net's. Its nearest old pin and the
+# new ones move to a net of their own, so that the router links the new pins to that pin alone.
+# The old wiring's via on that pin then counts as another net's, which the route's check of
+# violations allows. Each line of STUB_FILE: net, the old pin's instance and pin, the new pin's
+# instance and pin.
+if {[info exists ::env(STUB_FILE)]} {
+    set file [open $::env(STUB_FILE)]
+    set lines [split [string trim [read $file]] \n]
+    close $file
+    foreach line $lines {
+        set words [regexp -all -inline {\S+} $line]
+        if {[llength $words] != 5} {
+            error "ECO route: unparsed stub line: $line"
+        }
+        lassign $words name anchor_name anchor_pin inst_name pin
+        set net [$block findNet $name]
+        set anchor [$block findInst $anchor_name]
+        set inst [$block findInst $inst_name]
+        if {$net eq "NULL" || $anchor eq "NULL" || $inst eq "NULL"} {
+            error "ECO route: stub line names what the layout lacks: $line"
+        }
+        set stub [$block findNet ${name}_stub]
+        if {$stub eq "NULL"} {
+            set stub [odb::dbNet_create $block ${name}_stub]
+            $stub setSigType [$net getSigType]
+            set iterm [$anchor findITerm $anchor_pin]
+            $iterm disconnect
+            $iterm connect $stub
+            lappend changed ${name}_stub
+        }
+        set iterm [$inst findITerm $pin]
+        if {[$iterm getNet] ne $net} {
+            error "ECO route: $inst_name/$pin is not on $name"
+        }
+        $iterm disconnect
+        $iterm connect $stub
+    }
+}
+
 # Held nets
 set shape [odb::dbShape]
 set shapes [odb::dbWireShapeItr]
@@ -57,6 +97,10 @@ foreach net [$block getNets] {
 puts "ECO route: $held nets held as special wiring, $held_shapes shapes"
 
 # Route
+# A change may keep to fewer layers than the level's.
+if {[info exists ::env(ROUTE_LAYERS)]} {
+    lassign $::env(ROUTE_LAYERS) min_routing_layer max_routing_layer
+}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 global_route -verbose
 detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
