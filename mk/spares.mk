@@ -10,6 +10,7 @@ PART_SPARES_FINAL := $(PART_SPARES)/final
 TOP_SPARES_FINAL  := $(TOP_SPARES)/final
 PART_SPARES_VIEWS := $(PART_SPARES)/views
 SPARE_FLOW        := flow/spares/settings.tcl scripts/spare_plan.py
+SPARE_FINISH      := flow/spares/3_finish.tcl flow/spares/check_setup.tcl flow/eco/finish_timing.tcl
 
 # Edit of a level: $(call spare_edit,level,build,start_db,synthesis_summary)
 define spare_edit
@@ -55,7 +56,7 @@ $(PART_SPARES)/2_route.def: private THREADS := $(ROUTE_THREADS)
 $(PART_SPARES)/2_route.def: $(PART_SPARES)/1_edit.odb flow/eco/route_changed.tcl scripts/eco_splice.py scripts/spare_avoid.py
 	$(call spare_route,part,$(PART_SPARES),$(PART_FINAL)/$(PART).odb,$(PART_BUILD)/synth/summary.txt,BLOCK_LEFS="$(MACRO_LEFS)")
 
-$(addprefix $(PART_SPARES_FINAL)/$(PART),.odb .def .v) &: $(PART_SPARES)/2_route.def flow/spares/3_finish.tcl flow/eco/finish_timing.tcl $(ROUTE_COMMON)
+$(addprefix $(PART_SPARES_FINAL)/$(PART),.odb .def .v) &: $(PART_SPARES)/2_route.def $(SPARE_FINISH) $(ROUTE_COMMON)
 	mkdir -p $(PART_SPARES_FINAL) $(PART_SPARES)/reports
 	LEVEL=part DESIGN=$(PART) BUILD_DIR=$(PART_SPARES) SDC_FILE=$(PART_SDC) \
 	IN_DEF=$< OUT_DB=$(PART_SPARES_FINAL)/$(PART).odb \
@@ -109,7 +110,7 @@ $(TOP_SPARES)/2_route.def: $(TOP_SPARES)/1_edit.odb flow/eco/route_changed.tcl s
                            $(PART_SPARES_VIEWS)/$(PART).lef
 	$(call spare_route,top,$(TOP_SPARES),$(ECO1_FINAL)/$(TOP).odb,$(ECO1_BUILD)/synth/summary.txt,$(TOP_SPARES_BLOCKS))
 
-$(addprefix $(TOP_SPARES_FINAL)/$(TOP),.odb .def .v) &: $(TOP_SPARES)/2_route.def flow/spares/3_finish.tcl flow/eco/finish_timing.tcl $(TOP_ROUTE) \
+$(addprefix $(TOP_SPARES_FINAL)/$(TOP),.odb .def .v) &: $(TOP_SPARES)/2_route.def $(SPARE_FINISH) $(TOP_ROUTE) \
                                                         constraints/sgm_engine_eco1/shift.sdc \
                                                         $(PART_SPARES_VIEWS)/$(PART)_fast.lib
 	mkdir -p $(TOP_SPARES_FINAL) $(TOP_SPARES)/reports

@@ -128,6 +128,21 @@ database with one corner, but not in the finish's session read from DEF with two
 of the expected list. The finish's check was seen to fail on a copy of the partition's routed DEF with one spare
 flop's ``CLK`` taken off its tie net (``Spare finish: spare_g05_sdfh/CLK is not on a tie net``).
 
+The finish's check now stands in a file of its own (``flow/spares/check_setup.tcl``), and two targets run it
+on release 1.2's final partition DEF, read as the finish reads the routed one (``flow/check/spare_setup.tcl``).
+``make check-spares-unclocked`` passed on the intact DEF. ``make check-spares-unclocked-bad`` moves
+``spare_g05_sdfh/CLK`` onto the first leaf net of the clock tree in a copy (``scripts/spare_unclock.py``), and
+then names that flop as used on the intact DEF, where its clock pin is still tied. It passes only if the check
+stops on both, with the error expected of each:
+
+.. code-block:: text
+
+   intact DEF                      Spare finish: 39 unclocked pins, all spare flops' clock pins on their tie nets
+   CLK moved onto a clock leaf     Spare finish: spare_g05_sdfh/CLK is not on a tie net
+   intact, spare_g05_sdfh used     Spare finish: the unclocked pins are not the 38 spare flops' clock pins: ...
+
+In a session of its own, the moved copy with ``spare_g05_sdfh`` named as used passed with 38 unclocked pins.
+
 Trial sign-off runs
 -------------------
 
@@ -241,7 +256,7 @@ c. **The lock in the release run.** The release run of 1.2 runs in a clone besid
 Release run (``release_1_2``)
 -----------------------------
 
-``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` ran in a fresh clone of ead5fc9 (tagged ``v1.2``) that stood
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` ran in a fresh clone of ead5fc9 that stood
 beside the working checkout, so that the lock resolved, with an empty ``build/`` (a link to a new folder under
 ``/var/cache``), and with one CI run beside it for its first 19 minutes. It started at 01:43:58 UTC on
 2026-12-22 and every step passed in 141 min 3 s:

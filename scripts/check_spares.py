@@ -17,6 +17,10 @@ REACH_KINDS = {"inverter": ("inv1", "inv2"), "buffer": ("buf",), "nand2": ("nand
 SPARE_NAME = re.compile(r"spare_g(\d+)_([a-z0-9]+)$")
 LEFT_OUT = ("FILLER", "TAPCELL", "DECAP")
 PLACED = {"PLACED", "FIRM", "LOCKED", "COVER"}
+ROLE = re.compile(r"[A-Za-z][A-Za-z0-9_]*$")
+PIN_NET = re.compile(r"([A-Za-z][A-Za-z0-9_]*)=([^\s=]+)$")
+ALLOWANCE_KINDS = {label.replace(" ", "_"): label for label in REACH_KINDS}
+DISTANCE = re.compile(r"\d+\.\d\d$")
 
 # Fields after the record's name, and which of them are integers
 RECORDS = {"design": (1, ()), "units": (1, (0,)), "die": (4, (0, 1, 2, 3)),
@@ -75,6 +79,72 @@ def read_dump(path):
     return dump
 
 
+def data_lines(path):
+    if not os.path.isfile(path):
+        raise DumpError(f"{path} is missing")
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.strip() and not line.lstrip().startswith("#"):
+                yield number, line.split()
+
+
+def read_used(path):
+    """Spares that a change uses: instance, cell, role and every signal pin with its net."""
+    used = {}
+    for number, words in data_lines(path):
+        where = f"{path}:{number}"
+        if len(words) < 4:
+            raise DumpError(f"{where}: not 'instance cell role pin=net ...'")
+        name, master, role = words[:3]
+        match = SPARE_NAME.match(name)
+        if not match or match.group(2) not in CELLS or match.group(2) == "tie":
+            raise DumpError(f"{where}: {name} is not a spare's name")
+        if master != CELLS[match.group(2)] + RVT:
+            raise DumpError(f"{where}: {name} is a {CELLS[match.group(2)] + RVT}, not a {master}")
+        if not ROLE.match(role):
+            raise DumpError(f"{where}: role {role!r} is not one word")
+        if name in used:
+            raise DumpError(f"{where}: {name} is listed twice")
+        pins = {}
+        for word in words[3:]:
+            pin_net = PIN_NET.match(word)
+            if not pin_net or pin_net.group(2) == "-":
+                raise DumpError(f"{where}: {word!r} is not pin=net")
+            if pin_net.group(1) in pins:
+                raise DumpError(f"{where}: pin {pin_net.group(1)} is listed twice")
+            pins[pin_net.group(1)] = pin_net.group(2)
+        used[name] = {"master": master, "role": role, "pins": pins}
+    if not used:
+        raise DumpError(f"{path}: no used spares")
+    return used
+
+
+def read_allowance(path):
+    """Cells that may be out of reach of a kind because the change used its spares, and how far."""
+    allowance = {}
+    for number, words in data_lines(path):
+        where = f"{path}:{number}"
+        if words[0] == "kind" and len(words) >= 4:
+            token, distance = words[1], words[2]
+            if token not in ALLOWANCE_KINDS or not DISTANCE.match(distance):
+                raise DumpError(f"{where}: not 'kind KIND FARTHEST_UM reason', KIND one of "
+                                f"{', '.join(ALLOWANCE_KINDS)}")
+            label = ALLOWANCE_KINDS[token]
+            if label in allowance:
+                raise DumpError(f"{where}: kind {token} is named twice")
+            allowance[label] = {"farthest": float(distance), "reason": " ".join(words[3:]), "cells": set()}
+        elif words[0] == "cell" and len(words) == 3:
+            label = ALLOWANCE_KINDS.get(words[1])
+            if label not in allowance:
+                raise DumpError(f"{where}: cell of kind {words[1]}, which no kind line above names")
+            if words[2] in allowance[label]["cells"]:
+                raise DumpError(f"{where}: {words[2]} is named twice for {words[1]}")
+            allowance[label]["cells"].add(words[2])
+        else:
+            raise DumpError(f"{where}: not 'kind KIND FARTHEST_UM reason' or 'cell KIND INSTANCE'")
+    return allowance
+
+
 def read_cell_count(path):
     if not os.path.isfile(path):
         raise DumpError(f"{path} is missing")
@@ -94,13 +164,14 @@ def overlaps(a, b):
 
 
 def nearest(cells, spares, reach):
-    """Worst distance from a cell to its nearest spare, the cells out of reach, and the groups
-    that are the only one in reach of some cell, with the cells they alone reach."""
+    """Worst distance from a cell to its nearest spare, the cells out of reach with their distance
+    and place, and the groups that are the only one in reach of some cell, with the cells they
+    alone reach."""
     buckets = {}
     for x, y, group in spares:
         buckets.setdefault((int(x // reach), int(y // reach)), []).append((x, y, group))
     worst = (-1.0, None, None)
-    missed = 0
+    out = {}
     alone = {}
     for name, (x, y) in cells:
         column, row = int(x // reach), int(y // reach)
@@ -115,51 +186,120 @@ def nearest(cells, spares, reach):
                         near.add(group)
         if best > reach:
             best = min(math.hypot(sx - x, sy - y) for sx, sy, _ in spares)
-            missed += 1
+            out[name] = (best, (x, y))
         if len(near) == 1:
             alone.setdefault(near.pop(), set()).add(name)
         if best > worst[0]:
             worst = (best, name, (x, y))
-    return worst, missed, alone
+    return worst, out, alone
 
 
-def check(dump, synthesized, fraction, reach, edge):
+def spare_groups(dump):
+    """Spares by group and kind, the digits of each group number, and names that do not parse."""
+    groups, digits, strays = {}, {}, []
+    for name in dump["insts"]:
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE_NAME.match(name)
+        if not match or match.group(2) not in CELLS:
+            strays.append(name)
+            continue
+        groups.setdefault(int(match.group(1)), {})[match.group(2)] = name
+        digits[name] = len(match.group(1))
+    return groups, digits, strays
+
+
+# A used spare is logic now, so it is one of the cells to reach.
+def reach_cells(dump, used):
+    return [(name, centre(inst["box"], dump["units"])) for name, inst in dump["insts"].items()
+            if inst["type"].startswith("CORE") and inst["status"] in PLACED
+            and (name in used or not name.startswith("spare_")) and not inst["master"].startswith(LEFT_OUT)]
+
+
+def kind_points(dump, groups, kinds, used=()):
+    return [centre(dump["insts"][members[kind]]["box"], dump["units"]) + (group,)
+            for group, members in groups.items() for kind in kinds
+            if kind in members and members[kind] not in used and dump["insts"][members[kind]]["status"] in PLACED]
+
+
+def used_of_kind(used, kinds):
+    return sorted(name for name in used if SPARE_NAME.match(name).group(2) in kinds)
+
+
+def measure_reach(dump, used, reach):
+    """Reach of each kind from the spares left: their count, the worst cell, the cells out of reach
+    with their distance and place, and the groups alone in reach of some cell. A kind with a used
+    spare also has its used spares and the cells that no spare of the kind reaches, used or not."""
+    groups = spare_groups(dump)[0]
+    cells = reach_cells(dump, used)
+    measured = {}
+    for label, kinds in REACH_KINDS.items():
+        points = kind_points(dump, groups, kinds, used)
+        if not points:
+            measured[label] = None
+            continue
+        worst, out, alone = nearest(cells, points, reach)
+        spent = used_of_kind(used, kinds)
+        everywhere = set(nearest(cells, kind_points(dump, groups, kinds), reach)[1]) if spent else set()
+        measured[label] = {"spares": len(points), "worst": worst, "out": out, "alone": alone, "spent": spent,
+                           "everywhere": everywhere}
+    return cells, measured
+
+
+def place(name, where):
+    return f"{name} ({where[0]:.2f}, {where[1]:.2f})" if where else "-"
+
+
+def farthest(cells):
+    name = max(cells, key=lambda cell: cells[cell][0])
+    return cells[name][0], place(name, cells[name][1])
+
+
+def check(dump, synthesized, fraction, reach, edge, used=None, allowance=None):
     lines = []
     failures = []
+    used = used or {}
     units = dump["units"]
     die = dump["die"]
     band = round(edge * units)
     inner = (die[0] + band, die[1] + band, die[2] - band, die[3] - band)
 
     # Groups by name
-    groups = {}
-    digits = {}
-    for name, inst in dump["insts"].items():
-        if not name.startswith("spare_"):
-            continue
-        match = SPARE_NAME.match(name)
-        if not match or match.group(2) not in CELLS:
-            failures.append(f"{name}: not a spare name (spare_g<group>_<kind>)")
-            continue
-        group = int(match.group(1))
-        groups.setdefault(group, {})[match.group(2)] = name
-        digits[name] = len(match.group(1))
+    groups, digits, strays = spare_groups(dump)
+    for name in strays:
+        failures.append(f"{name}: not a spare name (spare_g<group>_<kind>)")
     spares = [name for members in groups.values() for kind, name in members.items() if kind != "tie"]
     needed = math.ceil(round(fraction * synthesized, 6))
     ties = sum(1 for members in groups.values() if "tie" in members)
     lines.append(f"level {dump['design']}: {len(spares)} spares and {ties} tie cells in {len(groups)} groups, "
                  f"{needed} spares needed ({fraction:g} of {synthesized} synthesized cells)")
     flops = sum(1 for members in groups.values() if "sdfh" in members)
-    lines.append(f"{flops} spare flops (SDFH), outside scan by design")
+    used_flops = len(used_of_kind(used, ("sdfh",)))
+    if used_flops:
+        lines.append(f"{flops - used_flops} spare flops (SDFH), outside scan by design, and {used_flops} used")
+    else:
+        lines.append(f"{flops} spare flops (SDFH), outside scan by design")
     if not groups:
         failures.append("no spares: no cell named spare_g<group>_<kind>")
-    if len(spares) < needed:
+
+    # Used spares are no longer spare, so only the rest count towards the spares needed.
+    left = len([name for name in spares if name not in used])
+    if used:
+        lines.append(f"{len(used)} spares used by the change, {left} left, {needed} needed")
+        if left < needed:
+            failures.append(f"{left} spares left after {len(used)} used, fewer than the {needed} needed")
+    elif len(spares) < needed:
         failures.append(f"{len(spares)} spares, fewer than the {needed} needed")
     if groups and sorted(groups) != list(range(len(groups))):
         failures.append(f"groups are not numbered 0 to {len(groups) - 1}")
     width = 3 if len(groups) >= 100 else 2
     for name in sorted(name for name, count in digits.items() if count != width):
         failures.append(f"{name}: group number not {width} digits")
+    for name, entry in sorted(used.items()):
+        if name not in dump["insts"]:
+            failures.append(f"{name}: used, but not in the layout")
+        elif dump["insts"][name]["master"] != entry["master"]:
+            failures.append(f"{name}: {dump['insts'][name]['master']}, used as {entry['master']}")
 
     # Members, cells and dont_touch
     for group, members in sorted(groups.items()):
@@ -174,14 +314,31 @@ def check(dump, synthesized, fraction, reach, edge):
                 failures.append(f"{name}: {inst['master']} instead of {wanted}{vt}")
             if inst["status"] not in PLACED:
                 failures.append(f"{name}: not placed ({inst['status']})")
-            if not inst["dont_touch"]:
+            if not inst["dont_touch"] and name not in used:
                 failures.append(f"{name}: no dont_touch")
+
+    # Used spares, each pin on the net of its line
+    on_list = {}
+    for name, entry in sorted(used.items()):
+        pins = dump["pins"].get(name, [])
+        for pin, direction, net in pins:
+            if pin not in entry["pins"]:
+                failures.append(f"{name}: pin {pin} on {net} is not in the used list")
+            elif net != entry["pins"][pin]:
+                failures.append(f"{name}: pin {pin} on {'no net' if net == '-' else net}, "
+                                f"not on {entry['pins'][pin]} as listed")
+            else:
+                on_list.setdefault(net, set()).add((name, pin, direction))
+        for pin in sorted(set(entry["pins"]) - {pin for pin, _, _ in pins}):
+            failures.append(f"{name}: no pin {pin}, which the used list names")
 
     # Wiring
     for group, members in sorted(groups.items()):
         tie_net = "spare_g" + str(group).zfill(width) + "_low"
-        expected = set()
+        expected = set(on_list.get(tie_net, ()))
         for kind, name in sorted(members.items()):
+            if name in used:
+                continue
             pins = dump["pins"].get(name)
             if not pins:
                 failures.append(f"{name}: no pins in the dump")
@@ -222,34 +379,72 @@ def check(dump, synthesized, fraction, reach, edge):
             if not (box[0] >= inner[0] and box[1] >= inner[1] and box[2] <= inner[2] and box[3] <= inner[3]):
                 failures.append(f"{name}: within {edge:g} um of the die edge")
 
-    # Reach
-    cells = [(name, centre(inst["box"], units)) for name, inst in dump["insts"].items()
-             if inst["type"].startswith("CORE") and inst["status"] in PLACED
-             and not name.startswith("spare_") and not inst["master"].startswith(LEFT_OUT)]
+    # Reach, from the spares left
+    cells, measured = measure_reach(dump, used, reach)
     if not cells:
         failures.append("no placed standard cells to reach")
     lines.append(f"reach over {len(cells)} cells, limit {reach:g} um")
     lines.append(f"{'kind':10s} {'spares':>6s} {'worst um':>9s} {'out':>5s}  worst cell")
     sole = {}
-    for label, kinds in REACH_KINDS.items():
-        points = [centre(dump["insts"][members[kind]]["box"], units) + (group,)
-                  for group, members in groups.items() for kind in kinds
-                  if kind in members and dump["insts"][members[kind]]["status"] in PLACED]
-        if not points:
+    notes = []
+    for label, kind in measured.items():
+        if kind is None:
             lines.append(f"{label:10s} {0:6d} {'-':>9s} {'-':>5s}")
             failures.append(f"{label}: no spare of this kind")
             continue
-        (worst, cell, (x, y)), missed, alone = nearest(cells, points, reach)
-        for group, names in alone.items():
+        worst, cell, where = kind["worst"]
+        out, spent = kind["out"], kind["spent"]
+        for group, names in kind["alone"].items():
             sole.setdefault(group, set()).update(names)
-        where = f"{cell} ({x:.2f}, {y:.2f})"
-        lines.append(f"{label:10s} {len(points):6d} {worst:9.2f} {missed:5d}  {where}")
-        if missed:
-            failures.append(f"{label}: {missed} cells out of reach, worst {worst:.2f} um at {where}")
+        lines.append(f"{label:10s} {kind['spares']:6d} {worst:9.2f} {len(out):5d}  {place(cell, where)}")
+        if not spent:
+            if out:
+                failures.append(f"{label}: {len(out)} cells out of reach, worst {worst:.2f} um at {place(cell, where)}")
+            continue
+
+        # Reach lost to a used spare
+        entry = (allowance or {}).get(label)
+        named = entry["cells"] if entry else set()
+        unnamed = {name: out[name] for name in out if name not in named}
+        stuck = {name: out[name] for name in out if name in named and name in kind["everywhere"]}
+        excused = {name: out[name] for name in out if name in named and name not in kind["everywhere"]}
+        note = f"{label}: {len(spent)} used ({', '.join(spent)}), {len(out)} cells out of reach of the rest"
+        if entry:
+            note += f", {len(excused)} of them allowed up to {entry['farthest']:.2f} um"
+            if named - set(out):
+                note += f"; {len(named - set(out))} named cells are in reach or not in the layout"
+        notes.append(note)
+        if unnamed:
+            distance, spot = farthest(unnamed)
+            unlisted = " that the allowance does not name" if allowance is not None else ""
+            failures.append(f"{label}: {len(unnamed)} cells out of reach{unlisted}, worst {distance:.2f} um at {spot}")
+        if stuck:
+            distance, spot = farthest(stuck)
+            failures.append(f"{label}: {len(stuck)} named cells out of reach of the used spares too, "
+                            f"worst {distance:.2f} um at {spot}")
+        if excused:
+            distance, spot = farthest(excused)
+            if distance > entry["farthest"] + 1e-9:
+                failures.append(f"{label}: named cells out of reach up to {distance:.2f} um at {spot}, "
+                                f"farther than the {entry['farthest']:.2f} um allowed")
+    lines += notes
+    if allowance is not None:
+        for label in allowance:
+            if not used_of_kind(used, REACH_KINDS[label]):
+                failures.append(f"allowance: kind {label.replace(' ', '_')} has no used spare")
+        for label, kinds in REACH_KINDS.items():
+            if label not in allowance and used_of_kind(used, kinds):
+                failures.append(f"allowance: no kind line for {label.replace(' ', '_')}, whose spares "
+                                f"{', '.join(used_of_kind(used, kinds))} are used")
+
+    # The bad copies take their faults into a group whose spares are all unused.
+    spent_groups = {int(SPARE_NAME.match(name).group(1)) for name in used}
+    sole = {group: names for group, names in sole.items() if group not in spent_groups}
     needed_group = max(sole, key=lambda number: (len(sole[number]), -number)) if sole else None
     if sole:
+        unused = " with no used spare" if used else ""
         lines.append(f"group {needed_group} is the only group in reach of {len(sole[needed_group])} cells "
-                     "for some kind, the most of any group")
+                     f"for some kind, the most of any group{unused}")
     return lines, failures, needed_group
 
 
@@ -260,14 +455,20 @@ def main(argv=None):
     parser.add_argument("--fraction", type=float, required=True, help="spares needed per synthesized cell")
     parser.add_argument("--reach-um", type=float, default=25.0)
     parser.add_argument("--edge-um", type=float, required=True, help="width of the band along the die edge")
+    parser.add_argument("--used", help="spares that a change uses, with the net of each pin")
+    parser.add_argument("--allowance", help="cells that may lose reach to the used spares, and how far")
     parser.add_argument("--report")
     parser.add_argument("--needed-group", help="file to write the group that alone reaches the most cells")
     args = parser.parse_args(argv)
+    if args.allowance and not args.used:
+        parser.error("--allowance needs --used")
 
     needed_group = None
     try:
+        used = read_used(args.used) if args.used else None
+        allowance = read_allowance(args.allowance) if args.allowance else None
         lines, failures, needed_group = check(read_dump(args.dump), read_cell_count(args.summary),
-                                              args.fraction, args.reach_um, args.edge_um)
+                                              args.fraction, args.reach_um, args.edge_um, used, allowance)
     except DumpError as error:
         lines, failures = [], [str(error)]
 

@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 """Names the spare group of a dump nearest a place that the spare check's failing runs remove: the
-corridor west of a block's keep-out, or a corner of the die."""
+corridor west of a block's keep-out, or a corner of the die. Groups with a used spare are passed by."""
 
 import argparse
 import math
 import re
 import sys
+
+from check_spares import SPARE_NAME, DumpError, read_used
 
 TIE = re.compile(r"spare_g(\d+)_tie$")
 
@@ -16,7 +18,12 @@ def main():
     place = parser.add_mutually_exclusive_group(required=True)
     place.add_argument("--west-of", metavar="BLOCK", help="the middle of the west side of the blockage around BLOCK")
     place.add_argument("--corner", choices=("nw", "ne", "sw", "se"), help="a corner of the die")
+    parser.add_argument("--used", help="spares that a change uses")
     args = parser.parse_args()
+    try:
+        used = read_used(args.used) if args.used else {}
+    except DumpError as error:
+        sys.exit(f"spare_pick: {error}")
 
     die = blocks = None
     blockages, ties = [], {}
@@ -37,6 +44,8 @@ def main():
                 ties[int(TIE.match(words[1]).group(1))] = ((x0 + x1) / 2, (y0 + y1) / 2)
     if die is None or not ties:
         sys.exit(f"spare_pick: {args.dump} has no die or no spare groups")
+    for name in used:
+        ties.pop(int(SPARE_NAME.match(name).group(1)), None)
 
     if args.west_of:
         if args.west_of not in blocks:
@@ -50,7 +59,7 @@ def main():
     else:
         point = (die[0] if "w" in args.corner else die[2], die[3] if "n" in args.corner else die[1])
     if not ties:
-        sys.exit("spare_pick: no group on that side")
+        sys.exit("spare_pick: no group without a used spare on that side")
     group = min(ties, key=lambda number: math.hypot(ties[number][0] - point[0], ties[number][1] - point[1]))
     print(group)
 

@@ -7,6 +7,7 @@ source flow/$level/route_settings.tcl
 source flow/common/checks.tcl
 source flow/eco/finish_timing.tcl
 source tools/route_hooks.tcl
+source flow/spares/check_setup.tcl
 
 foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(BLOCK_LEFS)] {
     read_lef $lef
@@ -24,50 +25,8 @@ if {[info exists ::env(ECO_SHIFT_SDC)]} {
 }
 
 # Spare flops
-# The flow's check of unclocked registers and unconstrained endpoints, with scan_en held at 0 as the
-# functional constraints hold it, lists each spare flop's clock pin as unclocked, since the tie
-# cell holds it low. Those pins, found by name and by their tie net, are expected there and nowhere
-# else. Any other finding stops the partition, and at the top, whose functional mode cuts the scan
-# ports, the findings are written to a report as in its placement stage.
-proc check_spare_setup {report strict} {
-    set expected {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match spare_g*_sdfh [$inst getName]]} {
-            set clock [[$inst findITerm CLK] getNet]
-            if {$clock eq "NULL" || ![string match spare_g*_low [$clock getName]]} {
-                error "Spare finish: [$inst getName]/CLK is not on a tie net"
-            }
-            lappend expected [$inst getName]/CLK
-        }
-    }
-    set_case_analysis 0 [get_ports scan_en]
-    with_output_to_variable text { check_setup -unconstrained_endpoints -no_clock -verbose }
-    unset_case_analysis [get_ports scan_en]
-    set file [open $report w]
-    puts -nonewline $file $text
-    close $file
-
-    set section ""
-    set unclocked {}
-    foreach line [split $text \n] {
-        if {[regexp {^Warning: There (is|are) \d+ (.*)\.$} $line -> verb what]} {
-            set section $what
-            if {$strict && ![string match "unclocked register/latch pin*" $what]} {
-                error "Spare finish: $line"
-            }
-        } elseif {[regexp {^\s+(\S+)$} $line -> pin]} {
-            if {[string match "unclocked register/latch pin*" $section]} {
-                lappend unclocked $pin
-            } elseif {[string match spare_g* $pin]} {
-                error "Spare finish: $pin is listed with the $section"
-            }
-        }
-    }
-    if {[lsort $unclocked] ne [lsort $expected]} {
-        error "Spare finish: the unclocked pins are not the [llength $expected] spare flops' clock pins: [lrange [lsort $unclocked] 0 4]"
-    }
-    puts "Spare finish: [llength $unclocked] unclocked pins, all spare flops' clock pins on their tie nets"
-}
+# Any finding besides the spare flops' clock pins stops the partition. At the top, whose functional
+# mode cuts the scan ports, the findings are written to a report as in its placement stage.
 if {$level eq "part"} {
     check_spare_setup $::env(BUILD_DIR)/reports/3_finish.check_setup.rpt 1
 } else {
