@@ -11,19 +11,22 @@ TOP_BUILD   := build/top
 PYTHON      ?= python3
 
 # The release that make signoff builds and signs off, and that the checks, the gate-level simulations
-# and the hand-off read: 1.2 (spare groups at both levels, the default), 1.1 (ECO 1 on the routed
-# 1.0 top) or 1.0. Each level's release names its sign-off configuration and its final layout.
-RELEASE ?= 1.2
+# and the hand-off read: 1.3 (ECO 2 on the spares of the 1.2 top, the default), 1.2 (spare groups at
+# both levels), 1.1 (ECO 1 on the routed 1.0 top) or 1.0. Each level's release names its sign-off
+# configuration and its final layout.
+RELEASE ?= 1.3
 release_part_1.0 := $(PART)
 release_part_1.1 := $(PART)
 release_part_1.2 := $(PART)_spares
+release_part_1.3 := $(PART)_spares
 release_top_1.0  := $(TOP)
 release_top_1.1  := $(TOP)_eco1
 release_top_1.2  := $(TOP)_spares
+release_top_1.3  := $(TOP)_eco2
 PART_RELEASE     ?= $(release_part_$(RELEASE))
 TOP_RELEASE      ?= $(release_top_$(RELEASE))
 ifeq ($(PART_RELEASE)$(TOP_RELEASE),)
-$(error RELEASE=$(RELEASE) is none of 1.0, 1.1 and 1.2)
+$(error RELEASE=$(RELEASE) is none of 1.0, 1.1, 1.2 and 1.3)
 endif
 
 release_final_$(PART)          := $(PART_BUILD)/final
@@ -33,13 +36,15 @@ release_views_$(PART)_spares   := build/part_spares/views
 release_final_$(TOP)           := $(TOP_BUILD)/final
 release_final_$(TOP)_eco1      := build/eco1/final
 release_final_$(TOP)_spares    := build/top_spares/final
+release_final_$(TOP)_eco2      := build/eco2/final
 PART_RELEASE_FINAL ?= $(release_final_$(PART_RELEASE))
 PART_RELEASE_VIEWS ?= $(release_views_$(PART_RELEASE))
 TOP_RELEASE_FINAL  ?= $(release_final_$(TOP_RELEASE))
 
-# Constraints that a release adds to the 1.0 top's modes: ECO 1's shift bound, kept by 1.2
+# Constraints that a release adds to the 1.0 top's modes: ECO 1's shift bound, kept by 1.2 and 1.3
 release_sdc_$(TOP)_eco1   := constraints/$(TOP)_eco1
 release_sdc_$(TOP)_spares := constraints/$(TOP)_eco1
+release_sdc_$(TOP)_eco2   := constraints/$(TOP)_eco1
 TOP_RELEASE_SDC ?= $(release_sdc_$(TOP_RELEASE))
 
 THREADS     ?= 4

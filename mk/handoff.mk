@@ -4,6 +4,9 @@
 ifndef handoff_mk
 handoff_mk := 1
 
+# The top's spare list takes its layout and used list from the spare checks, so they are read first.
+include mk/spare_checks.mk
+
 PLL           := sgm_pll
 TOP_FINAL     ?= $(TOP_BUILD)/final
 HANDOFF       := build/handoff
@@ -33,9 +36,9 @@ sdc_mode      = $(word 1,$(subst _, ,$(1)))
 sdc_corner    = $(word 2,$(subst _, ,$(1)))
 
 level_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .spef $(VIEW_CORNERS:%=_%.lib) $(MODE_CORNERS:%=_%.sdc))
-# A release with spare groups lists them at each level
+# A release with spare groups lists them at each level, and ECO 2 keeps the top's groups.
 PART_SPARE_LIST := $(if $(filter $(PART)_spares,$(PART_RELEASE)),$(PART_HANDOFF)/$(PART)_spares.csv)
-TOP_SPARE_LIST  := $(if $(filter $(TOP)_spares,$(TOP_RELEASE)),$(TOP_HANDOFF)/$(TOP)_spares.csv)
+TOP_SPARE_LIST  := $(if $(filter $(TOP)_spares $(TOP)_eco2,$(TOP_RELEASE)),$(TOP_HANDOFF)/$(TOP)_spares.csv)
 PART_FILES  := $(call level_files,$(PART)) $(PART_SPARE_LIST)
 TOP_FILES   := $(call level_files,$(TOP)) $(TOP_SPARE_LIST)
 PLL_FILES   := $(addprefix $(PLL_HANDOFF)/,$(PLL).lef $(VIEW_CORNERS:%=$(PLL)_%.lib) $(PLL).v README.txt)
@@ -61,6 +64,10 @@ release_note_$(TOP)_eco1 := The top is that of release 1.1, the routed top of re
   top is signed off under signoff/$(TOP)_eco1.toml.
 release_note_$(TOP)_spares := The top is that of release 1.2, the top of release 1.1 with spare groups in the spine, \
   and holds the partition of release 1.2. The top is signed off under signoff/$(TOP)_spares.toml.
+release_note_$(TOP)_eco2 := The top is that of release 1.3, the top of release 1.2 with ECO 2 made in the metal and \
+  via layers alone on spare cells of the spine. A read beat whose rd_axi_rlast disagrees with the read master's own \
+  count of the burst is a read error. The used spares are marked in the spare list. The top holds the partition of \
+  release 1.2 and is signed off under signoff/$(TOP)_eco2.toml.
 release_note_$(PART)        := The partition is that of release 1.0, signed off under signoff/$(PART).toml.
 release_note_$(PART)_spares := The partition is that of release 1.2, the routed partition of release 1.0 with spare \
   groups. It is signed off under signoff/$(PART)_spares.toml.
@@ -163,7 +170,7 @@ $(TOP_HANDOFF)/MANIFEST: $(TOP_FILES) $(TOP_REPORTS) scripts/handoff_manifest.py
 	    "constraints, $(mode_words_$(call sdc_mode,$(stem))), $(corner_words_$(call sdc_corner,$(stem)))") \
 	  $(call report_about,$(TOP)) \
 	  $(call report_origins,$(TOP)) \
-	  $(if $(TOP_SPARE_LIST),$(call spare_manifest,$(TOP),$(TOP_RELEASE_FINAL))) \
+	  $(if $(TOP_SPARE_LIST),$(call spare_manifest,$(TOP),$(TOP_RELEASE_FINAL),$(TOP_SPARES_USED))) \
 	  $(foreach session,$(FLAT_NAMES),$(call timing_manifest,$(session),$(firstword $(subst -, ,$(session))),$(lastword $(subst -, ,$(session))))) \
 	  $(foreach suffix,.gds .v .spef,--origin $(TOP)$(suffix) $(TOP_RELEASE_FINAL)/$(TOP)$(suffix)) \
 	  --origin $(TOP).lef "write_abstract_lef of $(TOP_RELEASE_FINAL)/$(TOP).odb, by flow/handoff/abstract.tcl" \
@@ -172,17 +179,21 @@ $(TOP_HANDOFF)/MANIFEST: $(TOP_FILES) $(TOP_REPORTS) scripts/handoff_manifest.py
 	  $(foreach stem,$(MODE_CORNERS),--origin $(TOP)_$(stem).sdc \
 	    "write_sdc of $(subst $(space), and ,$(strip $(call top_mode_sdcs,$(call sdc_mode,$(stem))))) at the $(call sdc_corner,$(stem)) corner")
 
-# Spare lists, from each level's final database
-spare_manifest = --about $(1)_spares.csv "spare cells for metal-only changes: instance, cell, group, location and orientation" \
-  --origin $(1)_spares.csv "scripts/spare_list.py, from $(2)/$(1).odb as flow/check/spare_dump.tcl reads it"
+# Spare lists, from each level's final database, with the role of each spare that a change used
+#   $(call spare_manifest,level,final,used_list)
+spare_manifest = --about $(1)_spares.csv "spare cells for metal-only changes: instance, cell, group, location and \
+orientation$(if $(3),$(comma) and the role of each used spare)" \
+  --origin $(1)_spares.csv "scripts/spare_list.py, from $(2)/$(1).odb as flow/check/spare_dump.tcl reads it$(if $(3),$(comma) with the roles from $(3))"
+#   $(call spare_list,database,list,used_list)
 spare_list = $(call spare_dump,$(1),$(HANDOFF_LOGS)/$(notdir $(basename $(2))).dump) && \
-  $(PYTHON) scripts/spare_list.py --dump $(HANDOFF_LOGS)/$(notdir $(basename $(2))).dump --layout $(1) --out $(2)
+  $(PYTHON) scripts/spare_list.py --dump $(HANDOFF_LOGS)/$(notdir $(basename $(2))).dump --layout $(1) \
+  $(addprefix --used ,$(3)) --out $(2)
 $(PART_HANDOFF)/$(PART)_spares.csv: $(release_final_$(PART)_spares)/$(PART).odb scripts/spare_list.py flow/check/spare_dump.tcl
 	mkdir -p $(@D) $(HANDOFF_LOGS)
 	$(call spare_list,$<,$@)
-$(TOP_HANDOFF)/$(TOP)_spares.csv: $(release_final_$(TOP)_spares)/$(TOP).odb scripts/spare_list.py flow/check/spare_dump.tcl
+$(TOP_HANDOFF)/$(TOP)_spares.csv: $(TOP_RELEASE_FINAL)/$(TOP).odb $(TOP_SPARES_USED) scripts/spare_list.py flow/check/spare_dump.tcl
 	mkdir -p $(@D) $(HANDOFF_LOGS)
-	$(call spare_list,$<,$@)
+	$(call spare_list,$<,$@,$(TOP_SPARES_USED))
 
 # PLL
 # A black box: its views as the top read them, and its simulation model in place of a netlist
@@ -315,6 +326,7 @@ SIGNOFF_SUMMARY := $(SIGNOFF_OUT)/steps.txt
 # Each release's own builds, behind the 1.0 partition's and the 1.0 top's
 release_targets_$(TOP)_eco1        := eco1-finish
 release_targets_$(TOP)_spares      := eco1-finish top-spares-finish
+release_targets_$(TOP)_eco2        := eco1-finish top-spares-finish eco2-finish
 part_release_targets_$(PART)_spares := part-spares
 
 # The steps run in a script, which calls make itself, since make runs every line that names $(MAKE)
