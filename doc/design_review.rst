@@ -13,6 +13,11 @@ Release 1.2 adds spare groups to both levels. SP1 to SP4 and the minor cases SP5
 that change, numbered apart from the plan's second review. Their fixes are in the spare stages, their
 constraints and their sign-off configurations, and ``release_1_2`` is the release run of 1.2.
 
+Release 1.3 is the first change made on the spares: ECO 2, the ``rd_axi_rlast`` check of the read master, in
+the metal and via layers alone. M1 to M5 and the minor cases M6 to M9 come from the review of that change. Their
+fixes are in the change, its bench, its layout stage and its sign-off configuration, and ``release_1_3`` is the
+release run of 1.3.
+
 .. list-table::
    :header-rows: 1
    :widths: 36 9 30 25
@@ -260,9 +265,69 @@ constraints and their sign-off configurations, and ``release_1_2`` is the releas
      - The integration notes say that a spare flop takes its clock from a leaf net of the balanced
        ``core_clk`` tree with the gating of the logic it joins, never from ``hclk``'s tree or the exported
        clock's chain.
-     - no run, since no spare is used in 1.2
+     - no run in 1.2, since no spare is used there; in 1.3 the used flop hangs on the leaf that clocks
+       ``data_error`` (``make eco2-leaf``, ``release_1_3``)
    * - SP8. ECO 1's wiring check would fail against a start that already holds spares.
      - minor
      - ECO 1's wiring check stays on 1.1's layouts, and each spare stage has a wiring check of its own
        between its start and final DEF, with its tie nets as the changed nets.
      - wiring checks of ``make checks`` in ``release_1_2``
+   * - M1. A burst of the wrong length hangs the job or carries a beat into the next. The master keeps its
+       own count, so a three-beat burst is flagged on its third beat and shifts every later burst by one
+       beat: the last burst never gets its fourth beat, the job never ends, and BUSY refuses every START. A
+       five-beat burst leaves its extra beat on the bus for the next job. A bench that only moves the flag
+       cannot see either.
+     - serious
+     - The interface gives all three cases, with the error interrupt as the signal and ``rst_n``, which also
+       resets the bridge, as the recovery. The bench's read slave sends real three- and five-beat bursts.
+     - the engine bench's ``rlast_short`` and ``rlast_long`` runs, which fail on 1.2's RTL and netlist and pass
+       on 1.3's, in ``release_1_3``
+   * - M2. The new input path fails hold. A port buffer and a short wire give a fraction of the delay of the
+       other read data inputs, whose hold is judged against a reference register clocked about 90 ps
+       earlier than the read pin registers.
+     - serious
+     - Five stages of spare buffers and inverter pairs of the two groups nearest the pin pad the path to
+       309.8 ps at SS and 146.1 ps at FF, against 176.1 and 92.3 ps for ``rd_axi_rresp[1]`` into
+       ``data_error``, and within the 400 ps input budget. Hold is judged at SS, TT and FF.
+     - slack item of the ECO's sign-off at every corner and the flat hold check, with both paths' delays in
+       ``runs/eco2.rst``, in ``release_1_3``
+   * - M3. Using a spare takes reach away, and a reach rule relaxed to a report would stop the bad copy
+       without a group from failing, while the rule kept as it is fails 1.3.
+     - serious
+     - Reach stays a failure. A committed allowance names each kind that was used, the cells that lose
+       reach and the farthest distance, and anything beyond it fails.
+     - spare check of ``make checks`` on 1.3 with its allowance, and ``make check-spares-bad``, whose copies
+       still fail, in ``release_1_3``
+   * - M4. A renamed spare fails ``frozen``: the check names cells by instance, so a rename counts as one
+       cell removed and one added, against goals of zero.
+     - serious
+     - Every used spare keeps its name. Equivalence pairs the spare flop with ``data_last`` by itself.
+     - frozen item and goals of the ECO's sign-off (0 cells added, removed, resized or moved), and its
+       equivalence and RTL checks, in ``release_1_3``
+   * - M5. Adding a sink reroutes the whole clock leaf, which clocks the read pin registers on the design's
+       tightest hold paths, and ``frozen`` checks the tree's cells, places and sinks but not its wiring.
+     - serious
+     - Nets that only gain a pin keep their wiring, and a stub from their nearest old pin is routed and
+       spliced in (the clock leaf, ``scan_en`` and the beat count's two registers).
+     - the ECO's wiring check, which holds every old segment of each stubbed net, and the arrival moves at
+       the leaf's other sinks at SS and FF (``make eco2-leaf``), in ``release_1_3``
+   * - M6. The make variables that name the top's spare database and hand-off list pointed at 1.2's layout.
+     - minor
+     - They follow ``RELEASE``, so 1.3's checks and hand-off read 1.3's layout.
+     - spare check and hand-off of ``release_1_3``
+   * - M7. A used spare's dont_touch and the spare rules.
+     - minor
+     - The edit clears dont_touch on the spares it uses and the finish sets it again on every spare, used or
+       not. The check takes the used spares from the committed list, holds them to the connections it
+       gives, and exempts them from the tie, free-output and dont_touch rules.
+     - spare check on 1.3, in ``release_1_3``
+   * - M8. The router could change more layers than the pins need.
+     - minor
+     - The route keeps to M2 and M3, the ``rd_axi_rlast`` pin's layer, and ``frozen`` names M1, V1, M2, V2
+       and M3 as the layers that may change.
+     - frozen item of the ECO's sign-off (base layers kept), in ``release_1_3``
+   * - M9. The nets goal must count every net whose pins change.
+     - minor
+     - The goal of 25 counts the new nets, the used groups' tie nets, data_error's output, the chain net whose
+       scan load moved and the four stubbed nets.
+     - goals of the ECO's sign-off, in ``release_1_3``

@@ -443,6 +443,130 @@ chain of the same clock through ``SI`` and ``SE``, and the chain's length in the
 hand-off constraints leave the spare flops' clock pins unclocked, which a check of the constraints lists, and
 such a flop drops out of that list once it is clocked.
 
+Spares used by a change
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A change that uses spares lists them, one a line, with the role that the change gives each spare and the net of
+every signal pin, inputs and outputs alike. Lines that begin with ``#`` are comments, and any other line that
+does not read as below fails the spare check.
+
+.. code-block:: text
+
+   # instance master role pin=net ...
+   spare_g01_buf BUFx2_ASAP7_75t_R rlast_port_buffer A=rd_axi_rlast Y=eco2_rlast_port
+
+The hand-off's spare list of that level gains a column ``used``, which holds the role of each used spare and is
+empty for the others. A used spare is logic from then on. The spare check requires each of its pins to be on the
+net that its line gives, and no longer requires it to be tied, to leave its output free or to be dont_touch. Its
+place, cell and group name are checked as before, and a group keeps counting as a group while some of its cells
+are used. A used spare is also one of the cells that the spares left must reach.
+
+Used spares are no longer spare, so only the spares left count towards the 1% of the level's synthesized cells
+(from the synthesis of the release that uses them), and the check fails if fewer are left. The check's report
+gives the spares used, those left and those needed on one line.
+
+The check judges reach from the spares left. A cell whose nearest spares of a kind within 25 um were all used is
+then out of reach, and the check still fails on it unless the level's reach allowance names it. The allowance
+is written by ``scripts/spare_allowance.py`` (``make spare-allowance SPARES_REACH_REASON="..."``) from the
+check's own measurement on the layout and the used list, and is committed beside the used list. Its lines are
+the following, with ``#`` again for comments.
+
+.. list-table:: Lines of a reach allowance
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+   * - ``kind KIND FARTHEST_UM REASON``
+     - a kind with a used spare (``inverter``, ``buffer``, ``nand2``, ``nor2``, ``and2``, ``or2``, ``xor2``,
+       ``aoi``, ``oai`` or ``scan_flop``), the distance from its farthest cell out of reach to the nearest spare
+       left of the kind, in um with two decimals, and the reason in words to the end of the line
+   * - ``cell KIND INSTANCE``
+     - a cell out of reach of the kind's spares left but in reach of a used one, after its kind's line
+
+The check fails on a cell out of reach that the allowance does not name, on a named cell farther than its
+kind's distance, and on a named cell that no spare of the kind reaches even with the used ones counted. It also
+fails when a kind line has no used spare of its kind, or a kind with a used spare has no line, so the
+allowance must be generated again whenever the layout or the used list changes.
+
+A metal-only change, step by step
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 made the first change on the spares, the ``rd_axi_rlast`` check of the read master (ECO 2,
+``runs/eco2.rst``), and its stages are the procedure for the next one. They run on the routed top of the release
+before, and add, remove, move, resize and rename no cell, fill included.
+
+#. The RTL change is a patch in ``eco/``, applied after the earlier ones to a copy of the released sources, and
+   the copy is synthesized as the release was. That netlist is the reference of the equivalence check.
+#. The edit (``flow/eco2/1_edit.tcl``) finds every object by query: registers by their RTL names, the gate to
+   rewire as the one load of ``data_error``'s output that is not a scan input, the pin by name, and groups as the
+   nearest to the pin, to the gate and to the registers it reads. Only the hold padding and the repeaters name
+   their groups, in ``flow/eco2/settings.tcl``. The edit takes each used spare off its tie net, clears its
+   dont_touch, rewires the existing gate at its input, and writes the used spares with every pin's net. That
+   list is committed, and the stage stops if the edit writes another.
+#. Nets whose pins change are rerouted whole: new nets, the used groups' tie nets, a net that loses a pin. A net
+   that only gains a pin (a clock leaf, a ``scan_en`` net, a register's output) keeps its wiring, and a stub from
+   its nearest old pin to the new one is routed on a net of its own and spliced into it.
+#. The route (``flow/eco/route_changed.tcl``) holds every other net as special wiring and keeps to the layers
+   that reach the pins, here M2 and M3 with V1 and V2 (the ``rd_axi_rlast`` pin is on M3). Its violations may
+   touch only a net and its own stub, which are one net once spliced.
+#. A spare flop takes the leaf net of the ``core_clk`` tree that clocks its neighbours (here the leaf of
+   ``data_error``), by a stub. It joins a chain between two neighbouring flops on that leaf and on the
+   ``scan_en`` net they use, and its ``QN`` inverts the chain from there on. The scan simulation traces the new
+   order from the netlist.
+#. A new input needs the hold padding of its neighbours. The ``rd_axi_rresp[1]`` path into ``data_error`` took
+   176.1 ps at SS and 92.3 ps at FF from the pin, and five stages of spare buffers and inverter pairs of the two
+   groups nearest the pin gave the new path more at both corners, each stage driving a wire of one group pitch.
+   Eight stages broke the 400 ps input budget. A wire of 150 um from a spare gate broke the slew limit, and
+   two spare buffers on the way repeat it.
+#. The finish reads the spliced DEF, sets dont_touch on every spare again, checks placement, supplies and
+   wiring, and no violation of its check may touch a net of the change. ``make check-eco2-wiring`` holds every
+   other net, every old segment of the stubbed nets, the clocks and the supplies to the start, and
+   ``make eco2-leaf`` compares the clock arrival at every sink of the leaf before and after.
+#. The sign-off configuration keeps ``base_layers``, ports, pins, pin order, outline, placement and the clock
+   tree, with the new sink under ``except``, names the layers that may change, and sets goals of no cell added,
+   removed, resized or moved and the planned count of rerouted nets. The spare check reads the used list and a
+   reach allowance written from the new layout.
+
+.. list-table:: Spares used by release 1.3 (spine)
+   :header-rows: 1
+
+   * - Group
+     - Spares used
+     - Role
+   * - g01, by the pin
+     - buf, sdfh, inv1, inv2
+     - port buffer of ``rd_axi_rlast``, its pin register, two hold stages
+   * - g02
+     - buf, inv1, inv2
+     - three hold stages
+   * - g19, by the beat count
+     - nor2
+     - ``head_beat == 3`` from the registers' outputs
+   * - g13, g08
+     - buf
+     - repeaters of the beat count's 150 um wire
+   * - g05, by the error gate
+     - xor2, and2
+     - compare with the pin register's output, and the error gate's new input
+
+Twelve of the spine's 451 spares are used, and 439 are left against the 285 that 1% of its cells asks. Reach
+is judged from the spares left, and the kinds used no longer reach every cell within 25 um. The reach
+allowance of release 1.3 (``eco/eco2/spare_reach.txt``) names the 4,881 cells that only a used spare reached.
+
+.. list-table:: Reach of the spine's spares left in release 1.3
+   :header-rows: 1
+
+   * - Kind
+     - Farthest cell from a spare left
+   * - inverter, buffer
+     - 46.4 um and 45.8 um, by the AXI pins between x = 200 and 240 um
+   * - nor2, and2, xor2
+     - 29.8, 30.6 and 30.3 um
+   * - scan flop
+     - 28.0 um
+   * - nand2, or2, aoi, oai
+     - within 25 um, as in release 1.2
+
 Memory
 ------
 

@@ -7,8 +7,11 @@ clock and reset pins. This document gives what is seen at those ports and regist
 hardened partition ``sgm_part``, fully enough to verify the design from. The arithmetic that turns images into
 disparities is given in the plan (:doc:`plan`, section Arithmetic).
 
-The document describes release 1.1. It differs from release 1.0 only in ``bridge_rst_n`` while ``test_mode`` is
-high, and release 1.0's behaviour is given beside it for the 1.0 views.
+The document describes release 1.3. Release 1.3 reads ``rd_axi_rlast`` and takes a read beat whose flag
+disagrees with the master's own count of the burst for a read error, where releases 1.0 to 1.2 never read the
+flag. Releases 1.1 to 1.3 differ from release 1.0 in ``bridge_rst_n`` while ``test_mode`` is high. Each earlier
+release's behaviour is given beside the new one, for the earlier views. Release 1.2 added spare cells only and
+behaves as release 1.1.
 
 Memory formats
 --------------
@@ -120,8 +123,9 @@ registers, except the ready inputs, which select between a register and its skid
    * - ``rd_axi_rresp``, ``rd_axi_rlast``
      - in
      - 2, 1
-     - Response and last beat. Only bit 1 of the response is read (SLVERR or DECERR), and the master counts
-       its own four beats, so ``rd_axi_rlast`` is not read.
+     - Response and last beat. Only bit 1 of the response is read (SLVERR or DECERR). The master counts its
+       own four beats, and from release 1.3 checks ``rd_axi_rlast`` against that count (section AXI read
+       master). Releases 1.0 to 1.2 do not read ``rd_axi_rlast``.
 
 .. list-table:: AXI4 write master (``core_clk``)
    :header-rows: 1
@@ -199,6 +203,34 @@ of the partition that owns the next beat is full, ``rd_axi_rready`` is held low.
 
 A read response of SLVERR or DECERR sets ``STATUS.AXI_ERR`` and ``IRQ_STATUS.ERR``. The data beat is used as it
 came and the job runs to its end, so the map is complete but undefined where the bad data reached.
+
+The master counts the four beats of each burst itself and never resynchronizes on ``rd_axi_rlast``. From
+release 1.3 a read data beat whose ``rd_axi_rlast`` disagrees with that count, high on beats 0 to 2 of its burst
+or low on beat 3, is a read error as well, with the same flags as SLVERR or DECERR. The zero beats of a burst that
+is not issued are not judged. What follows depends on the fault:
+
+.. list-table:: Bursts whose ``rd_axi_rlast`` disagrees with the count (release 1.3)
+   :header-rows: 1
+
+   * - Burst
+     - Error raised on
+     - Then
+   * - Four beats, the flag on the wrong beat or missing
+     - each beat whose flag is wrong
+     - The beats are used as they came and the job runs to its end with DONE. The map is undefined where the
+       burst reached.
+   * - Three beats, ``rd_axi_rlast`` on the third
+     - the third beat
+     - The count stays one beat behind from there, so the job waits for a beat that never comes. BUSY stays
+       high, DONE never comes, and writes to PLL_CTRL get ERROR.
+   * - Five beats, ``rd_axi_rlast`` on the fifth
+     - the fourth beat (beat 3, flag low)
+     - The fifth beat is left on the bus, and is taken as the first beat of the next burst or the next job.
+
+In the last two cases the error interrupt is the signal, and pulsing ``rst_n`` is the recovery. It resets the core
+and, through ``bridge_rst_n``, the bridge's AXI ports, which drops the beat left on the bus. The next job then
+runs as usual. Releases 1.0 to 1.2 do not read ``rd_axi_rlast``: a burst of the wrong length goes unflagged there,
+with the same hang or carried beat, and a flag alone on the wrong beat has no effect.
 
 AXI write master
 ----------------
