@@ -383,3 +383,59 @@ Overflow is the global router's, and a dash means the stage was not reached.
      - --
      - 0 judged markers (337 of 1,681 windows)
      - 468 and 492 cells added, 39 and 41 nets rerouted, no cell moved; VSS drop 1.82%
+   * - :doc:`eco2` (``eco2_route0``)
+     - before d62d719
+     - ``sgm_engine_eco2``
+     - ECO 2's first route, with each stub net owning its net's old wiring: 153 violations, 93 between a net and
+       its stub (stub nets changed to the nearest old pin alone)
+     - --
+     - --
+     - --
+     - --
+     - 153 router markers
+     - --
+   * - :doc:`eco2` (``eco2_trial1``)
+     - before d62d719
+     - ``sgm_engine_eco2``
+     - ECO 2's first layout, eight hold stages and no repeater: the new input missed setup and the beat count's
+       wire broke the slew limit (five stages and two repeaters after it)
+     - -17.1
+     - -17.1
+     - +12.9 (FF)
+     - --
+     - 0 on the change's nets
+     - 0 cells added, 25 nets rerouted
+   * - :doc:`eco2` (``eco2_trial2``)
+     - d62d719
+     - ``sgm_engine_eco2``
+     - ECO 2's layout as released: the finish on the flow's extraction; the new input +75.1 ps setup (SS),
+       +97.7 ps hold (FF)
+     - +61.3
+     - 0
+     - +12.9 (FF)
+     - --
+     - 0 on the change's nets
+     - 0 cells added, 25 nets rerouted
+   * - :doc:`eco2` (``eco2_record``)
+     - 2ae10db
+     - ``sgm_engine_eco2``
+     - ``--record`` without drc and mutants on ``eco2_trial2``: 26 checks passed; ``frozen`` failed on a table
+       that held M1 to M3, ``levels`` on a partition GDS streamed again since its run; power counted the
+       partitions by Liberty alone (12.9 mW)
+     - +70.4
+     - 0
+     - +12.5 (FF)
+     - --
+     - not run
+     - 0 cells added, 25 nets rerouted
+   * - :doc:`eco2` (``eco2_frozen``)
+     - 2ae10db
+     - ``sgm_engine_eco2``
+     - ``--only frozen``: failed on V3, M4, V4 and M5 with those held, then passed 17 of 17 with V5 to V9 and M6
+       to M9 held
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --

@@ -31,6 +31,22 @@ sgm_engine_eco1,setup_slack_ns,0.07044
 sgm_engine_eco1,synth_cells,28401
 sgm_engine_eco1,timed_endpoints,31625
 sgm_engine_eco1,wire_length_um,272036
+sgm_engine_eco2,bench_cycles,16057
+sgm_engine_eco2,bench_engine_mpx_per_s,300
+sgm_engine_eco2,cell_area_um2,5519.92
+sgm_engine_eco2,core_area_um2,29215
+sgm_engine_eco2,die_area_um2,166872
+sgm_engine_eco2,excepted_endpoints,1590
+sgm_engine_eco2,exceptions,25
+sgm_engine_eco2,hold_slack_ns,0.012494
+sgm_engine_eco2,max_delays_ns,1
+sgm_engine_eco2,multicycles,2
+sgm_engine_eco2,period_ns,10
+sgm_engine_eco2,power_mw,339.695
+sgm_engine_eco2,setup_slack_ns,0.070409
+sgm_engine_eco2,synth_cells,28427
+sgm_engine_eco2,timed_endpoints,31628
+sgm_engine_eco2,wire_length_um,272747
 sgm_engine_spares,bench_cycles,16057
 sgm_engine_spares,bench_engine_mpx_per_s,300
 sgm_engine_spares,cell_area_um2,5519.92
