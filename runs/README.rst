@@ -439,3 +439,27 @@ Overflow is the global router's, and a dash means the stage was not reached.
      - --
      - --
      - --
+   * - :doc:`eco2` (``eco2_noexcept``)
+     - 9d455ba
+     - ``sgm_engine_eco2``
+     - ``--only frozen`` on a scratch copy of the configuration with no ``except``: ``clock_tree`` failed on
+       ``spare_g01_sdfh`` alone, the name that the table lists
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - :doc:`eco2` (``release_1_3``)
+     - 9d455ba
+     - both
+     - release 1.3: ``make signoff`` with ``--release`` from a clean checkout beside the working one, building the
+       partition, its spare stage, the 1.0 top, ECO 1, the top's spare stage and ECO 2; every step passed in
+       163 min 48 s; SIGNOFF PASS for ``sgm_part_spares`` (30 checks) and ``sgm_engine_eco2`` (31), LOCK PASS at
+       both levels
+     - +70.4
+     - 0
+     - +12.5 (FF)
+     - --
+     - 0 judged markers (337 of 1,681 windows)
+     - 0 cells added, removed, resized or moved, 25 nets rerouted; 12 spares used

@@ -218,3 +218,61 @@ What failed on the way
 * ``frozen`` first failed on M1 to M3, since the table named the layers that change where it names those that
   are held (``eco2_record``), and then on V3, M4, V4 and M5 for the old wiring removed (``eco2_frozen``). It
   passed with V5 to V9 and M6 to M9 held (17 of 17 items).
+* With no ``except`` in a scratch copy of the configuration (``eco2_noexcept``), ``clock_tree`` failed on the
+  pin register alone, by the name that the table lists:
+
+  .. code-block:: text
+
+     fail clock_tree: 1 changes: spare_g01_sdfh (was on spare_g01_tie.L, is on clkbuf_leaf_46_core_clk.Y)
+
+Release run (``release_1_3``)
+-----------------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` ran in a fresh clone of 9d455ba that stood beside the
+working checkout, so that the lock resolved, with an empty ``build/`` (a link to a new folder under
+``/var/cache``), and with one CI run beside it. It started at 06:39:07 UTC on 2026-12-22, ended at 09:22:56 UTC,
+and every step passed in 163 min 48 s (exit status 0):
+
+.. code-block:: text
+
+   passed  sgm_part to GDS, views and SPEF
+   passed  sgm_part_spares to GDS, views and SPEF
+   passed  sgm_engine to GDS and SPEF
+   passed  sgm_engine_eco2 to GDS and SPEF
+   passed  sgm_part_spares sign-off   SIGNOFF PASS sgm_part_spares: 30 passed
+   passed  sgm_engine_eco2 sign-off   SIGNOFF PASS sgm_engine_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+   passed  checks
+   passed  gate-level simulations
+   passed  hand-off views
+
+The 1.0 partition's, its spare stage's, the 1.0 top's, ECO 1's and the top spare stage's final DEFs equal
+``release_1_2``'s byte for byte, and ECO 2's final DEF equals the trial layout that ``eco2_record`` signed off.
+Both sign-off runs passed ``lock`` (LOCK PASS). In ECO 2's run: ``frozen`` 17 of 17 items, ``goals`` 8 of 8,
+``record`` 18 of 18, ``drc`` 3 of 3 (337 of 1,681 windows, 5,902 s), ``gatesim`` 24 of 24, ``slack`` 42 of 42,
+``mutants`` with survivors 10, 96 and 112. Sign-off's figures: setup +70.4 ps, hold +12.5 ps, power 339.7 mW,
+28,427 cells from synthesis, 272,747 um of wire.
+
+The checks, simulations and hand-off on 1.3:
+
+.. code-block:: text
+
+   func-ss: setup WNS 61.3 ps; hold WNS 26.0 ps        func-ff: setup WNS 289.7 ps; hold WNS 12.9 ps
+   shift-ss: setup WNS 599.8 ps; hold WNS 32.7 ps      shift-ff: setup WNS 789.1 ps; hold WNS 12.9 ps
+   insertion latest 516.8 ps, spread 54.2 ps; exported clock 78.4 ps late
+   AXI port registers: 389, late arrival 500.1 to 511.7 ps (SS), 279.8 to 289.2 ps (FF);
+     worst AXI input hold +114.9 ps (SS), +25.9 ps (FF)
+   SLVT 1.42 % (3,469 of 244,380 cells); both VDD 2.312 % (limit 3.000)
+   spare check, partition: PASS; spine: PASS, 12 used, 439 left (285 needed), reach with the allowance:
+     inverter 46.38, buffer 45.80, nor2 29.74, and2 30.57, xor2 30.32, scan flop 28.01 um
+   ECO wiring (ECO 2): PASS
+   leaf arrivals, other sinks of the leaf: SS largest move +3.39 ps (mean +2.24), FF +2.22 ps (mean +1.19);
+     pin register CLK 511.69 ps (SS), 289.23 ps (FF)
+   new input rd_axi_rlast, pin to D: 309.8 ps (SS), 146.1 ps (FF), against rd_axi_rresp[1] 176.1 and 92.3 ps;
+     finish: setup +75.1 ps (SS), hold +228.5 ps (SS), +97.7 ps (FF)
+   Scan shift of sgm_engine: 52,879 flops on chains, 196 spare flops apart; bridge_rst_n differs in 0 of 6,652
+
+The hand-off's top spare list marks the twelve used spares. CI (``.ci/run`` with an empty ``HOME``, in a
+fresh clone of 9d455ba) passed beside this run in 30 min 3 s: 177 tests passed, and the 4 tests of the gate-level
+simulation script that need a built netlist were skipped with that reason, since CI builds no layout (``make
+signoff`` runs those simulations). The run's build folder and logs stood on the machine that ran it and are not
+kept; the figures above were read from them at the time.
