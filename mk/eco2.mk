@@ -101,6 +101,22 @@ check-eco2-wiring:
 	  --changed $(ECO2_BUILD)/changed_nets.txt --stubs $(ECO2_BUILD)/stubs.txt --hold core_clk_out \
 	  --report $(CHECKS_BUILD)/eco2_wiring.txt
 
+# Each of ECO 2's nets, the stubbed ones among them, is one resistor network that joins all its
+# pins in the flow's SPEF and, where a sign-off run of ECO 2 stands, in sign-off's SPEF of each
+# corner: a stub that the extraction left apart from its net's old wiring fails it.
+ECO2_SIGNOFF_SPEFS ?= $(wildcard build/signoff/$(TOP)_eco2/parasitics/*.spef)
+.PHONY: check-eco2-spef
+ifeq ($(TOP_RELEASE),$(TOP)_eco2)
+checks: check-eco2-spef
+endif
+check-eco2-spef:
+	mkdir -p $(CHECKS_BUILD)
+	(for spef in $(ECO2_FINAL)/$(TOP).spef $(ECO2_SIGNOFF_SPEFS); do \
+	  echo "== $$spef"; \
+	  $(PYTHON) scripts/spef_connected.py --spef $$spef --nets $(ECO2_BUILD)/stubs.txt \
+	    --nets $(ECO2_BUILD)/changed_nets.txt || exit 1; \
+	done) > $(CHECKS_BUILD)/eco2_spef.txt; status=$$?; grep -h "^==\|RESULT" $(CHECKS_BUILD)/eco2_spef.txt; exit $$status
+
 # Clock arrival at every sink of the leaf that gained the pin register, at SS and FF, before and
 # after (one of make checks in release 1.3; a record, with no bound of its own)
 .PHONY: eco2-leaf
