@@ -463,3 +463,15 @@ Overflow is the global router's, and a dash means the stage was not reached.
      - --
      - 0 judged markers (337 of 1,681 windows)
      - 0 cells added, removed, resized or moved, 25 nets rerouted; 12 spares used
+   * - :doc:`eco2` (``release_1_3_rerun``)
+     - 9d455ba
+     - both
+     - release 1.3 again on a new machine: every step passed in 83 min 13 s; SIGNOFF PASS for
+       ``sgm_part_spares`` (30) and ``sgm_engine_eco2`` (31), LOCK PASS at both levels; ECO 2's 25 nets each one
+       network in the flow's and sign-off's SPEF (``make check-eco2-spef``)
+     - --
+     - 0
+     - --
+     - --
+     - 3 of 3 DRC items
+     - 0 cells added, removed, resized or moved; 25 nets rerouted

@@ -276,3 +276,28 @@ fresh clone of 9d455ba) passed beside this run in 30 min 3 s: 177 tests passed, 
 simulation script that need a built netlist were skipped with that reason, since CI builds no layout (``make
 signoff`` runs those simulations). The run's build folder and logs stood on the machine that ran it and are not
 kept; the figures above were read from them at the time.
+
+Second release run (``release_1_3_rerun``)
+------------------------------------------
+
+The machine of ``release_1_3`` was replaced, and the same command ran again in a fresh clone of 9d455ba with an
+empty ``build/``, beside CI's run of 831ed38. It started at 14:14:08 UTC on 2026-12-22 and every step passed
+in 83 min 13 s (exit status 0), with SIGNOFF PASS ``sgm_part_spares`` (30 passed) and ``sgm_engine_eco2`` (31
+passed; ``lock`` 2 of 2, ``frozen`` 17 of 17, ``goals`` 8 of 8, ``record`` 18 of 18, ``slack`` 42 of 42,
+``drc`` 3 of 3 in 2,907 s, ``mutants`` 2 of 2). On its build, with ``scripts/spef_connected.py`` of f5c0cdb
+(``make check-eco2-spef``):
+
+.. code-block:: text
+
+   == build/eco2/final/sgm_engine.spef
+   SPEF connectivity: 25 nets, 0 split or missing; RESULT: PASS
+   == build/signoff/sgm_engine_eco2/parasitics/FF.spef
+   SPEF connectivity: 25 nets, 0 split or missing; RESULT: PASS
+   == build/signoff/sgm_engine_eco2/parasitics/SS.spef
+   SPEF connectivity: 25 nets, 0 split or missing; RESULT: PASS
+   == build/signoff/sgm_engine_eco2/parasitics/TT.spef
+   SPEF connectivity: 25 nets, 0 split or missing; RESULT: PASS
+
+The clock leaf reads 34 pins in one network of 107 resistors. A copy of the flow's SPEF with the resistor to
+the pin register's ``CLK`` taken out failed the check (the leaf in two networks). This run's other figures were
+not compared one by one with ``release_1_3``'s.
