@@ -252,14 +252,14 @@ early-top: $(TOP_BUILD)/synth/$(TOP).v
 	signoff run signoff/$(TOP).toml --early $(or $(TOP_PLACED_DEF),$(TOP_BUILD)/synth/$(TOP).v) -j $(THREADS)
 
 lint-signoff: lint-part lint-top lint-eco1
-# The benches pass, so their mutants run too; each run has a folder of its own, since runs side
-# by side must not empty each other's.
+# The benches pass and the RTL is frozen, so their mutants and coverage run too. Each run has a
+# folder of its own, since runs side by side must not empty each other's.
 lint-part:
-	signoff run signoff/$(PART).toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/$(PART).source
+	signoff run signoff/$(PART).toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/$(PART).source
 lint-top:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/$(TOP).source
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/$(TOP).source
 lint-eco1: eco1-sources
-	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/$(TOP)_eco1.source
+	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/$(TOP)_eco1.source
 
 test-model:
 	$(PYTHON) -m pytest -q tests

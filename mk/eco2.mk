@@ -139,6 +139,6 @@ eco2-leaf: $(ECO2_LEAF)/before.txt $(ECO2_LEAF)/after.txt scripts/leaf_arrivals.
 # Sign-off's source checks of the patched sources, the benches' mutants among them
 lint-signoff: lint-eco2
 lint-eco2: eco2-sources
-	signoff run signoff/$(TOP)_eco2.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/$(TOP)_eco2.source
+	signoff run signoff/$(TOP)_eco2.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/$(TOP)_eco2.source
 
 endif
