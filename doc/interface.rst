@@ -237,18 +237,20 @@ AXI write master
 
 The write master takes each partition's results in strip and row order, drops the columns that the strip does not
 own, packs four results to a beat and writes bursts of four beats (16 pixels). An address is issued before its
-data, and at most 16 bursts may wait for their responses. Address and data channels are independent, so the
-first data beat can meet its address in the same cycle. A job is done when every write response has arrived, and
-``STATUS.DONE`` and ``IRQ_STATUS.DONE`` are then set. A write response of SLVERR or DECERR sets ``STATUS.AXI_ERR``
-and ``IRQ_STATUS.ERR`` and the job goes on.
+data, and at most 16 bursts, counted from the address handshake, may wait for their responses. Address and data
+channels are independent, so the first data beat can meet its address in the same cycle. A job is done when every
+write response has arrived and the partitions have finished the last strip's tile columns beyond the image, whose
+results are dropped, so ``STATUS.DONE`` and ``IRQ_STATUS.DONE`` are set up to 320 core cycles after the last write
+response (164 cycles in a 240 x 3 job whose last strip owns 32 columns). A write response of SLVERR or DECERR sets
+``STATUS.AXI_ERR`` and ``IRQ_STATUS.ERR`` and the job goes on.
 
 Registers
 ---------
 
 The registers are 32-bit, on ``hclk``, and take only word transfers (``ahb_hsize`` = 2) at word addresses. Any
-other transfer, or an address not in the table, gets an ERROR response and changes nothing. Reads take no wait
-state. Writes take one wait state, in which the data is checked. A refused write gets the two-cycle ERROR
-response. Reserved bits read as zero.
+other transfer, a read of CTRL, a write to STATUS or ID, or an address not in the table gets an ERROR response and
+changes nothing. Reads take no wait state. Writes take one wait state, in which the data is checked. A refused
+write gets the two-cycle ERROR response after its wait state. Reserved bits read as zero.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -336,7 +338,7 @@ write that powers it up again must get through. Setup is therefore changed in th
 FBDIV with PWRDN still set, power up.
 
 Reads of STATUS see the core's state through synchronizers, two to three ``hclk`` cycles late. DONE and AXI_ERR
-clear when a job starts. ``irq`` is high while ``IRQ_STATUS & IRQ_EN`` is non-zero.
+clear when a job starts and when the core is reset. ``irq`` is high while ``IRQ_STATUS & IRQ_EN`` is non-zero.
 
 Starting a job
 --------------
