@@ -70,9 +70,12 @@ def free_segments(rows, blocks, shortest):
 
 
 def snap(point, segments, margin):
-    """The nearest point of a free row, at least margin inside its ends."""
-    y, a, b = segments[:, 0], segments[:, 1] + margin, segments[:, 2] - margin
-    x = np.clip(point[0], a, np.maximum(a, b))
+    """The nearest point of a free row, at least margin inside its ends, or the middle of a row
+    piece shorter than two margins."""
+    y, middle = segments[:, 0], (segments[:, 1] + segments[:, 2]) / 2
+    a = np.minimum(segments[:, 1] + margin, middle)
+    b = np.maximum(segments[:, 2] - margin, middle)
+    x = np.clip(point[0], a, b)
     distance = np.hypot(x - point[0], y - point[1])
     best = int(np.argmin(distance))
     return (float(x[best]), float(y[best]))
@@ -86,8 +89,8 @@ def worst_cell(cells, points):
     return index, float(distance[index])
 
 
-def plan(geometry, radius, margin):
-    segments = free_segments(geometry["row"], geometry["block"], 2 * margin + 1.0)
+def plan(geometry, radius, margin, narrowest):
+    segments = free_segments(geometry["row"], geometry["block"], narrowest)
     x_min, x_max = segments[:, 1].min(), segments[:, 2].max()
     y_min, y_max = segments[:, 0].min(), segments[:, 0].max()
 
@@ -142,16 +145,18 @@ def main():
     parser.add_argument("--reach", type=float, required=True)
     parser.add_argument("--spread", type=float, required=True, help="allowance for a group's own size")
     parser.add_argument("--margin", type=float, default=2.0, help="distance kept from a free row's ends")
+    parser.add_argument("--narrowest", type=float, help="shortest row piece that takes a group (default 2 margins and 1 um)")
     parser.add_argument("--plan", required=True)
     args = parser.parse_args()
 
     geometry = read_geometry(args.geometry)
     least = math.ceil(synthesized_cells(args.summary) * args.fraction)
+    narrowest = args.narrowest if args.narrowest is not None else 2 * args.margin + 1.0
 
     # The radius shrinks until the groups hold enough spares.
     radius = args.reach - args.spread
     while True:
-        groups, pitch, phase, shape, worst = plan(geometry, radius, args.margin)
+        groups, pitch, phase, shape, worst = plan(geometry, radius, args.margin, narrowest)
         if len(groups) * args.per_group >= least:
             break
         radius *= 0.95

@@ -4,8 +4,8 @@
 import pathlib
 import sys
 
-WIDTH = 36.0
-HEIGHT = 48.0
+WIDTH = 48.0
+HEIGHT = 36.0
 ROUTING_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
 # Signal pins, west to east along the north edge
@@ -33,15 +33,15 @@ SIGNAL_CLEARANCE = 0.072
 TRACK_OFFSET = 0.012
 TRACK_PITCH = 0.048
 PIN_STEP = 25
-CLOCK_TRACK = 375
+CLOCK_TRACK = 500
 
 # Supply pins on M9 at the north edge, where the rail's own straps end
 SUPPLY_LAYER = "M9"
 SUPPLY_PIN_DEPTH = 1.0
 SUPPLY_CLEARANCE = 0.5
 SUPPLIES = [
-    ("VDDPLL", "POWER", [(2.0, 4.0), (32.0, 34.0)]),
-    ("VSS", "GROUND", [(6.0, 8.0), (28.0, 30.0)]),
+    ("VDDPLL", "POWER", [(2.0, 4.0), (44.0, 46.0)]),
+    ("VSS", "GROUND", [(6.0, 8.0), (40.0, 42.0)]),
 ]
 
 # Liberty figures. The PLL's 3 mW reaches power and drop analysis as the specification's macro

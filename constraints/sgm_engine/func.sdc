@@ -41,8 +41,11 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # AXI read and write masters
+# bridge_rst_n resets the bridge's AXI ports. Its release leaves the core's reset synchronizer on a core_clk
+# edge and is taken by the bridge's flops on the next, so it is timed as an AXI output: recovery as setup
+# and removal as hold.
 set axi_inputs [get_ports -filter "direction == input" {rd_axi_* wr_axi_*}]
-set axi_outputs [get_ports -filter "direction == output" {rd_axi_* wr_axi_*}]
+set axi_outputs [get_ports -filter "direction == output" {rd_axi_* wr_axi_* bridge_rst_n}]
 set core [at_mean_arrival core_clk]
 set_input_delay {*}$core -max 400 $axi_inputs
 set_input_delay {*}$core -min 0 $axi_inputs
@@ -110,8 +113,6 @@ set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks {core_clk hclk}]
 # Asynchronous pins
 # rst_n asserts the core reset asynchronously and is released through the core's synchronizer.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
-# bridge_rst_n is taken asynchronously by the SoC into the bridge's AXI ports, so only its delay is bounded.
-set_max_delay 1000 -ignore_clock_latency -to [get_ports bridge_rst_n]
 
 # Scan chains
 # scan_en deselects every scan input in this mode, and nothing outside samples the chains' last

@@ -108,7 +108,7 @@ foreach y [array names fill_rows] {
 set per_group [expr {[llength $spare_cells] / 2}]
 exec $::env(PYTHON) scripts/spare_plan.py --geometry $build/spare_geometry.txt --summary $::env(SYNTH_SUMMARY) \
     --fraction $spare_fraction --per-group $per_group --reach $spare_reach --spread $spare_spread \
-    --plan $build/spare_plan.txt > $build/spare_plan.log
+    --narrowest $spare_narrowest($level) --plan $build/spare_plan.txt > $build/spare_plan.log
 puts [read [open $build/spare_plan.log]]
 
 # Wiring on the lowest layers

@@ -23,6 +23,12 @@ set spare_reach    25.0
 # A group spreads over a few rows and a few microns, so its point is planned this much nearer.
 set spare_spread   4.0
 
+# Shortest row piece that takes a group. The top's corridors beside the PLL's keep-out keep only
+# 3.8 um of rows, since the partitions' tap halo takes 2.16 um of their 6 um, so the top takes pieces
+# from 3 um, with the group's point at the middle of a piece shorter than the planner's margins.
+set spare_narrowest(part) 5.0
+set spare_narrowest(top)  3.0
+
 # Fill taken by a spare: only RVT fill, so that no cell lands among another flavour's implant
 set spare_fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 set spare_search     10.0

@@ -54,9 +54,25 @@ foreach bterm [$block getBTerms] {
         incr buffered
     }
 }
+
+# The repair below may otherwise remove a port buffer whose load is a single gate, which leaves the
+# port on logic (seen on four AHB inputs and rst_n), so every port's one buffer is kept as it is.
+set kept 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getName] in {hclk ref_clk} || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} continue
+    set buffer [[lindex $iterms 0] getInst]
+    if {[string match BUF* [[$buffer getMaster] getName]]} {
+        $buffer setDoNotTouch 1
+        incr kept
+    }
+}
 global_connect
 detailed_placement
 puts "Repair: $buffered ports buffered"
+puts "Repair: $kept port buffers kept from the repair"
 
 estimate_parasitics -placement
 report_corners "Tree"

@@ -3,7 +3,7 @@
 # Floorplan
 set die_margin        2.16
 set channel_height    12.0
-set corridor_width    12.0
+set corridor_width    6.0
 set pll_halo          8.0
 set strip_min_height  40.0
 set strip_density     0.6
