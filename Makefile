@@ -11,40 +11,26 @@ TOP_BUILD   := build/top
 PYTHON      ?= python3
 
 # The release that make signoff builds and signs off, and that the checks, the gate-level simulations
-# and the hand-off read: 1.3 (ECO 2 on the spares of the 1.2 top, the default), 1.2 (spare groups at
-# both levels), 1.1 (ECO 1 on the routed 1.0 top) or 1.0. Each level's release names its sign-off
-# configuration and its final layout.
-RELEASE ?= 1.3
-release_part_1.0 := $(PART)
-release_part_1.1 := $(PART)
-release_part_1.2 := $(PART)_spares
-release_part_1.3 := $(PART)_spares
-release_top_1.0  := $(TOP)
-release_top_1.1  := $(TOP)_eco1
-release_top_1.2  := $(TOP)_spares
-release_top_1.3  := $(TOP)_eco2
+# and the hand-off read. Release 1.4 is the top laid out again from the repaired RTL (ECO 1's, ECO 2's
+# and 1.4's patches) with the partition of release 1.2. Releases 1.0 to 1.3 are built at 4e54079.
+RELEASE ?= 1.4
+release_part_1.4 := $(PART)_spares
+release_top_1.4  := $(TOP)_r14
 PART_RELEASE     ?= $(release_part_$(RELEASE))
 TOP_RELEASE      ?= $(release_top_$(RELEASE))
 ifeq ($(PART_RELEASE)$(TOP_RELEASE),)
-$(error RELEASE=$(RELEASE) is none of 1.0, 1.1, 1.2 and 1.3)
+$(error RELEASE=$(RELEASE) is not 1.4; releases 1.0 to 1.3 are built at commit 4e54079)
 endif
 
-release_final_$(PART)          := $(PART_BUILD)/final
-release_final_$(PART)_spares   := build/part_spares/final
-release_views_$(PART)          := $(PART_BUILD)/views
-release_views_$(PART)_spares   := build/part_spares/views
-release_final_$(TOP)           := $(TOP_BUILD)/final
-release_final_$(TOP)_eco1      := build/eco1/final
-release_final_$(TOP)_spares    := build/top_spares/final
-release_final_$(TOP)_eco2      := build/eco2/final
+release_final_$(PART)_spares := build/part_spares/final
+release_views_$(PART)_spares := build/part_spares/views
+release_final_$(TOP)_r14     := build/top_spares/final
 PART_RELEASE_FINAL ?= $(release_final_$(PART_RELEASE))
 PART_RELEASE_VIEWS ?= $(release_views_$(PART_RELEASE))
 TOP_RELEASE_FINAL  ?= $(release_final_$(TOP_RELEASE))
 
-# Constraints that a release adds to the 1.0 top's modes: ECO 1's shift bound, kept by 1.2 and 1.3
-release_sdc_$(TOP)_eco1   := constraints/$(TOP)_eco1
-release_sdc_$(TOP)_spares := constraints/$(TOP)_eco1
-release_sdc_$(TOP)_eco2   := constraints/$(TOP)_eco1
+# Constraints that the release adds to the top's modes: ECO 1's shift bound
+release_sdc_$(TOP)_r14 := constraints/$(TOP)_eco1
 TOP_RELEASE_SDC ?= $(release_sdc_$(TOP_RELEASE))
 
 THREADS     ?= 4
@@ -80,30 +66,30 @@ RTL_SPINE   := $(sort $(wildcard rtl/spine/*.sv)) $(wildcard rtl/sgm_engine.sv)
 PART_SDC    := constraints/$(PART)/func.sdc
 PART_SDCS   := $(wildcard constraints/$(PART)/*.sdc)
 
-# The top is synthesized with the partitions as black boxes, and with the PLL as one too
-# until its Liberty views exist.
+# The top is synthesized from the patched sources of the release (mk/release14.mk), with the
+# partitions as black boxes, and with the PLL as one too until its Liberty views exist. It is laid
+# out with the views and GDS of the partition with spare groups.
 PLL_LIB     := $(wildcard views/sgm_pll_slow.lib)
 TOP_BOXES   := $(PART) $(if $(PLL_LIB),,sgm_pll)
 TOP_SOURCES := $(RTL_COMMON) $(RTL_SPINE) $(wildcard rtl/part/$(PART).sv) $(if $(PLL_LIB),,models/sgm_pll.v)
 TOP_SDC     := constraints/$(TOP)/func.sdc
+TOP_NETLIST    := build/release14/synth/$(TOP).v
+TOP_PART_VIEWS := build/part_spares/views
+TOP_PART_FINAL := build/part_spares/final
 
 .PHONY: all synth synth-part synth-top floorplan scan pdn place-global place-detail cts views \
-        part equivalence-part early-part early-top check-floorplan lint-signoff lint-part lint-top lint-eco1 test-model sim-part ci ci-part clean-part
+        part equivalence-part early-part early-top check-floorplan lint-signoff lint-part test-model sim-part ci ci-part clean-part
 
 all: part
 
 # Synthesis
 synth: synth-part synth-top
 synth-part: $(PART_BUILD)/synth/$(PART).v
-synth-top: $(TOP_BUILD)/synth/$(TOP).v
+synth-top: $(TOP_NETLIST)
 
 $(PART_BUILD)/synth/$(PART).v: $(RTL_PART) $(PART_SDCS) tools/synth.tcl tools/tools.mk
 	$(call synthesize,$(PART),$(PART_BUILD)/synth,$(PART_SDC),$(RTL_PART),,)
 	$(PYTHON) scripts/cell_report.py --estimate 24000 $(PART_BUILD)/synth/cells.rpt | tee $(PART_BUILD)/synth/summary.txt
-
-$(TOP_BUILD)/synth/$(TOP).v: $(TOP_SOURCES) $(TOP_SDC) tools/synth.tcl tools/tools.mk
-	$(call synthesize,$(TOP),$(TOP_BUILD)/synth,$(TOP_SDC),$(TOP_SOURCES),$(TOP_BOXES),$(PLL_LIB))
-	$(PYTHON) scripts/cell_report.py --estimate 16000 --exclude $(PART) $(TOP_BUILD)/synth/cells.rpt | tee $(TOP_BUILD)/synth/summary.txt
 
 # Partition layout, one database per stage
 FLOW_COMMON := $(wildcard flow/common/*.tcl) flow/part/settings.tcl tools/tools.mk
@@ -248,18 +234,15 @@ check-floorplan: $(PART_BUILD)/5_scan_stitch.odb
 early-part: $(PART_BUILD)/5_scan_stitch.odb
 	signoff run signoff/$(PART).toml --early $(PART_BUILD)/5_scan_stitch.def -j $(THREADS)
 
-early-top: $(TOP_BUILD)/synth/$(TOP).v
-	signoff run signoff/$(TOP).toml --early $(or $(TOP_PLACED_DEF),$(TOP_BUILD)/synth/$(TOP).v) -j $(THREADS)
+early-top: $(TOP_NETLIST)
+	signoff run signoff/$(TOP_RELEASE).toml --early $(or $(TOP_PLACED_DEF),$(TOP_NETLIST)) -j $(THREADS) \
+	  --out build/signoff/$(TOP_RELEASE).early
 
-lint-signoff: lint-part lint-top lint-eco1
+lint-signoff: lint-part lint-release14
 # The benches pass and the RTL is frozen, so their mutants and coverage run too. Each run has a
 # folder of its own, since runs side by side must not empty each other's.
 lint-part:
 	signoff run signoff/$(PART).toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/$(PART).source
-lint-top:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/$(TOP).source
-lint-eco1: eco1-sources
-	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/$(TOP)_eco1.source
 
 test-model:
 	$(PYTHON) -m pytest -q tests
@@ -269,7 +252,7 @@ sim-part:
 	mkdir -p $(PART_BUILD)/sim
 	$(call simulate,sgm_part_tb,$(RTL_PART) $(wildcard models/fakeram*.v) tb/sgm_part_tb.sv,+test=workload +period_ns=1.0,$(PART_BUILD)/sim/workload.log)
 
-# CI: sign-off's source checks of both levels and of ECO 1's patched sources, the model, the
+# CI: sign-off's source checks of the partition and of the top's patched sources, the model, the
 # partition through global placement with its checks, equivalence of that netlist, and the early
 # sign-off of both levels
 ci-part: place-global check-floorplan equivalence-part early-part

@@ -38,7 +38,7 @@ sdc_corner    = $(word 2,$(subst _, ,$(1)))
 level_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .spef $(VIEW_CORNERS:%=_%.lib) $(MODE_CORNERS:%=_%.sdc))
 # A release with spare groups lists them at each level, and ECO 2 keeps the top's groups.
 PART_SPARE_LIST := $(if $(filter $(PART)_spares,$(PART_RELEASE)),$(PART_HANDOFF)/$(PART)_spares.csv)
-TOP_SPARE_LIST  := $(if $(filter $(TOP)_spares $(TOP)_eco2,$(TOP_RELEASE)),$(TOP_HANDOFF)/$(TOP)_spares.csv)
+TOP_SPARE_LIST  := $(if $(filter $(TOP)_spares $(TOP)_eco2 $(TOP)_r14,$(TOP_RELEASE)),$(TOP_HANDOFF)/$(TOP)_spares.csv)
 PART_FILES  := $(call level_files,$(PART)) $(PART_SPARE_LIST)
 TOP_FILES   := $(call level_files,$(TOP)) $(TOP_SPARE_LIST)
 PLL_FILES   := $(addprefix $(PLL_HANDOFF)/,$(PLL).lef $(VIEW_CORNERS:%=$(PLL)_%.lib) $(PLL).v README.txt)
@@ -68,6 +68,9 @@ release_note_$(TOP)_eco2 := The top is that of release 1.3, the top of release 1
   via layers alone on spare cells of the spine. A read beat whose rd_axi_rlast disagrees with the read master's own \
   count of the burst is a read error. The used spares are marked in the spare list. The top holds the partition of \
   release 1.2 and is signed off under signoff/$(TOP)_eco2.toml.
+release_note_$(TOP)_r14 := The top is that of release 1.4, laid out again from the RTL of release 1.3 with the \
+  repairs of 1.4 and the PLL drawn 48 um wide and 36 um tall, with spare groups in the spine. It holds the partition \
+  of release 1.2 and is signed off under signoff/$(TOP)_r14.toml.
 release_note_$(PART)        := The partition is that of release 1.0, signed off under signoff/$(PART).toml.
 release_note_$(PART)_spares := The partition is that of release 1.2, the routed partition of release 1.0 with spare \
   groups. It is signed off under signoff/$(PART)_spares.toml.
@@ -80,7 +83,7 @@ HANDOFF_NOTE := Names give the mode and the corner: func is the functional mode 
 handoff: handoff-part handoff-pll handoff-top
 
 # The hand-off takes each level's layout as it stands and never rebuilds it: a folder is refused
-# while that layout is older than its sources (make finish views, eco1-finish or signoff first).
+# while that layout is older than its sources (make finish views, top-spares-finish or signoff first).
 handoff_level_part  := $(PART)
 handoff_level_top   := $(TOP)
 handoff_level_pll   := $(PLL)
@@ -323,10 +326,8 @@ SIGNOFF_OUT     := build/signoff
 SIGNOFF_FLAGS   ?=
 SIGNOFF_SUMMARY := $(SIGNOFF_OUT)/steps.txt
 
-# Each release's own builds, behind the 1.0 partition's and the 1.0 top's
-release_targets_$(TOP)_eco1        := eco1-finish
-release_targets_$(TOP)_spares      := eco1-finish top-spares-finish
-release_targets_$(TOP)_eco2        := eco1-finish top-spares-finish eco2-finish
+# The release's own builds, behind the 1.0 partition's and the top's layout flow: the spare stages
+release_targets_$(TOP)_r14         := top-spares-finish
 part_release_targets_$(PART)_spares := part-spares
 
 # The steps run in a script, which calls make itself, since make runs every line that names $(MAKE)

@@ -17,7 +17,7 @@ spares_allowance_$(TOP)_eco2 := eco/eco2/spare_reach.txt
 SPARES_PART_DB       ?= $(PART_RELEASE_FINAL)/$(PART).odb
 SPARES_TOP_DB        ?= $(TOP_RELEASE_FINAL)/$(TOP).odb
 SPARES_PART_SUMMARY  ?= build/part/synth/summary.txt
-SPARES_TOP_SUMMARY   ?= $(or $(spares_summary_$(TOP_RELEASE)),build/eco1/synth/summary.txt)
+SPARES_TOP_SUMMARY   ?= $(or $(spares_summary_$(TOP_RELEASE)),build/release14/synth/summary.txt)
 TOP_SPARES_USED      ?= $(spares_used_$(TOP_RELEASE))
 TOP_SPARES_ALLOWANCE ?= $(spares_allowance_$(TOP_RELEASE))
 

@@ -1,5 +1,5 @@
-# Spare groups at both levels (release 1.2): scripted stages on the routed partition of release 1.0
-# and on the top of release 1.1, each adding spares in place of fill and routing only their tie nets
+# Spare groups at both levels: scripted stages on the routed partition of release 1.0 and on the
+# routed top of release 1.4, each adding spares in place of fill and routing only their tie nets
 
 ifndef SPARES_MK
 SPARES_MK := 1
@@ -92,23 +92,25 @@ part-spares-finish: $(PART_SPARES_FINAL)/$(PART).gds $(PART_SPARES_FINAL)/$(PART
 part-spares-views: $(PART_SPARES_VIEWS)/$(PART).lef $(PART_SPARES_VIEWS)/$(PART)_typical.lib $(PART_SPARES_VIEWS)/$(PART)_fast.lib
 part-spares: part-spares-finish part-spares-views
 
-# Top, on ECO 1's layout, with the partition of the stage above
+# Top, on the routed top of release 1.4, with the partition of the stage above
+TOP_SPARES_START   ?= $(TOP_FINAL)
+TOP_SPARES_SUMMARY ?= build/release14/synth/summary.txt
 TOP_SPARES_BLOCKS := BLOCK_LEFS="$(PART_SPARES_VIEWS)/$(PART).lef views/sgm_pll.lef" \
   BLOCK_LIBS="$(PART_SPARES_VIEWS)/$(PART)_slow.lib views/sgm_pll_slow.lib" \
   FAST_BLOCK_LIBS="$(PART_SPARES_VIEWS)/$(PART)_fast.lib views/sgm_pll_fast.lib"
 
 top-spares-edit: $(TOP_SPARES)/1_edit.odb
-$(TOP_SPARES)/1_edit.odb: $(ECO1_FINAL)/$(TOP).odb flow/spares/1_edit.tcl $(SPARE_FLOW) $(ECO1_BUILD)/synth/summary.txt \
+$(TOP_SPARES)/1_edit.odb: $(TOP_SPARES_START)/$(TOP).odb flow/spares/1_edit.tcl $(SPARE_FLOW) $(TOP_SPARES_SUMMARY) \
                           flow/top/settings.tcl flow/top/route_settings.tcl
 	mkdir -p $(TOP_SPARES)
 	rm -f $(TOP_SPARES)/spare_avoid.txt
-	$(call spare_edit,top,$(TOP_SPARES),$<,$(ECO1_BUILD)/synth/summary.txt)
+	$(call spare_edit,top,$(TOP_SPARES),$<,$(TOP_SPARES_SUMMARY))
 
 top-spares-route: $(TOP_SPARES)/2_route.def
 $(TOP_SPARES)/2_route.def: private THREADS := $(ROUTE_THREADS)
 $(TOP_SPARES)/2_route.def: $(TOP_SPARES)/1_edit.odb flow/eco/route_changed.tcl scripts/eco_splice.py scripts/spare_avoid.py \
                            $(PART_SPARES_VIEWS)/$(PART).lef
-	$(call spare_route,top,$(TOP_SPARES),$(ECO1_FINAL)/$(TOP).odb,$(ECO1_BUILD)/synth/summary.txt,$(TOP_SPARES_BLOCKS))
+	$(call spare_route,top,$(TOP_SPARES),$(TOP_SPARES_START)/$(TOP).odb,$(TOP_SPARES_SUMMARY),$(TOP_SPARES_BLOCKS))
 
 $(addprefix $(TOP_SPARES_FINAL)/$(TOP),.odb .def .v) &: $(TOP_SPARES)/2_route.def $(SPARE_FINISH) $(TOP_ROUTE) \
                                                         constraints/sgm_engine_eco1/shift.sdc \
@@ -133,7 +135,7 @@ $(TOP_SPARES_FINAL)/$(TOP).spef: $(TOP_SPARES_FINAL)/$(TOP).odb flow/views/write
 top-spares-finish: $(TOP_SPARES_FINAL)/$(TOP).gds $(TOP_SPARES_FINAL)/$(TOP).spef
 top-spares: top-spares-finish
 
-# Wiring of each stage against its start, one of make checks in release 1.2: only the tie nets are
+# Wiring of each stage against its start, one of make checks: only the tie nets are
 # new, and every other net, the clock nets and the supplies keep their wiring.
 .PHONY: check-part-spares-wiring check-top-spares-wiring
 ifeq ($(PART_RELEASE),$(PART)_spares)
@@ -145,7 +147,7 @@ check-part-spares-wiring:
 	  --changed $(PART_SPARES)/changed_nets.txt --report $(CHECKS_BUILD)/part_spares_wiring.txt
 check-top-spares-wiring:
 	mkdir -p $(CHECKS_BUILD)
-	$(PYTHON) scripts/check_eco_wiring.py --start $(ECO1_FINAL)/$(TOP).def --final $(TOP_SPARES_FINAL)/$(TOP).def \
+	$(PYTHON) scripts/check_eco_wiring.py --start $(TOP_SPARES_START)/$(TOP).def --final $(TOP_SPARES_FINAL)/$(TOP).def \
 	  --changed $(TOP_SPARES)/changed_nets.txt --hold core_clk_out --report $(CHECKS_BUILD)/top_spares_wiring.txt
 
 endif

@@ -45,9 +45,10 @@ LEVELS = {
             {"port": "rst_n", "clock": "ref_clk", "cycles": 20},
             {"port": "hresetn", "clock": "hclk", "cycles": 50},
         ],
-        # The core clock runs from 25 ns, once PLL_CTRL has been reset on hclk and the model has timed
-        # a reference period, so the core outputs are checked from 40 ns on, inside the core reset,
-        # which lasts until lock at about 500 ns. The forwarded clock is checked from 600 ns on.
+        # Both resets low power the PLL down while PLL_CTRL is restored, and it locks about 500 ns after
+        # hresetn rises, so the core outputs are checked from 40 ns on, inside the core reset, which
+        # their gating by the reset keeps known while the core clock stands. The forwarded clock is
+        # checked from 600 ns on.
         "checks": [
             {"outputs": ["ahb_hreadyout", "ahb_hresp", "irq"], "clock": "hclk", "from_cycle": 4,
              "after_cycles": 200},

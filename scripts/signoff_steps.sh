@@ -28,9 +28,8 @@ not_run() {
 }
 
 # Layouts
-# Each release is built on the routed 1.0 layouts: the partition's spare stage on the 1.0
-# partition, and at the top ECO 1 and then the top's spare stage on the 1.0 top. Without builds of
-# their own (release 1.0) the 1.0 layouts are the release.
+# The release is built on the routed layouts of each level's flow: the partition's spare stage on
+# the 1.0 partition, and the top's spare stage on the top laid out from the release's RTL.
 part_built=
 part_release_built=
 top_built=
@@ -43,17 +42,17 @@ elif [ -n "$part_built" ]; then
 else
     not_run "$PART_RELEASE to GDS, views and SPEF" "the 1.0 partition did not build"
 fi
-if [ -n "$part_built" ]; then
+if [ -n "$part_release_built" ]; then
     step "$TOP to GDS and SPEF" make $TOP_TARGETS && top_built=1
 else
-    not_run "$TOP to GDS and SPEF" "the partition did not build"
+    not_run "$TOP to GDS and SPEF" "the release's partition did not build"
 fi
 if [ -z "$RELEASE_TARGETS" ]; then
     release_built=$top_built
 elif [ -n "$top_built" ] && [ -n "$part_release_built" ]; then
     step "$TOP_RELEASE to GDS and SPEF" make $RELEASE_TARGETS && release_built=1
 else
-    not_run "$TOP_RELEASE to GDS and SPEF" "the 1.0 top or the release's partition did not build"
+    not_run "$TOP_RELEASE to GDS and SPEF" "the top or the release's partition did not build"
 fi
 
 # Sign-off runs

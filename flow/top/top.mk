@@ -1,10 +1,11 @@
 # sgm_engine layout with the partitions as abstracts: floorplan, power grid, placement, picture
 
-TOP_NETLIST ?= $(TOP_BUILD)/synth/$(TOP).v
-PART_VIEWS  ?= $(PART_BUILD)/views
-PART_LEF    ?= $(PART_VIEWS)/$(PART).lef
-PART_LIB    ?= $(PART_VIEWS)/$(PART)_slow.lib
-PART_FAST_LIB ?= $(PART_VIEWS)/$(PART)_fast.lib
+TOP_NETLIST    ?= $(TOP_BUILD)/synth/$(TOP).v
+TOP_PART_VIEWS ?= $(PART_BUILD)/views
+TOP_PART_FINAL ?= $(PART_FINAL)
+PART_LEF       ?= $(TOP_PART_VIEWS)/$(PART).lef
+PART_LIB       ?= $(TOP_PART_VIEWS)/$(PART)_slow.lib
+PART_FAST_LIB  ?= $(TOP_PART_VIEWS)/$(PART)_fast.lib
 PLL_VIEWS   := views/sgm_pll.lef views/sgm_pll_slow.lib views/sgm_pll_typical.lib views/sgm_pll_fast.lib
 TOP_SDCS    := $(wildcard constraints/$(TOP)/*.sdc)
 TOP_FLOW    := $(wildcard flow/common/*.tcl) flow/top/settings.tcl flow/top/libraries.tcl tools/tools.mk
@@ -68,8 +69,8 @@ $(TOP_FINAL)/$(TOP).odb: $(TOP_BUILD)/10_detail_route.odb flow/top/11_finish.tcl
 
 # The GDS merges the partition's own GDS and the kit's cells into the top's DEF. The PLL is a
 # black box without a layout, and stays an empty cell like the SRAMs inside the partitions.
-$(TOP_FINAL)/$(TOP).gds: $(TOP_FINAL)/$(TOP).odb $(PART_FINAL)/$(PART).gds flow/part/stream_gds.py
-	LEFS="$(TECH_LEF) $(CELL_LEFS) $(PART_LEF) views/sgm_pll.lef" CELL_GDS="$(CELL_GDS) $(PART_FINAL)/$(PART).gds" \
+$(TOP_FINAL)/$(TOP).gds: $(TOP_FINAL)/$(TOP).odb $(TOP_PART_FINAL)/$(PART).gds flow/part/stream_gds.py
+	LEFS="$(TECH_LEF) $(CELL_LEFS) $(PART_LEF) views/sgm_pll.lef" CELL_GDS="$(CELL_GDS) $(TOP_PART_FINAL)/$(PART).gds" \
 	EMPTY_CELLS="fakeram sgm_pll" LAYER_PROPERTIES=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	DEF_FILE=$(TOP_FINAL)/$(TOP).def GDS_FILE=$@ \
 	  klayout -zz -r flow/part/stream_gds.py > $(TOP_BUILD)/stream_gds.log 2>&1 || (tail -20 $(TOP_BUILD)/stream_gds.log; exit 1)
@@ -106,4 +107,4 @@ top-ir-estimate: $(TOP_BUILD)/6_place_detail.odb flow/top/ir_estimate.tcl
 
 # Early sign-off of the placed top
 early-top-placed: $(TOP_BUILD)/6_place_detail.odb
-	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/6_place_detail.def
+	signoff run signoff/$(TOP_RELEASE).toml --early $(TOP_BUILD)/6_place_detail.def --out build/signoff/$(TOP_RELEASE).early
