@@ -47,6 +47,22 @@ sgm_engine_eco2,setup_slack_ns,0.070409
 sgm_engine_eco2,synth_cells,28427
 sgm_engine_eco2,timed_endpoints,31628
 sgm_engine_eco2,wire_length_um,272747
+sgm_engine_r14,bench_cycles,16061
+sgm_engine_r14,bench_engine_mpx_per_s,300
+sgm_engine_r14,cell_area_um2,5585.95
+sgm_engine_r14,core_area_um2,29215
+sgm_engine_r14,die_area_um2,166872
+sgm_engine_r14,excepted_endpoints,1763
+sgm_engine_r14,exceptions,24
+sgm_engine_r14,hold_slack_ns,0.012504
+sgm_engine_r14,max_delays_ns,1
+sgm_engine_r14,multicycles,2
+sgm_engine_r14,period_ns,10
+sgm_engine_r14,power_mw,339.883
+sgm_engine_r14,setup_slack_ns,0.064374
+sgm_engine_r14,synth_cells,28979
+sgm_engine_r14,timed_endpoints,32329
+sgm_engine_r14,wire_length_um,274112
 sgm_engine_spares,bench_cycles,16057
 sgm_engine_spares,bench_engine_mpx_per_s,300
 sgm_engine_spares,cell_area_um2,5519.92
