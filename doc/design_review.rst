@@ -18,6 +18,11 @@ the metal and via layers alone. M1 to M5 and the minor cases M6 to M9 come from 
 fixes are in the change, its bench, its layout stage and its sign-off configuration, and ``release_1_3`` is the
 release run of 1.3.
 
+Release 1.4 repairs F1 to F6, six cases that releases 1.0 to 1.3 fail, and lays the top out again with the PLL 48
+um wide and 36 um tall. V1 to V4 and the minor cases V5 to V10 come from the review of that change. Their fixes are
+in the RTL patch and bench patch of 1.4, its constraints, its floorplan and its documents, and ``release_1_4`` is
+the release run of 1.4.
+
 .. list-table::
    :header-rows: 1
    :widths: 36 9 30 25
@@ -331,3 +336,94 @@ release run of 1.3.
      - The goal of 25 counts the new nets, the used groups' tie nets, data_error's output, the chain net whose
        scan load moved and the four stubbed nets.
      - goals of the ECO's sign-off, in ``release_1_3``
+   * - F1. A START or PLL_CTRL write whose data phase ``hresetn`` cuts short took effect, since a write was
+       committed at the end of its wait state, one edge before the transfer completed.
+     - serious
+     - A write is committed at the edge that ends its data phase, only with ``hresetn`` high there. Reads in
+       that cycle see the written value through next-state values.
+     - bench run ``write_edge`` on the RTL and the final netlist, in ``release_1_4``
+   * - F2. A START followed by ``hresetn`` ran a job from the default registers, since ``hresetn`` reset the job
+       registers while the core could still copy them, and the crossing was listed as qualified on a hold that
+       the RTL did not meet.
+     - serious
+     - The core copies a request copy that only an accepted START loads, and ``hresetn`` touches neither the copy
+       nor the handshake. The crossing lists the copy, with the reason that now holds.
+     - bench run ``start_hreset``, and sign-off's ``crossings``, in ``release_1_4``
+   * - F3. IRQ_STATUS.ERR was set only by a job's first error, as the event was the rising edge of the sticky
+       error flag.
+     - serious
+     - Each error is sent to ``hclk`` through a four-phase pulse handshake, with a waiting flag for errors that
+       come while it is busy.
+     - bench run ``error_again``, in ``release_1_4``
+   * - F4. After an ``rst_n`` pulse with no core edge inside, the spine ran two edges before the partitions left
+       reset and took their stale outputs: a burst of the aborted job went out, or a stale row credit corrupted
+       later jobs.
+     - serious
+     - The spine's reset is the core reset ANDed with its copy delayed by two registers, released at the edge
+       that releases the partitions.
+     - bench runs ``short_pulse`` and ``credit_pulse``, in ``release_1_4``
+   * - F5. ``rst_n`` returned PLL_CTRL to its default, which moved the PLL's setup pins while it ran.
+     - serious
+     - ``rst_n`` alone and lost lock keep PLL_CTRL. Only a chip reset, both resets low, restores it, in steps that
+       change FBDIV only while the PLL is powered down.
+     - bench run ``pll_pins`` with its pin monitor, and the gate-level reset run, in ``release_1_4``
+   * - F6. ``bridge_rst_n`` had only a delay bound, so no run showed recovery and removal met at the bridge, and
+       the PLL was drawn 36 um wide and 48 um tall against the requirements' 48 x 36 um.
+     - serious
+     - ``bridge_rst_n`` is timed as an AXI output against ``bridge_clk`` at every corner. The PLL's views are
+       48 um wide and 36 um tall, and the spine keeps its 76 um with corridors of 6 um of rows beside the halo.
+     - sign-off's ``slack`` and ``sdc`` items and the layout of ``release_1_4``
+   * - V1. The spine's reset is built from two scan flops, so shifted data could reset the spine during shift.
+     - minor
+     - No fix. The spine's flops take the reset synchronously through their D path, which scan_en deselects,
+       as the partitions' registered reset already is. The scan shift simulation passes every chain.
+     - ``make gate-sims`` (scan shift of the top) in ``release_1_4``
+   * - V2. The interface gave two times for CORE_RESET to fall, and by one of them a START could be accepted
+       while the spine was still in reset.
+     - serious
+     - CORE_RESET is the register side's flag or its synchronized view of the spine's reset, which falls two
+       to three ``hclk`` cycles after the spine leaves reset, and START is refused until then. The interface says
+       so once.
+     - bench runs ``first``, ``short_pulse`` and ``credit_pulse``, in ``release_1_4``
+   * - V3. An error while the error handshake is busy could be lost, and the time to IRQ_STATUS.ERR was not
+       given.
+     - serious
+     - The core keeps such an error in a waiting flag and sends it when the handshake is free. The interface
+       gives the bound and what a clear or ``hresetn`` in between does.
+     - bench run ``error_again``, in ``release_1_4``
+   * - V4. Whether a short ``rst_n`` pulse while ``hresetn`` is low is a chip reset was left open.
+     - serious
+     - The register side sees ``rst_n`` through its reset synchronizer, so any such pulse is a chip reset. The
+       interface says so.
+     - bench run ``pll_pins``, in ``release_1_4``
+   * - V5. The edges of the chip reset's restore and the outcome of a PLL_CTRL access just after it were not
+       pinned down.
+     - minor
+     - The interface gives T1, T2 and the edge that clears PWRDN, and that PLL_CTRL refuses writes until then.
+     - bench run ``pll_pins``, in ``release_1_4``
+   * - V6. The 6 um corridors hold the plan's 40% only if wires may cross the PLL's halo.
+     - minor
+     - No fix. The plan reads "no routing over it" as over the PLL's body, as it has from its first version,
+       and says so. The routed top puts 299 nets through the west corridor and its halo.
+     - layout of ``release_1_4``
+   * - V7. The plan's coordinates of the keep-out were the planned ones, not those of the die as built.
+     - minor
+     - The plan gives the PLL's place and keep-out in the die of 408.1 x 408.9 um.
+     - layout of ``release_1_4``
+   * - V8. No FBDIV is refused: 0 gives no clock while the model raises lock, and 11 and above run the core
+       faster than it is timed.
+     - minor
+     - No fix in 1.4, which adds no feature. Listed as open in the README: software must write FBDIV 1 to 10.
+     - none
+   * - V9. The first cycle after ``rst_n`` named reset edges in two ways, and the earliest AXI valid could not
+       happen as stated.
+     - minor
+     - The interface numbers the edges E1, E2 and so on, gives the edge at which each reset rises and the first
+       at which its flops run, and says that the first valid needs a new START.
+     - bench run ``first``, in ``release_1_4``
+   * - V10. The bench plan still checked ``rst_n`` restoring PLL_CTRL and had no run for the chip reset's steps
+       or for ERR set again within a job.
+     - minor
+     - The ``pll`` run now checks that ``rst_n`` alone keeps PLL_CTRL and that a chip reset restores it in
+       steps, and runs ``error_again`` and ``pll_pins`` cover the rest.
+     - engine bench in ``release_1_4``

@@ -7,11 +7,14 @@ clock and reset pins. This document gives what is seen at those ports and regist
 hardened partition ``sgm_part``, fully enough to verify the design from. The arithmetic that turns images into
 disparities is given in the plan (:doc:`plan`, section Arithmetic).
 
-The document describes release 1.3. Release 1.3 reads ``rd_axi_rlast`` and takes a read beat whose flag
-disagrees with the master's own count of the burst for a read error, where releases 1.0 to 1.2 never read the
-flag. Releases 1.1 to 1.3 differ from release 1.0 in ``bridge_rst_n`` while ``test_mode`` is high. Each earlier
-release's behaviour is given beside the new one, for the earlier views. Release 1.2 added spare cells only and
-behaves as release 1.1.
+The document describes release 1.4. Release 1.4 is release 1.3 with six faults repaired: a write takes effect only
+when its transfer completes, the core takes a job with the values written before START whatever ``hresetn`` does,
+every read or write error sets IRQ_STATUS.ERR, the spine stays in reset until the partitions leave it, a core reset
+leaves the PLL as software set it, and ``bridge_rst_n`` is released in a known cycle of the bridge's clock. Release
+1.3 reads ``rd_axi_rlast`` and takes a read beat whose flag disagrees with the master's own count of the burst for
+a read error, where releases 1.0 to 1.2 never read the flag. Releases 1.1 to 1.4 differ from release 1.0 in
+``bridge_rst_n`` while ``test_mode`` is high. Release 1.2 added spare cells only and behaves as release 1.1. What
+releases 1.0 to 1.3 do where 1.4 repaired them is given in their documents at commit 4e54079.
 
 Memory formats
 --------------
@@ -67,7 +70,9 @@ registers, except the ready inputs, which select between a register and its skid
      - out
      - 1
      - The synchronized core reset, and from release 1.1 also low while ``rst_n`` is low. The SoC resets the
-       bridge's AXI ports with it. In test mode it follows ``rst_n`` (release 1.1) or stays high (release 1.0).
+       bridge's AXI ports with it. It falls at once and rises on a ``core_clk`` edge, timed as an AXI output, so the
+       bridge leaves reset at its next edge (section Resets). In test mode it follows ``rst_n`` (release 1.1) or
+       stays high (release 1.0).
    * - ``hclk``
      - in
      - 1
@@ -83,7 +88,7 @@ registers, except the ready inputs, which select between a register and its skid
    * - ``test_mode``
      - in
      - 1
-     - Holds the PLL in bypass with its setup pins at reset values, and releases the reset synchronizers.
+     - Holds the PLL in bypass, powered down with FBDIV at 10, and releases the reset synchronizers.
    * - ``scan_en``
      - in
      - 1
@@ -250,7 +255,10 @@ Registers
 The registers are 32-bit, on ``hclk``, and take only word transfers (``ahb_hsize`` = 2) at word addresses. Any
 other transfer, a read of CTRL, a write to STATUS or ID, or an address not in the table gets an ERROR response and
 changes nothing. Reads take no wait state. Writes take one wait state, in which the data is checked. A refused
-write gets the two-cycle ERROR response after its wait state. Reserved bits read as zero.
+write gets the two-cycle ERROR response after its wait state. An accepted write takes effect at the ``hclk`` edge
+that ends its data phase, the one at which ``ahb_hreadyout`` is high after the wait state, and only if ``hresetn``
+is high at that edge, so a write whose transfer ``hresetn`` cuts short changes nothing. A read whose address phase
+is in that last cycle of a write returns the value after the write. Reserved bits read as zero.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -281,7 +289,7 @@ write gets the two-cycle ERROR response after its wait state. Reserved bits read
      - IRQ_STATUS
      - RW1C
      - 0
-     - bit 0 DONE, bit 1 ERR: set by the core, cleared by writing 1
+     - bit 0 DONE, bit 1 ERR: set by the core (ERR by every read or write error), cleared by writing 1
    * - 0x10
      - LEFT_BASE
      - RW
@@ -328,26 +336,35 @@ write gets the two-cycle ERROR response after its wait state. Reserved bits read
      - 0x53474D31
      - constant
 
-A write to CTRL with START set, or to any of LEFT_BASE to PARAM, gets ERROR while the core is in reset, a job
-runs, or a start handshake is pending (``STATUS.CORE_RESET``, ``BUSY`` or ``PENDING``). A write to SIZE whose
-WIDTH is under 64 or whose HEIGHT is 0 gets ERROR, and so does a write to PARAM whose P2 is above 32, since a path
-cost of 31 + P2 must fit in 6 bits. A write to PLL_CTRL gets ERROR while a job runs or a handshake is pending, and
-also when it would change FBDIV while the PLL is powered up or is being powered up by the same write. It is
-accepted while the core is in reset, because powering the PLL down drops lock, which resets the core, and the
-write that powers it up again must get through. Setup is therefore changed in three writes: power down, new
-FBDIV with PWRDN still set, power up.
+A write to CTRL with START set, or to any of LEFT_BASE to PARAM, gets ERROR while the core is in reset, a job runs,
+or a start handshake is pending (``STATUS.CORE_RESET``, ``BUSY`` or ``PENDING``). A write to SIZE whose WIDTH is
+under 64 or whose HEIGHT is 0 gets ERROR, and so does a write to PARAM whose P2 is above 32, since a path cost of
+31 + P2 must fit in 6 bits. A write to PLL_CTRL gets ERROR while a job runs, a handshake is pending or PLL_CTRL is
+being restored after a chip reset (section Resets), and also when it would change FBDIV while the PLL is powered up
+or is being powered up by the same write. It is accepted while the core is in reset, because powering the PLL down
+drops lock, which resets the core, and the write that powers it up again must get through. Setup is therefore
+changed in three writes: power down, new FBDIV with PWRDN still set, power up.
 
 Reads of STATUS see the core's state through synchronizers, two to three ``hclk`` cycles late. DONE and AXI_ERR
-clear when a job starts and when the core is reset. ``irq`` is high while ``IRQ_STATUS & IRQ_EN`` is non-zero.
+clear when a job starts and when the core is reset. Each read or write error of a job sets IRQ_STATUS.ERR, also
+after software has cleared the bit earlier in the same job. The errors reach ``hclk`` as events through a
+four-phase handshake of their own, and an error that comes while the handshake is busy is kept and sent when it is
+free, so IRQ_STATUS.ERR is set at most ten ``hclk`` and eight ``core_clk`` cycles after the error. An error up to
+that long before a clear of ERR can therefore set it again after the clear. ``hresetn`` clears IRQ_STATUS but not
+the handshake, so an event still on its way sets ERR after ``hresetn`` rises. ``irq`` is high while ``IRQ_STATUS &
+IRQ_EN`` is non-zero.
 
 Starting a job
 --------------
 
-START raises a request in the ``hclk`` domain, which the core sees through a synchronizer. The core copies the
-job registers into a shadow set, starts the job, and raises an acknowledge, which the register side sees and
-answers by dropping the request. The core then drops the acknowledge, and the handshake is over when the register
-side sees it low. Both halves are idle at reset. The job registers are stable throughout, since they refuse
-writes while PENDING is set. A START while a job runs is refused, so jobs never queue.
+START copies the job registers into a request copy and raises a request in the ``hclk`` domain, at the edge that
+ends its write. The core sees the request through a synchronizer, copies the request copy into a shadow set, starts
+the job, and raises an acknowledge, which the register side sees and answers by dropping the request. The core then
+drops the acknowledge, and the handshake is over when the register side sees it low. Both halves are idle after a
+core reset, which drops the handshake on both sides. ``hresetn`` does not touch the handshake or the request copy,
+so a START that completed before ``hresetn`` runs its job with the values written before it. The request copy is
+stable throughout, since a new START is refused while PENDING is set. A START while a job runs is refused, so jobs
+never queue.
 
 Resets
 ------
@@ -359,27 +376,40 @@ Resets
      - Effect
    * - ``rst_n`` low
      - Resets the core at once (asynchronously): the job is aborted, the partitions and the spine's data path are
-       cleared, every AXI valid output is low, ``bridge_rst_n`` is low. The registers keep their values, except
-       PLL_CTRL, which returns to its default through a reset synchronizer on ``hclk``. A pending start
-       handshake is dropped by the register side, which sees the reset through a flag of its own. Both fall at
-       once and rise two ``hclk`` edges after ``rst_n`` (and, for the flag, lock) is high, so a pulse of any
-       width resets PLL_CTRL and drops the handshake, and STATUS.RST_N and STATUS.CORE_RESET show it for at
-       least two ``hclk`` cycles. The core takes a request only after it has seen it low since its own reset,
-       so no job starts when the core leaves reset.
+       cleared, every AXI valid output is low, ``bridge_rst_n`` is low. A pulse of any width does this, also one
+       that holds no ``core_clk`` edge, and no state of the aborted job is left. The registers keep their values,
+       PLL_CTRL among them, so the PLL's pins and the clock's frequency do not change. A pending start handshake is
+       dropped by the register side, which sees the reset through a flag of its own. The flag falls at once and
+       rises two ``hclk`` edges after ``rst_n`` and lock are high. STATUS.CORE_RESET is high while that flag is low
+       or while the register side's synchronizer still shows the spine in reset, so it shows a pulse of any width
+       for at least two ``hclk`` cycles and falls two to three ``hclk`` cycles after the spine leaves reset.
+       STATUS.RST_N follows ``rst_n`` through a reset synchronizer of its own. The core takes a request only after
+       it has seen it low since its own reset, so no job starts when the core leaves reset.
    * - PLL lock low
-     - The same as ``rst_n`` low, but PLL_CTRL keeps its value.
+     - The same as ``rst_n`` low.
    * - ``hresetn`` low
-     - Returns every register but PLL_CTRL to its default, drops a pending request, and clears IRQ_STATUS. A job
-       that runs goes on from its shadow copy and ends normally. Its DONE is the core's own flag, so STATUS shows
-       it, and IRQ_STATUS.DONE is set when it rises if the register side is out of reset by then. The core sees
-       the reset through a synchronizer and drops its acknowledge, so no request is taken twice.
+     - Returns every register but PLL_CTRL to its default and clears IRQ_STATUS. A pending start request is kept,
+       and the core takes it with the values written before START. A job that runs goes on from its shadow copy
+       and ends normally. Its DONE is the core's own flag, so STATUS shows it, and IRQ_STATUS.DONE is set when it
+       rises if the register side is out of reset by then.
+   * - ``rst_n`` and ``hresetn`` both low (chip reset)
+     - Both of the above, and PLL_CTRL is restored to its default in steps that keep the PLL's setup pins still
+       while it runs. The PLL's ``pwrdn`` pin is held high from the moment both are low, before any ``hclk`` edge,
+       so that the pins that test mode releases change only while the PLL is down. The register side sees ``rst_n``
+       through its reset synchronizer, which falls at once and rises two ``hclk`` edges after ``rst_n``, so a pulse
+       on ``rst_n`` of any width while ``hresetn`` is low is a chip reset. PWRDN is set at the first ``hclk`` edge
+       T1 at which both are seen low. FBDIV returns to 10 at the next edge T2. PWRDN is cleared at the first edge
+       after T2 that comes after the chip reset has ended, that is after ``hresetn`` or the synchronizer has risen.
+       The PLL then locks again and the core stays in reset until it has. PLL_CTRL refuses writes (ERROR) until
+       PWRDN is cleared, so a PLL_CTRL write in the first cycle after a chip reset over one ``hclk`` edge gets
+       ERROR. At power-up the SoC must hold both resets low together over at least one ``hclk`` edge.
    * - ``test_mode`` change
      - Only with ``rst_n`` and ``hresetn`` both low. In release 1.1 ``bridge_rst_n`` is therefore low at both
        edges of ``test_mode``.
    * - ``rst_n`` in test mode
-     - The reset synchronizers are held released, so the core and PLL_CTRL are not reset. In release 1.1
-       ``bridge_rst_n`` follows ``rst_n``, and a tester can hold the bridge in reset or pulse its reset with it.
-       In release 1.0 ``bridge_rst_n`` stays high whatever ``rst_n`` does, and the SoC must hold the bridge in
+     - The reset synchronizers are held released, so the core is not reset and PLL_CTRL is not restored. In release
+       1.1 ``bridge_rst_n`` follows ``rst_n``, and a tester can hold the bridge in reset or pulse its reset with
+       it. In release 1.0 ``bridge_rst_n`` stays high whatever ``rst_n`` does, and the SoC must hold the bridge in
        reset by its own means.
 
 No port accepts a transfer while the logic behind it is in reset. While the core is in reset the read and write
@@ -390,10 +420,13 @@ The first cycle after a reset:
 
 * ``hresetn`` rises at an ``hclk`` edge. An AHB transfer whose address phase is in the first cycle after that edge
   is taken, since the register side uses ``hresetn`` as the fabric gives it.
-* ``rst_n`` rises. The core leaves reset two or three ``core_clk`` cycles later, when ``bridge_rst_n`` rises. The
-  first AXI valid can be high in the cycle after ``bridge_rst_n`` rises, and only if a job was started. The
-  register side sees CORE_RESET fall two to three ``hclk`` cycles after the core leaves reset, and from then on a
-  START is accepted.
+* ``rst_n`` rises (or lock, whichever is later). Call the following ``core_clk`` edges E1, E2 and so on.
+  ``bridge_rst_n`` rises just after E2. It is timed as an AXI output against the bridge's clock, so the bridge's
+  AXI flops first sample it high at their copy of E3 and are out of reset from that edge on. The resets of the
+  spine and of the partitions rise just after E4, so their flops run from E5. The register side sees CORE_RESET
+  fall two to three ``hclk`` cycles after E4, and only from then on is a START accepted, so the first AXI valid
+  comes several cycles after E5, and only after a new START. No AXI valid or ready output is high from the
+  moment the reset falls until then.
 
 PLL control
 -----------
@@ -404,7 +437,8 @@ The PLL (cell ``sgm_pll``, instance ``u_pll`` in ``sgm_clock_reset``) has the pi
 ``lock`` is high. Powered down and not in bypass, ``clk_out`` is low and ``lock`` is low.
 
 FBDIV and PWRDN drive the PLL's setup pins, which are asynchronous and are changed only while the PLL is powered
-down. When PWRDN is cleared the PLL locks after at most 20 us. While lock is low the core is held in reset. The
+down. A core reset, by ``rst_n`` or lost lock, and ``hresetn`` alone leave PLL_CTRL, the pins and the clock as they
+are. Only the chip reset, both resets low together, restores PLL_CTRL (section Resets). When PWRDN is cleared the PLL locks after at most 20 us. While lock is low the core is held in reset. The
 PLL model used in simulation locks 50 reference cycles after PWRDN falls.
 
 Concurrent requests
@@ -421,7 +455,9 @@ Concurrent requests
      - The write gets ERROR if CORE_RESET is already seen. Otherwise the write is accepted, the register side
        drops the request as soon as the reset reaches it, and no job starts.
    * - START and ``hresetn``
-     - ``hresetn`` wins, no request is raised.
+     - A START whose transfer ``hresetn`` cuts short (``hresetn`` low at the edge that would end its data phase)
+       raises no request. A START that completed before ``hresetn`` goes low runs its job with the values written
+       before it.
    * - DONE of a job and a read of STATUS
      - The read returns either the old or the new value.
    * - Read bursts of two partitions

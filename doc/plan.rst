@@ -565,23 +565,32 @@ Registers, resets and the PLL setup
 The register map and what each reset does are specified in :doc:`interface`, sections Registers and Resets. Here
 we note how the units are built.
 
-``sgm_regs`` runs on ``hclk`` and uses ``hresetn`` as the fabric releases it, so an access in the first cycle
-after the reset is taken. The job registers cross into the core domain as a shadow copy, taken by a four-phase
-request and acknowledge through ``sgm_sync`` on each side. Both halves are idle at reset, and each side drops its
-half while the other is in reset, so a reset of one side alone never replays or invents a job. Status, the core
-reset, ``rst_n`` and the PLL lock return through synchronizers on ``hclk``.
+``sgm_regs`` runs on ``hclk`` and uses ``hresetn`` as the fabric releases it, so an access in the first cycle after
+the reset is taken. A write is checked in its wait state and takes effect at the edge that ends its data phase,
+only if ``hresetn`` is high there. A START copies the job registers into a request copy on ``hclk``, which changes
+only at the next accepted START, and raises a request that the core sees through ``sgm_sync``. The core copies the
+request copy into its shadow set and answers with an acknowledge, a four-phase handshake whose halves are reset by
+the core reset alone. ``hresetn`` returns the job registers to their defaults but drops no pending request, so the
+core never copies values that ``hresetn`` has changed. Status, the core reset, ``rst_n`` and the PLL lock return
+through synchronizers on ``hclk``. Each read or write error of the core reaches ``hclk`` as an event through a
+four-phase pulse handshake of its own, so IRQ_STATUS.ERR is set again by an error after software has cleared it.
 
-PLL_CTRL drives the PLL's ``pwrdn`` and ``fbdiv`` pins directly, since they are asynchronous. It is reset only by
-``rst_n``, through its own reset synchronizer on ``hclk``, so ``hresetn`` alone never moves the setup pins under
-a running job. Writes to it are accepted while the core is in reset, because powering the PLL down drops lock,
-which resets the core, and the write that powers it up again must get through. They are refused while a job runs
-or a handshake is pending, and FBDIV changes only while the PLL is powered down.
+PLL_CTRL drives the PLL's ``pwrdn`` and ``fbdiv`` pins directly, since they are asynchronous. Neither ``rst_n`` nor
+``hresetn`` alone changes it, so a core reset never retunes the clock. When both are low at an ``hclk`` edge, as at
+power-up, PLL_CTRL is restored in steps that keep the PLL's rule: PWRDN is set, FBDIV returns to 10 at a later
+edge, and PWRDN is cleared once either reset is released. Writes to it are accepted while the core is in reset,
+because powering the PLL down drops lock, which resets the core, and the write that powers it up again must get
+through. They are refused while a job runs, a handshake is pending or the restore runs, and FBDIV changes only
+while the PLL is powered down.
 
 In ``sgm_clock_reset`` the core reset is asserted asynchronously by ``rst_n`` low or by lock low and released
 through ``sgm_reset_sync`` on ``core_clk``, so a stopped or unlocked clock never leaves the core running. The
-released reset is registered into each unit and each partition, where it is a synchronous reset, and leaves the
-block on ``bridge_rst_n``. While the core is in reset every AXI valid output is low. ``test_mode`` forces the PLL
-into bypass, holds its setup pins at their reset values and releases the reset synchronizers' outputs.
+released reset leaves the block on ``bridge_rst_n`` and is registered twice on its way into each partition, where
+it is a synchronous reset. The spine's units take it ANDed with its copy delayed by two registers, so they are in
+reset from the moment it falls until the edge at which the partitions leave reset, and never take an output that a
+partition registered before its own reset. While the core is in reset every AXI valid output is low. ``test_mode``
+forces the PLL into bypass, powered down with FBDIV at 10, and releases the reset synchronizers'
+outputs.
 
 Clocks
 ------
@@ -855,17 +864,17 @@ orientation R0 and ``u_part_ne`` and ``u_part_se`` mirrored (MY), so every parti
      - Size
      - Derivation
    * - PLL body
-     - 36 x 48 um
-     - the analog team's 48 x 36 um, drawn tall with all pins on its north edge
+     - 48 x 36 um
+     - the analog team's 48 x 36 um, 48 wide and 36 tall in R0, with all pins on its north edge
    * - PLL keep-out
-     - 52 x 64 um
+     - 64 x 52 um
      - the body and its 8 um halo, free of cells, with no routing over the body
    * - Stream corridors
-     - 12 um each
-     - one on each side of the keep-out
+     - 6 um of cells each
+     - one on each side of the keep-out, whose halo beside it takes wires, so 14 um for wires
    * - Spine width
      - 76 um
-     - 52 + 2 x 12
+     - 64 + 2 x 6
    * - Channel between north and south partitions
      - 12 um
      - the requirements' limit
@@ -886,14 +895,19 @@ registers, both masters, the normalizer and the stream FIFOs. At the spine's est
 ports (308 read, 126 write, 82 AHB and 27 clock, reset, scan and test) fit on the strip's 76 um edge at about
 0.42 um apart on each of M3, M5 and M7, 181 a layer.
 
-The PLL is centered in the spine just north of the strip, so its keep-out spans x = 164 to 216 um and y = 62 to
-126 um, with the body at y = 70 to 118 um. Its two ``VDDPLL`` bumps are north of it, and ``sgm_clock_reset``
-sits beside its pins. The four input streams and the result streams run north through the corridors on both sides
-of the keep-out. A corridor carries the ports of two partitions, about 300 nets, and its 12 um give 333 M3, 250
-M5 and 187 M7 tracks, so it stays under 40% full, and the halo beside it can take routes too. The south pin bands
-sit beside the keep-out and are reached straight from the corridors, and the north ones lie about 200 um further
-on, where the spine is free across its width. The spine side of every partition port is registered next to the
-partition's pin.
+The PLL is centered in the spine just north of the strip, in R0, since a FinFET macro cannot be turned by 90
+degrees. At the die of 408.1 x 408.9 um and the strip height that the synthesized cells give, the PLL stands at
+(180.05, 107.81) um, so its keep-out spans x = 172.05 to 236.05 um and y = 99.81 to 151.81 um, in the spine from x
+= 166.05 to 242.05 um. We read the requirements' "no routing over it" as no routing over the PLL's body, as the
+plan has from its first version, so the halo takes wires but no cells. Its two ``VDDPLL`` bumps are north of it,
+and ``sgm_clock_reset`` sits beside its pins. The four input streams and the result streams run north through the
+corridors on both sides of the keep-out. A corridor carries the ports of two partitions, about 300 nets. Wires may
+use its 6 um and the 8 um halo beside it, which give 388 M3, 291 M5 and 218 M7 tracks, so it stays under 40% full.
+The partitions' tap halo takes 2.16 um of it, so each corridor's rows are about 3.8 um wide. They hold the spine
+side of the nearer south partition's ports, about 140 registers, the clock chains that pass the PLL and a spare
+group each. The south pin bands sit beside the strip and the keep-out and are reached straight from the corridors,
+and the north ones lie about 200 um further on, where the spine is free across its width. The spine side of every
+partition port is registered next to the partition's pin.
 
 The channel between the north and south partitions carries no signal, since every partition pin faces the spine,
 and holds only the top's grid and fill. The north part of the spine is mostly empty and takes decap.
@@ -976,28 +990,37 @@ one-access assertions on.
        high addresses
    * - engine ``flat``
      - a flat region and a block with no texture, with slow write responses that reach the 16-burst limit
-   * - engine ``hreset``
+   * - engine ``hreset``, then ``start_hreset``
      - ``hresetn`` alone in mid-job (the job finishes, defaults return, nothing starts unasked), START together
-       with ``hresetn``, and ``hresetn`` while a START is pending
+       with ``hresetn``, and ``hresetn`` while a START is pending; then START followed by ``hresetn`` at the first
+       to third ``hclk`` edge, at FBDIV 1 to 10, where only the programmed job may run
    * - engine ``reset``
      - ``rst_n`` alone in mid-job, START together with ``rst_n``, and pulses of 0.5 and 20 ns right after START,
        after which no job may start
    * - engine ``burst``
      - ``rst_n`` after two of four write beats with reads in flight, the slave models reset by ``bridge_rst_n``,
        and a correct next job
-   * - engine ``lock``
-     - lock lost in mid-job, PLL_CTRL kept, relock and a rerun
-   * - engine ``first``
+   * - engine ``lock``, then ``short_pulse``
+     - lock lost in mid-job, PLL_CTRL kept, relock and a rerun; then ``rst_n`` pulses of 20 to 900 ps with no
+       core edge inside, with 16 write bursts waiting, after which no AXI valid may rise until a new START
+   * - engine ``first``, then ``credit_pulse``
      - an AHB write and read in the first cycle after ``hresetn`` rises, and a START from the first cycle after
-       ``bridge_rst_n`` rises
-   * - engine ``registers``
+       ``bridge_rst_n`` rises; then a 300 ps ``rst_n`` pulse placed so that a partition registers a row credit at
+       the second edge after it, and a next job with an exact map
+   * - engine ``registers``, then ``write_edge``
      - reset values, reserved bits, P2 of 33 and 63, SIZE limits, sizes other than a word, unaligned and unmapped
-       addresses, refusals during a job, IRQ_STATUS and ``irq``
-   * - engine ``pll``
+       addresses, refusals during a job, IRQ_STATUS and ``irq``; then START and PLL_CTRL writes that ``hresetn``
+       cuts short, and reads in a write's last cycle
+   * - engine ``pll``, then ``pll_pins``
      - power-down, a new FBDIV and power-up while the core is in reset, a job at FBDIV 8 with ``hresetn`` alone
-       in its middle (PLL_CTRL and the 1.25 ns clock kept), ``rst_n`` restoring PLL_CTRL, and test-mode bypass
+       in its middle (PLL_CTRL and the 1.25 ns clock kept), ``rst_n`` keeping PLL_CTRL, both resets restoring
+       it, and test-mode bypass; then ``rst_n``, lost lock and both resets at FBDIV 8, with and without PWRDN,
+       with a monitor of the PLL's pins
    * - engine ``errors``
      - SLVERR and DECERR on reads and writes, with AXI_ERR, the ERR interrupt and a complete map
+   * - engine ``irq``, then ``error_again``
+     - the DONE and ERR interrupts against clears in the same and nearby cycles; then SLVERR on the first and
+       tenth write response of a job, and on an early and a late read burst, with ERR cleared between them
    * - partition ``workload``
      - three strips back to back at full rate, measuring ``FIGURE tile_mpx_per_s`` (fails under 85.2, the rate
        that the busiest partition needs)
