@@ -4,18 +4,18 @@ Seosan-SGM integration notes
 Seosan-SGM reaches the SoC as one hard block, ``sgm_engine``, of 408.1 x 408.9 um. It holds the four partitions
 ``sgm_part``, the spine and the PLL, so the SoC places one macro, feeds it three supplies and two clocks, and
 connects a 256-bit AXI4 read master, a 64-bit AXI4 write master and an AHB-Lite slave to the NoC bridge and the
-fabric. All signal ports are on the south edge. The ports and registers are specified in :doc:`interface`, and
-the sizes and budgets are derived in :doc:`plan`. The notes describe release 1.1, which differs from release 1.0
-only in ``bridge_rst_n`` while ``test_mode`` is high (sections Resets and Test).
+fabric. All signal ports are on the south edge. The ports and registers are specified in :doc:`interface`, and the
+sizes and budgets are derived in :doc:`plan`. The notes describe release 1.4, whose top was laid out again with the
+PLL 48 um wide and 36 um tall and whose resets differ from earlier releases (sections Supplies, Resets and Test).
+Releases 1.1 to 1.4 differ from release 1.0 in ``bridge_rst_n`` while ``test_mode`` is high.
 
-Every measured figure below names the run and the commit that produced it. The runs are recorded in ``runs/``.
-The figures are those of release 1.0, run ``release_1_0`` at 534589b: a ``make signoff`` with the sign-off's
-release bars (``--release``) from a clean checkout with an empty build folder, in which both levels gave
-SIGNOFF PASS and the project's checks (``make checks``), the gate-level simulations (``make gate-sims``) and
-the hand-off all passed. Where a figure comes from another run, that run is named. The release run of 1.1,
-``release_1_1`` at 07b07a0, gave every figure below again but two: flat hold at func-ss of +24.9 ps for +26.8,
-and the exported clock's early arrival of 69.9 ps for 69.8. The pin table and the budget tables are generated
-from its hand-off folders.
+Every measured figure below names the run and the commit that produced it. The runs are recorded in ``runs/``. Most
+figures are those of release 1.0, run ``release_1_0`` at 534589b: a ``make signoff`` with the sign-off's release
+bars (``--release``) from a clean checkout with an empty build folder, in which both levels gave SIGNOFF PASS and
+the project's checks (``make checks``), the gate-level simulations (``make gate-sims``) and the hand-off all
+passed. Where a figure comes from another run, that run is named; the sections on the PLL, the bumps and the resets
+give release 1.4's, run ``release_1_4``. The pin table and the budget tables are generated from the hand-off
+folders of ``release_1_1``.
 
 Outline and pins
 ----------------
@@ -49,9 +49,9 @@ router can reach each pin. The SoC therefore routes nothing over the block below
      - MY
      - 163.89 x 196.29
    * - ``u_clock_reset.u_pll``
-     - 186.048, 105.84
+     - 180.048, 107.808 (release 1.4)
      - R0
-     - 36 x 48
+     - 48 x 36
 
 The spine runs from x = 166.05 to 242.05 um between the two columns of partitions, and every signal pin sits
 on its south edge, grouped by interface. Each pin is a short stub at the edge on M3, M5 or M7, taken in turn
@@ -73,8 +73,8 @@ use M1 to M7, and ``VDD`` and ``VSS`` run on M8 and M9 straps, 2.0 um wide, with
 6 um and the two rails 3 um apart. M9 runs north to south and M8 east to west. The abstract gives ``VDD`` and
 ``VSS`` as their full M9 straps (67 of ``VDD`` and 68 of ``VSS``, from y = 0.531 to 408.249 um), which is where
 the bumps connect. It also lists the ends of the M8 and M6 straps at the west edge, 40 and 32 nm wide, which
-are too narrow to carry supply current and are not connection points. Over the PLL, seven ``VDD`` and six
-``VSS`` M9 straps between x = 185 and 223 um are cut from y = 104.8 um to 154.88 or 178.84 um.
+are too narrow to carry supply current and are not connection points. Over the PLL (release 1.4), nine ``VDD`` and
+eight ``VSS`` M9 straps between x = 180 and 228 um are cut from y = 106.77 um to 144.85 or 168.81 um.
 
 Bumps
 ~~~~~
@@ -96,8 +96,8 @@ cover the whole overlap. That gives 1,458 feed points on ``VDD`` and 1,558 on ``
      - x and y each at 25, 75, ... 375, except (175, 175) and (225, 175)
      - 16 um square
    * - ``VSS``
-     - 64
-     - x and y each at 50, 100, ... 400
+     - 62
+     - x and y each at 50, 100, ... 400, except (200, 150) and (250, 150) (release 1.4)
      - 16 um square
    * - ``VDDPLL``
      - 2
@@ -106,13 +106,14 @@ cover the whole overlap. That gives 1,458 feed points on ``VDD`` and 1,558 on ``
 
 Each rail has a 50 um pitch, and the two rails are offset by half a pitch in both directions.
 
-``VDDPLL`` must not be joined to ``VDD``. The PLL's own abstract (``views/sgm_pll.lef``, 36 x 48 um) has two
-``VDDPLL`` and two ``VSS`` pins on M9 at its north edge. The top carries ``VDDPLL`` north from them on two M9
-straps, and the abstract gives their parts at x = 188.048 to 190.048 um and 218.048 to 220.048 um, from
-y = 161.84 to 176.84 um, as the ``VDDPLL`` pin. The two ``VDDPLL`` pads must overlap these shapes. Centred on
-them, the pads would overlap those of two sites of the ``VDD`` grid, at (175, 175) and (225, 175) um, so the
-assumed map leaves those two ``VDD`` bumps out, and the SoC's map must do the same or move them. The drop
-figures below count 62 ``VDD`` bumps.
+``VDDPLL`` must not be joined to ``VDD``. The PLL's own abstract (``views/sgm_pll.lef``, 48 um wide and 36 um tall
+from release 1.4) has two ``VDDPLL`` and two ``VSS`` pins on M9 at its north edge. The top carries ``VDDPLL`` north
+from them on two M9 straps, and the abstract gives their parts at x = 182.048 to 184.048 um and 224.048 to 226.048
+um, from y = 151.808 to 166.808 um, as the ``VDDPLL`` pin. The two ``VDDPLL`` pads must overlap these shapes.
+Centred on them, the pads would come within 9 um, the gap between the map's own pads, of four sites of the core
+grid, ``VDD`` at (175, 175) and (225, 175) um and ``VSS`` at (200, 150) and (250, 150) um, so the assumed map
+leaves those four bumps out, and the SoC's map must do the same or move them. The drop figures below count 62
+``VDD`` and 62 ``VSS`` bumps.
 
 Power and drop
 ~~~~~~~~~~~~~~
@@ -271,12 +272,17 @@ Resets
      - Resets
    * - ``rst_n``
      - at once, asynchronously
-     - through reset synchronizers, two ``core_clk`` edges for the core and two ``hclk`` edges for the register side
-     - the core, PLL_CTRL and the register side's view of the core
+     - through reset synchronizers, two ``core_clk`` edges for ``bridge_rst_n``, four for the spine and the
+       partitions, and two ``hclk`` edges for the register side
+     - the core and the register side's view of the core, with PLL_CTRL kept
    * - PLL lock low
      - at once, asynchronously
      - like ``rst_n``
-     - the core, with PLL_CTRL kept
+     - like ``rst_n``
+   * - ``rst_n`` and ``hresetn`` both low
+     - at once, asynchronously
+     - as each of them
+     - both of them, and PLL_CTRL in steps, with the PLL powered down meanwhile
    * - ``hresetn``
      - synchronously, at an ``hclk`` edge
      - synchronously to ``hclk``, by the fabric
@@ -286,31 +292,36 @@ Resets
      - two ``core_clk`` edges after both are high
      - the bridge's AXI ports
 
-In release 1.1 ``bridge_rst_n`` is the output of the core's reset synchronizer ANDed with ``rst_n`` at the port,
+From release 1.1 ``bridge_rst_n`` is the output of the core's reset synchronizer ANDed with ``rst_n`` at the port,
 and in release 1.0 it is the synchronizer's output alone. With ``test_mode`` low the two differ only in that 1.1
 asserts one gate earlier, so the table holds for both. The bridge's AXI ports must be reset with it, so that a
-burst cut short by a core reset is dropped on both sides. The SDC takes it as an asynchronous reset at the bridge
-and bounds only its delay, to 1,000 ps. Every AXI valid output is low while the core is in reset, and the first
-can rise in the cycle after ``bridge_rst_n`` rises, and only if a job was started.
+burst cut short by a core reset is dropped on both sides. Its fall is asynchronous. From release 1.4 its rise is
+timed like an AXI output: launched at the core's edge E2 after ``rst_n`` and lock are high, and taken by the
+bridge's AXI flops at their copy of the next edge E3, with the bridge's recovery and removal inside the AXI output
+budget of 400 ps and 0 ps against ``bridge_clk`` at every corner (section Exported clock and the bridge). The
+bridge is therefore out of reset from E3 on. The spine and the partitions leave reset at E4 and run from E5, and
+every AXI valid output stays low until a new START, which the register side accepts only two to three ``hclk``
+cycles after E4.
 
-``hresetn`` and PLL_CTRL's reset act at ``hclk`` edges, so ``hclk`` must run while they are asserted. From the
+``hresetn`` and PLL_CTRL's restore act at ``hclk`` edges, so ``hclk`` must run while they are asserted. From the
 RTL, power-up goes as follows:
 
 #. ``ref_clk`` and ``hclk`` run, ``rst_n`` and ``hresetn`` are low, and ``test_mode`` and ``scan_en`` are low.
-#. ``rst_n`` stays low over at least one rising edge of ``hclk``, at which PLL_CTRL takes its reset value (PLL
-   powered, FBDIV 10). Until then the PLL's setup pins are unknown. ``hresetn`` also stays low over at least one
-   ``hclk`` edge. The gate-level reset run held ``rst_n`` low for 200 ns and ``hresetn`` for 50 ``hclk`` cycles.
-#. ``hresetn`` is released at an ``hclk`` edge, and ``rst_n`` at any time. Neither has to come first, since each
-   side drops its half of the job handshake while the other is in reset. An AHB transfer in the first cycle
-   after ``hresetn`` rises is taken.
-#. The PLL locks, and the core leaves reset two or three ``core_clk`` cycles after lock and ``rst_n`` are both
-   high, when ``bridge_rst_n`` rises. In the gate-level run, with the PLL model locking 50 reference cycles after
-   PLL_CTRL's reset, that was at 497.25 ns (``release_1_0``, 534589b, ``make gate-sims``).
-#. The register side sees STATUS.CORE_RESET fall two to three ``hclk`` cycles later, and a START is accepted
-   from then on.
+#. ``rst_n`` and ``hresetn`` are low together over at least one rising edge of ``hclk``. From the moment both
+   are low the PLL is held powered down, PWRDN is set at the first edge and FBDIV returns to 10 at the next.
+   The gate-level reset run held ``rst_n`` low for 200 ns and ``hresetn`` for 50 ``hclk`` cycles.
+#. ``hresetn`` is released at an ``hclk`` edge, and ``rst_n`` at any time. PWRDN is cleared one or two ``hclk``
+   edges after the first of them, and the PLL starts to lock. The job handshake is reset by the core reset
+   alone, so neither has to come first. An AHB transfer in the first cycle after ``hresetn`` rises is taken.
+#. The PLL locks, and ``bridge_rst_n`` rises two or three ``core_clk`` cycles after lock and ``rst_n`` are both
+   high. In the gate-level run, with the PLL model locking 50 reference cycles after PWRDN is cleared, that was
+   at 697.25 ns (``release_1_4``, ``make gate-sims``).
+#. The spine and the partitions leave reset two ``core_clk`` edges later, the register side sees
+   STATUS.CORE_RESET fall two to three ``hclk`` cycles after that, and a START is accepted from then on.
 
-A pulse on ``rst_n`` of any width resets PLL_CTRL and drops a pending start. What each reset does to the
-registers and to a running job is given in :doc:`interface`, section Resets.
+A pulse on ``rst_n`` of any width resets the core and drops a pending start, and leaves PLL_CTRL and the clock as
+they are, unless ``hresetn`` is low as well. What each reset does to the registers and to a running job is given in
+:doc:`interface`, section Resets.
 
 Test
 ----
@@ -321,8 +332,8 @@ Test
    * - Port
      - Use
    * - ``test_mode``
-     - Static. Puts the PLL in bypass, so ``core_clk`` is ``ref_clk``, holds the PLL's setup pins at their reset
-       values and releases the outputs of the three reset synchronizers. In release 1.1 ``bridge_rst_n`` then
+     - Static. Puts the PLL in bypass, so ``core_clk`` is ``ref_clk``, holds the PLL powered down with FBDIV at
+       10 and releases the outputs of the three reset synchronizers. In release 1.1 ``bridge_rst_n`` then
        follows ``rst_n``.
    * - ``scan_en``
      - Shift enable. Selects every scan input and opens every clock gate. Low in functional mode.
@@ -667,8 +678,8 @@ views of the hand-off at bd618c1 therefore time only the ``hclk`` side: 81 of th
 (``ahb_htrans[0]`` is not read), ``irq``, ``hresetn``, ``rst_n`` and ``scan_out[8]``. The AXI ports (434 pins)
 and the other scan ports have no arc and no check in the views, and the SoC times the AXI interface from the SDC
 against ``core_clk_out`` and ``bridge_clk``. The views also leave out the SDC's exceptions that use ``-to`` (the
-maximum delay to ``bridge_rst_n`` and the false path to ``scan_out*``), so they are tighter than the SDC there,
-which is why ``scan_out[8]`` has an arc.
+false path to ``scan_out*``, and up to release 1.3 the maximum delay to ``bridge_rst_n``), so they are tighter
+than the SDC there, which is why ``scan_out[8]`` has an arc.
 
 SDC
 ~~~

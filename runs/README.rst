@@ -475,3 +475,28 @@ Overflow is the global router's, and a dash means the stage was not reached.
      - --
      - 3 of 3 DRC items
      - 0 cells added, removed, resized or moved; 25 nets rerouted
+   * - :doc:`release14` (``trial_1_4``)
+     - 943c15d
+     - ``sgm_engine``
+     - the top of 1.4 laid out by make in the working build, with the partition of the same build: the flow's
+       finish at +55.4 ps (SS) and +12.9 ps hold (FF); a whole sign-off of ``sgm_engine_r14`` with ``--record``
+       passed every check but ``levels`` (the partition then had no whole run of its own), and a run of
+       ``power`` and ``levels`` after the partition's whole run renewed the recorded power
+     - +64.4
+     - 0
+     - +12.5 (FF)
+     - 0
+     - 3 of 3 DRC items
+     - 166,872 um2
+   * - :doc:`release14` (``release_1_4``)
+     - 1d946be
+     - both
+     - release 1.4: ``make signoff`` with ``--release`` from a clean checkout beside the working one, building the
+       partition, its spare stage, the top from 1.4's RTL and its spare stage; every step passed in 71 min 56 s;
+       SIGNOFF PASS for ``sgm_part_spares`` (30 checks) and ``sgm_engine_r14`` (31), LOCK PASS at both levels
+     - +64.4
+     - 0
+     - +12.5 (FF)
+     - 0
+     - 0 judged markers (337 of 1,681 windows)
+     - 166,872 um2
