@@ -308,7 +308,8 @@ RTL, power-up goes as follows:
 
 #. ``ref_clk`` and ``hclk`` run, ``rst_n`` and ``hresetn`` are low, and ``test_mode`` and ``scan_en`` are low.
 #. ``rst_n`` and ``hresetn`` are low together over at least one rising edge of ``hclk``. From the moment both
-   are low the PLL is held powered down, PWRDN is set at the first edge and FBDIV returns to 10 at the next.
+   are low the PLL is held powered down, PWRDN is set at the first edge and FBDIV returns to 10 by the next
+   (:doc:`interface`, section Resets).
    The gate-level reset run held ``rst_n`` low for 200 ns and ``hresetn`` for 50 ``hclk`` cycles.
 #. ``hresetn`` is released at an ``hclk`` edge, and ``rst_n`` at any time. PWRDN is cleared one or two ``hclk``
    edges after the first of them, and the PLL starts to lock. The job handshake is reset by the core reset

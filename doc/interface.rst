@@ -398,11 +398,13 @@ Resets
        so that the pins that test mode releases change only while the PLL is down. The register side sees ``rst_n``
        through its reset synchronizer, which falls at once and rises two ``hclk`` edges after ``rst_n``, so a pulse
        on ``rst_n`` of any width while ``hresetn`` is low is a chip reset. PWRDN is set at the first ``hclk`` edge
-       T1 at which both are seen low. FBDIV returns to 10 at the next edge T2. PWRDN is cleared at the first edge
-       after T2 that comes after the chip reset has ended, that is after ``hresetn`` or the synchronizer has risen.
-       The PLL then locks again and the core stays in reset until it has. PLL_CTRL refuses writes (ERROR) until
-       PWRDN is cleared, so a PLL_CTRL write in the first cycle after a chip reset over one ``hclk`` edge gets
-       ERROR. At power-up the SoC must hold both resets low together over at least one ``hclk`` edge.
+       T1 at which both are seen low. FBDIV returns to 10 at T1 if PWRDN was set, and at the next edge T2
+       otherwise. PWRDN is cleared at the first edge after T1 that comes after the chip reset has ended, that is
+       after ``hresetn`` or the synchronizer has risen, and at which FBDIV is 10. The PLL then locks again and the
+       core stays in reset until it has. PLL_CTRL refuses writes (ERROR) until PWRDN is cleared, so a PLL_CTRL
+       write in the first cycle after a chip reset over one ``hclk`` edge gets ERROR, unless FBDIV was 10 or PWRDN
+       was set before the reset. At power-up the SoC must hold both resets low together over at least one
+       ``hclk`` edge.
    * - ``test_mode`` change
      - Only with ``rst_n`` and ``hresetn`` both low. In release 1.1 ``bridge_rst_n`` is therefore low at both
        edges of ``test_mode``.

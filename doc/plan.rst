@@ -577,11 +577,11 @@ four-phase pulse handshake of its own, so IRQ_STATUS.ERR is set again by an erro
 
 PLL_CTRL drives the PLL's ``pwrdn`` and ``fbdiv`` pins directly, since they are asynchronous. Neither ``rst_n`` nor
 ``hresetn`` alone changes it, so a core reset never retunes the clock. When both are low at an ``hclk`` edge, as at
-power-up, PLL_CTRL is restored in steps that keep the PLL's rule: PWRDN is set, FBDIV returns to 10 at a later
-edge, and PWRDN is cleared once either reset is released. Writes to it are accepted while the core is in reset,
-because powering the PLL down drops lock, which resets the core, and the write that powers it up again must get
-through. They are refused while a job runs, a handshake is pending or the restore runs, and FBDIV changes only
-while the PLL is powered down.
+power-up, PLL_CTRL is restored in steps that keep the PLL's rule: PWRDN is set, FBDIV returns to 10 at an edge
+where PWRDN is already set, and PWRDN is cleared once either reset is released and FBDIV is 10. Writes to it are
+accepted while the core is in reset, because powering the PLL down drops lock, which resets the core, and the write
+that powers it up again must get through. They are refused while a job runs, a handshake is pending or the restore
+runs, and FBDIV changes only while the PLL is powered down.
 
 In ``sgm_clock_reset`` the core reset is asserted asynchronously by ``rst_n`` low or by lock low and released
 through ``sgm_reset_sync`` on ``core_clk``, so a stopped or unlocked clock never leaves the core running. The
