@@ -312,8 +312,9 @@ RTL, power-up goes as follows:
    (:doc:`interface`, section Resets).
    The gate-level reset run held ``rst_n`` low for 200 ns and ``hresetn`` for 50 ``hclk`` cycles.
 #. ``hresetn`` is released at an ``hclk`` edge, and ``rst_n`` at any time. PWRDN is cleared one or two ``hclk``
-   edges after the first of them, and the PLL starts to lock. The job handshake is reset by the core reset
-   alone, so neither has to come first. An AHB transfer in the first cycle after ``hresetn`` rises is taken.
+   edges after ``hresetn`` rises, or three after ``rst_n`` rises, whichever comes first, and the PLL starts to
+   lock. The job handshake is reset by the core reset alone, so neither has to come first. An AHB transfer in
+   the first cycle after ``hresetn`` rises is taken.
 #. The PLL locks, and ``bridge_rst_n`` rises two or three ``core_clk`` cycles after lock and ``rst_n`` are both
    high. In the gate-level run, with the PLL model locking 50 reference cycles after PWRDN is cleared, that was
    at 697.25 ns (``release_1_4``, ``make gate-sims``).
